@@ -1,0 +1,239 @@
+Whiting-MIR engine: interface
+=============================
+
+This document gives what is seen at the ports of ``mir_engine`` and
+``mir_lane`` and in the AXI4-Lite registers. The arithmetic behind the result
+word is in :doc:`plan`.
+
+Top ports
+---------
+
+All signals are active high unless the name ends in ``_n`` or is ``aresetn``.
+Every stream uses the usual valid/ready rule: a beat moves on a rising ``clk``
+edge where both are high, and a source keeps valid and data steady until then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 
+     - core clock, 115 MHz
+   * - ``rst_n``
+     - in
+     - async
+     - core reset
+   * - ``aclk``
+     - in
+     - 
+     - AXI clock, ``clk`` divided by two
+   * - ``aresetn``
+     - in
+     - async
+     - AXI reset
+   * - ``sem_data[63:0]``, ``sem_valid``, ``sem_ready``
+     - in, in, out
+     - ``clk``
+     - SEM tile stream, eight pixels a beat
+   * - ``ref_data[63:0]``, ``ref_valid``, ``ref_ready``
+     - in, in, out
+     - ``clk``
+     - reference window stream, eight pixels a beat
+   * - ``res_data[63:0]``, ``res_valid``, ``res_ready``
+     - out, out, in
+     - ``clk``
+     - result stream, one word an iteration
+   * - ``s_axi_awaddr[7:0]``, ``s_axi_awvalid``, ``s_axi_awready``
+     - in, in, out
+     - ``aclk``
+     - AXI4-Lite write address
+   * - ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``, ``s_axi_wvalid``,
+       ``s_axi_wready``
+     - in, in, in, out
+     - ``aclk``
+     - AXI4-Lite write data
+   * - ``s_axi_bresp[1:0]``, ``s_axi_bvalid``, ``s_axi_bready``
+     - out, out, in
+     - ``aclk``
+     - AXI4-Lite write response
+   * - ``s_axi_araddr[7:0]``, ``s_axi_arvalid``, ``s_axi_arready``
+     - in, in, out
+     - ``aclk``
+     - AXI4-Lite read address
+   * - ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``, ``s_axi_rvalid``,
+       ``s_axi_rready``
+     - out, out, out, in
+     - ``aclk``
+     - AXI4-Lite read data
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 
+     - scan shift enable and test mode, 0 in functional use
+   * - ``scan_in[11:0]``, ``scan_out[11:0]``
+     - in, out
+     - 
+     - scan chains: 0 to 7 in the lanes (lane l has 2l and 2l + 1), 8 to 10
+       on ``clk`` and 11 on ``aclk`` in the top
+
+Lane ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     - core clock and the top's synchronized core reset
+   * - ``bc_valid``, ``bc_data[79:0]``
+     - in
+     - broadcast word, one pixel
+   * - ``cfg_trial0[11:0]``, ``cfg_trial1[11:0]``
+     - in
+     - trial offsets from the neighborhood center: bits 5:0 dx, 11:6 dy,
+       signed 1/16 pixel (-16 to +16); steady while broadcast words flow
+   * - ``rq_valid[1:0]``
+     - in
+     - one read request for trial 0 or 1 of the lane
+   * - ``ro_valid[1:0]``, ``ro_data0[15:0]``, ``ro_data1[15:0]``
+     - out
+     - the requested item, 5 cycles after its request
+   * - ``scan_en``, ``test_mode``, ``scan_in[1:0]``, ``scan_out[1:0]``
+     - in, in, in, out
+     - scan
+
+The lane keeps one item counter per trial, cleared by reset and advanced by
+every request, so the n-th request of a trial after reset returns item
+n mod 1,056. The top never sends a request while broadcast words are still in
+the lane (10 cycles after the last ``bc_valid``); the lane's result is not
+defined otherwise. After reset the lane ignores ``bc_valid`` and ``rq_valid``
+during its 512-cycle clear pass.
+
+Registers
+---------
+
+Addresses are byte addresses. Bits 1:0 of an address are ignored. Writes use
+``s_axi_wstrb`` per byte. Reserved bits read as 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``ID``
+     - R
+     - 0x4D49_01_TT
+     - 7:0 TERMS, 15:8 version (1), 31:16 0x4D49
+   * - 0x04
+     - ``CTRL``
+     - W
+     - 0
+     - 0 START: write 1 to start a registration; reads as 0
+   * - 0x08
+     - ``STATUS``
+     - R
+     - 
+     - 0 READY, 1 BUSY, 2 START_PENDING, 3 ADJUSTED, 4 CORE_RESET
+   * - 0x0C
+     - ``SHIFT``
+     - RW
+     - 0
+     - 7:0 start shift x, 15:8 start shift y, signed 1/16 pixel
+   * - 0x10
+     - ``STEP``
+     - RW
+     - 0x0110
+     - 4:0 start step, 12:8 minimum step, 1/16 pixel
+   * - 0x14
+     - ``ITER``
+     - RW
+     - 0x20
+     - 7:0 iteration limit
+
+``STATUS`` fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - READY
+     - the core is idle, out of reset, past its clear pass, and no start is
+       outstanding; a start write is accepted
+   * - 1
+     - BUSY
+     - a registration is running (load or iterations)
+   * - 2
+     - START_PENDING
+     - a start was accepted and the core has not acknowledged it yet
+   * - 3
+     - ADJUSTED
+     - the configuration rules changed a value at the last committed start
+   * - 4
+     - CORE_RESET
+     - the core domain is in reset
+
+READY, BUSY and ADJUSTED come from the core through two-flop synchronizers, so
+they lag the core by two or three ``aclk`` cycles.
+
+Responses: an access to an address above 0x14 gets ``SLVERR`` (reads return
+0). A write to ``ID`` or ``STATUS`` is ignored with ``OKAY``. A write of 1 to
+``CTRL.START`` while READY is 0 or START_PENDING is 1 gets ``SLVERR`` and has
+no effect. A write of 0 to ``CTRL`` is ignored with ``OKAY``.
+
+The slave takes a write when both the address and the data are valid, and
+answers on the write response channel in the next cycle; it takes no new write
+until the response is accepted. It takes a read when no read data is waiting
+and answers in the next cycle.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - two broadcast words that hit one bin, back to back or up to three
+       cycles apart
+     - every increment counts; the newest in-flight count is forwarded
+   * - a histogram read and a write of one word on the same edge
+     - never happens: accumulation forwards instead of using the read, and
+       readout writes zero at least one cycle after its read
+   * - readout of a bin against its clear
+     - the read returns the count; the bin reads 0 at the next iteration
+   * - AXI write and read of one register taken in the same cycle
+     - the read returns the value before the write
+   * - start written while busy, clearing, in core reset or with a start
+       outstanding
+     - ``SLVERR``, nothing changes
+   * - configuration written while a registration runs
+     - stored; used by the next start only
+   * - a start outstanding when either reset asserts
+     - the start is dropped; a commit that has happened stands unless the
+       core reset asserts
+   * - AXI reset during a registration
+     - the registration runs to its end with its own configuration; the
+       register file returns to its defaults
+   * - core reset during a registration, in any phase
+     - the registration is abandoned with no result; the stored tile and
+       window are lost; the next start loads both again
+   * - stream beats offered outside the load phase, or beyond a full tile or
+       window
+     - not taken (``ready`` low); they wait for the next load phase
+   * - ``res_ready`` low
+     - the result word waits and the next iteration does not begin
+   * - core reset while a result word waits
+     - ``res_valid`` falls; the word is lost

@@ -1,0 +1,408 @@
+Whiting-MIR engine: specification
+=================================
+
+The Whiting-MIR engine aligns a defect-review SEM image tile to its optical or
+design-layout reference by mutual information. One iteration scores eight trial
+shifts around the current shift, one pixel per cycle for all eight at once, and
+a gradient search turns the eight scores into the next shift and step. The
+engine is one block in the image processor of the SEM's column electronics, on
+IHP SG13G2 at 115 MHz.
+
+The block has two sign-off levels. The top, ``mir_engine``, holds the tile and
+window memories, the broadcast, the entropy unit, the search and the AXI4-Lite
+registers. Four copies of one hardened lane, ``mir_lane`` (``u_lane0`` to
+``u_lane3`` from west to east), each score two trial shifts in their own
+histogram memories.
+
+The bit-exact reference model in ``model/mir_model.py`` follows this document
+and gives bins, scores, search decisions and result words. Ports, registers and
+the outcome of colliding requests are in :doc:`interface`.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+     - Drives
+   * - ``clk``
+     - ``clk``
+     - 8.695 ns (115 MHz)
+     - 40 ns
+     - everything but the AXI slave
+   * - ``aclk``
+     - ``aclk``
+     - 17.39 ns (57.5 MHz)
+     - 40 ns
+     - AXI slave and register file
+
+The chip divides the core clock by two to make ``aclk``, so every rising edge
+of ``aclk`` coincides with every other rising edge of ``clk``. Both clocks are
+created on their ports with a common origin and every path between them is
+timed as a synchronous path. The chip keeps the ``aclk`` pin edge within 0.3 ns
+of the ``clk`` pin edge, and the constraints give ``aclk`` a source latency of
+-0.3 ns early and +0.3 ns late to cover it.
+
+In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clock pins run
+at 25 MHz from the tester. ``test_mode`` bypasses the reset synchronizers,
+forces every clock gate open and holds the memory enable of every SRAM low in
+its wrapper, so shifting writes no memory.
+
+Resets
+------
+
+``rst_n`` resets the core (``clk``) domain and ``aresetn`` the AXI (``aclk``)
+domain. Both are active low, asserted asynchronously and released through a
+two-flop synchronizer (``mir_reset_sync``) of their own clock. Each lane gets
+the top's synchronized core reset on its ``rst_n`` port.
+
+A core reset alone aborts any registration, empties every pipeline, drops
+``sem_ready``, ``ref_ready`` and ``res_valid``, and cancels a start that has
+not been committed. The AXI registers keep their values. When the core reset
+ends, every lane writes zero to all 512 words of its four histogram macros
+through port B (the clear pass, 512 cycles, all macros at once). The sequencer
+reports ready and accepts a start only after the clear pass, 520 cycles after
+the synchronized reset is released.
+
+An AXI reset alone returns the register file to its defaults, idles the AXI
+handshake and cancels a start that the core has not committed. A running
+registration continues, because the core works on its own copy of the
+configuration.
+
+No port accepts a transfer while the logic behind it is in reset. The streams
+and the result port are held idle by the core reset, and the AXI slave holds
+``awready``, ``wready`` and ``arready`` low during its own reset.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+Both resets assert asynchronously, so every flop of a domain clears as soon as
+its reset net falls. The length only has to cover the reset tree and give each
+synchronizer that sees the reset (its own and the other domain's) at least two
+edges while the reset is low, so that its output is released cleanly. We
+require:
+
+* ``rst_n`` low for at least 4 ``clk`` cycles (35 ns);
+* ``aresetn`` low for at least 4 ``aclk`` cycles (70 ns), which is 8 ``clk``
+  cycles, so the core's own synchronizer of the AXI reset sees it for at least
+  10 ``clk`` cycles including its release, more than the 3-cycle commit window
+  below.
+
+Both may be asserted together or overlap in any way.
+
+Start and status between the clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write of 1 to ``CTRL.START`` is accepted only while the core reports ready
+(``STATUS.READY``, synchronized into ``aclk``) and no earlier start is
+outstanding. An accepted start copies the configuration registers into a
+snapshot in the ``aclk`` domain and flips the start toggle. Any other start
+write gets ``SLVERR`` and changes nothing.
+
+The core passes the toggle through a two-flop synchronizer. When the
+synchronized toggle differs from the core's last-seen copy and the sequencer is
+idle, the core copies the snapshot into pending registers and drops ready. It
+commits the start three cycles later, unless an AXI reset has been seen in the
+copy cycle or in any of those three cycles; a dropped start leaves the pending
+registers unused. On commit the pending values move into the live
+configuration and the registration begins. One cycle after the commit the core
+returns the toggle's value as its acknowledge toggle, which the AXI side
+synchronizes; the start is outstanding while the two toggles differ.
+
+The snapshot changes only at an accepted start, so it is stable whenever the
+core samples it. The live configuration changes only at a commit while the
+sequencer is idle, so no reset and no start write can change the configuration
+of a running registration. Both ends of each transfer are reset by either
+reset: each side learns of the other side's reset through a reset synchronizer
+of its own clock. A start is therefore never taken twice, never taken from a
+half-reset snapshot, and never taken after a reset alone. A driver that sees a
+start dropped (``STATUS.READY`` again with no result) writes it again.
+
+Configuration rules at start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Shifts and steps are in 1/16 pixel. When the core copies the configuration it
+applies these rules, in this order, and sets ``STATUS.ADJUSTED`` and bit 4 of
+every result reason field of the registration if any value changed:
+
+#. The step and the minimum step are rounded down to a power of two from 1 to
+   16 (0 becomes 1, 17 to 31 become 16).
+#. If the minimum step exceeds the step, the minimum step becomes the step.
+#. Each shift component is clamped to -48 to +48 (three pixels).
+#. Each shift component is rounded toward zero to a multiple of the step.
+#. An iteration limit of 0 becomes 1.
+
+For example, a start with shift (+80, -13), step 12, minimum step 0 and limit
+20 runs with shift (+48, -8), step 8, minimum step 1 and limit 20, and is
+flagged as adjusted.
+
+Data flow
+---------
+
+Loading
+~~~~~~~
+
+Each accepted start opens a load phase, in which the engine takes one full tile
+(512 beats) on the SEM stream and one full window (648 beats) on the reference
+stream. The two streams load side by side and each ``ready`` is high only while
+its memory still needs beats. The iterations begin when both are complete. No
+stream is ready outside the load phase.
+
+A tile is 64 x 64 pixels of 8 bits, sent in raster order, eight pixels a beat
+with the leftmost pixel in bits 7:0. Tile pixel (x, y) is in word 8y + x div 8
+of the tile memory. A window is 72 x 72 pixels sent the same way, nine beats a
+row. Window row r is stored in window memory r mod 3, word 9 (r div 3) + c div
+8, so any three consecutive rows lie in three different memories and a 3x3
+neighborhood can be read every cycle.
+
+Geometry
+~~~~~~~~
+
+At shift (0, 0) tile pixel (x, y) faces window pixel (x + 4, y + 4). A shift
+(sx, sy) moves the reference sample to (x + 4 + sx/16, y + 4 + sy/16). East is
++x (increasing column) and south is +y (increasing row).
+
+Neighborhood and broadcast
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each tile pixel in raster order the neighborhood unit sends one 80-bit
+broadcast word to all four lanes. The neighborhood is centered on the current
+shift rounded to a whole pixel,
+
+   cx = floor((sx + 8) / 16),   cy = floor((sy + 8) / 16),
+
+so the center lies within -3 to +3 pixels. With W(r, c) the window pixel at row
+r and column c, neighbor k = 3 (dy + 1) + (dx + 1) for dx, dy in {-1, 0, +1} is
+W(y + 4 + cy + dy, x + 4 + cx + dx), and always lies inside the window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``bc_data`` bits
+     - Content
+   * - 7:0
+     - SEM pixel (x, y)
+   * - 8k + 15 : 8k + 8
+     - neighbor k, k = 0 (north-west) to 8 (south-east)
+
+Broadcast words may have gaps (``bc_valid`` low). An iteration broadcasts
+exactly 4,096 words.
+
+Trials
+~~~~~~
+
+Lane l evaluates trials 2l and 2l + 1. Trial t lies one step s from the current
+shift in the direction below, each component clamped to -48 to +48.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Lane
+     - Direction
+     - Offset
+   * - 0
+     - 0
+     - east
+     - (+s, 0)
+   * - 1
+     - 0
+     - west
+     - (-s, 0)
+   * - 2
+     - 1
+     - north
+     - (0, -s)
+   * - 3
+     - 1
+     - south
+     - (0, +s)
+   * - 4
+     - 2
+     - north-east
+     - (+s, -s)
+   * - 5
+     - 2
+     - south-west
+     - (-s, +s)
+   * - 6
+     - 3
+     - south-east
+     - (+s, +s)
+   * - 7
+     - 3
+     - north-west
+     - (-s, -s)
+
+The top sends each lane the offset of each of its trials from the neighborhood
+center, d = t - 16 c per axis. Because the shift is a multiple of the step, the
+step is at most 16 and the shift is at most 8 from 16 c whenever the step is
+below 16, every d lies in -16 to +16.
+
+Interpolation and quantization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For an offset d per axis the interpolation base is b = -1 for d of zero or less
+and b = 0 otherwise, and the fraction is f = d - 16 b (0 to 16). The 2x2
+support is neighbors (b, b + 1) in each axis, which always lies inside the 3x3.
+With p(i, j) the neighbor at column offset bx + i and row offset by + j,
+
+   sum = (16 - fy) [(16 - fx) p(0,0) + fx p(1,0)] + fy [(16 - fx) p(0,1) + fx p(1,1)]
+
+which is at most 256 x 255 = 65,280 (16 bits). The reference value is
+quantized as ref5 = sum div 2,048 (0 to 31) and the SEM pixel as
+sem5 = sem div 8. The bin is b = 32 sem5 + ref5.
+
+For example, d = +16 gives b = 0 and f = 16, so the sample is the neighbor one
+column east with weight 16. d = 0 gives b = -1 and f = 16, the center column.
+
+Histograms and marginals
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each trial has a 32 x 32 joint histogram of 16-bit counts in two two-port
+512 x 16 macros (bin b in macro b div 512, word b mod 512) and a 32-bin
+reference marginal of 13-bit counters. Every broadcast word adds one to bin b
+and to marginal bin ref5 of each trial, including back-to-back words that hit
+one bin. A count never exceeds 4,096, because every iteration adds exactly
+4,096 and readout clears.
+
+The histogram pipeline reads the bin on port A, adds one and writes it back on
+port B three cycles after the read. A read can therefore miss up to three
+increments still in flight, one of them written on the same edge as the read
+(where the macro returns undefined data), so the incremented value is
+forwarded from the newest in-flight write of the same bin. The forward compare,
+the select and the 16-bit increment close in one cycle beside the macros.
+
+Readout
+~~~~~~~
+
+Each trial has 1,056 items read in a fixed order: items 0 to 1,023 are joint
+bins 0 to 1,023, and items 1,024 to 1,055 are marginal bins 0 to 31. Reading an
+item clears it: the lane writes zero to the bin through port B at least one
+cycle after its read, because a read and a write of one word on the same edge
+return undefined data, and clears the marginal counter as it is read.
+
+The readout scheduler issues TERMS requests a cycle. Request q (0 to 8,447)
+goes to trial q mod 8 and reads that trial's next item, so readout takes
+ceil(8,448 / TERMS) cycles and every trial sees its items in order. TERMS is a
+parameter of ``mir_engine`` (default 4, 2 to 6) and is readable in the ``ID``
+register.
+
+Entropy and score
+~~~~~~~~~~~~~~~~~
+
+For each count n (0 to 4,096) the entropy unit forms
+
+* e, the position of the leading one of n (0 to 12);
+* m = floor(64 n / 2^e) - 64, the six bits below the leading one (0 to 63);
+* L(n) = 4,096 e + T(m), with T(m) = round(4,096 log2(1 + m/64)), a 64-entry
+  table of 12-bit values from 0 to 4,049;
+* the term n L(n), and 0 for n = 0.
+
+L(n) has 12 fraction bits and is at most 53,201 (16 bits), and a term is at
+most 201,326,592 (28 bits unsigned). The product is formed by a radix-4 Booth
+multiplier with a pipelined partial-product adder ("HDL Design and Simulation
+of a 28x22-bit Pipelined Multiplier", section II.3 for the modified Booth
+table and section III for the pipelined adder).
+
+Each trial's score is the sum of its joint terms minus the sum of its marginal
+terms, in a 30-bit signed accumulator. With N = 4,096 pixels this is
+-N H(S|R) in log2 units with 12 fraction bits, which is the mutual information
+up to a constant, because the SEM marginal is common to all trials. The largest
+score is the best trial.
+
+Widths: L is monotonic, so each joint term n L(n) is at most n L(m) for the
+marginal count m of its column, and the score is never above 0. H(S|R) is at
+most 5 bits, and L(n) lies within 93 of 4,096 log2 n, so the score is above
+-4,096 x (20,480 + 93) = -84.3 million, inside the 28-bit signed range
+(-134.2 million). Partial sums stay below 201.4 million (joint terms first),
+inside the 30-bit accumulator. The score is the accumulator's bits 27:0.
+
+Search
+~~~~~~
+
+The search holds the current shift (sx, sy), the step s and the current score.
+After each readout it takes the best trial, the one with the largest score and
+on a tie the lowest trial number, and decides:
+
+#. In the first iteration, or if the best score is larger than the current
+   score, the shift moves to the best trial, the current score becomes its
+   score and the step stays (reason bit 0).
+#. Otherwise the shift stays. If s / 2 is below the minimum step the run ends
+   (reason bit 2); if not, the step halves (reason bit 1).
+#. If the run has not ended and this was iteration number ``ITER.LIMIT``, the
+   run ends (reason bit 3).
+
+Every iteration sends one result word and waits until it is taken before the
+next iteration begins. The word of the last iteration has its final flag set,
+and the sequencer then returns to idle. A trial clamped to ±48 sets reason
+bit 5.
+
+Result word
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 27:0
+     - score of the best trial, signed, 12 fraction bits
+   * - 34:28
+     - shift x after the decision, signed 1/16 pixel
+   * - 41:35
+     - shift y after the decision, signed 1/16 pixel
+   * - 46:42
+     - step after the decision (1 to 16)
+   * - 54:47
+     - iteration number (1 to 255)
+   * - 55
+     - final
+   * - 63:56
+     - reason: bit 0 moved, 1 step halved, 2 ended at the minimum step,
+       3 ended at the iteration limit, 4 configuration adjusted at start,
+       5 a trial was clamped, 7:6 zero
+
+Iteration budget
+----------------
+
+With TERMS = 4 an iteration takes, from the start of its broadcast to the
+result word: the lane configuration and neighborhood prefetch (about 8 cycles),
+4,096 broadcast cycles plus at most one bubble per tile row (64), the lane
+drain before readout (12), the readout (2,112), the request path and entropy
+drain (about 15), and the search and result (about 24). That is about 4,219
+cycles plus readout, against the specification's limit of 4,250 cycles plus
+readout. The testbench measures it as the cycles between successive result
+words with ``res_ready`` high.
+
+Fixed latencies
+---------------
+
+Latencies are the same for every lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Registers
+     - Cycles
+     - Limit
+   * - broadcast
+     - top launch, trunk station, lane station, lane input register
+     - 3
+     - 4
+   * - readout
+     - lane read issue, read data capture, lane output register, top station,
+       entropy input register
+     - 4
+     - 5
+
+Inside the lane a request at ``rq_valid`` in cycle t returns its item at
+``ro_valid`` in cycle t + 5, for joint and marginal items alike. The lane needs
+at least 10 cycles between the last ``bc_valid`` and the first ``rq_valid`` at
+its ports, so that every increment is written before its bin is read; the
+sequencer leaves 12.
