@@ -3,7 +3,7 @@ Whiting-MIR engine: interface
 
 This document gives what is seen at the ports of ``mir_engine`` and
 ``mir_lane`` and in the AXI4-Lite registers. The arithmetic behind the result
-word is in :doc:`plan`.
+word is in the specification (Whiting-MIR engine: specification).
 
 Top ports
 ---------

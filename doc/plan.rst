@@ -14,9 +14,10 @@ registers. Four copies of one hardened lane, ``mir_lane`` (``u_lane0`` to
 ``u_lane3`` from west to east), each score two trial shifts in their own
 histogram memories.
 
-The bit-exact reference model in ``model/mir_model.py`` follows this document
-and gives bins, scores, search decisions and result words. Ports, registers and
-the outcome of colliding requests are in :doc:`interface`.
+The bit-exact reference model follows this document and gives bins, scores,
+search decisions and result words. Ports, registers and the outcome of
+colliding requests are in the interface document (Whiting-MIR engine:
+interface).
 
 Clocks and modes
 ----------------
@@ -150,7 +151,8 @@ Each accepted start opens a load phase, in which the engine takes one full tile
 (512 beats) on the SEM stream and one full window (648 beats) on the reference
 stream. The two streams load side by side and each ``ready`` is high only while
 its memory still needs beats. The iterations begin when both are complete. No
-stream is ready outside the load phase.
+stream is ready outside the load phase, so nothing is loaded during the clear
+pass or before a start, and every registration loads its own tile and window.
 
 A tile is 64 x 64 pixels of 8 bits, sent in raster order, eight pixels a beat
 with the leftmost pixel in bits 7:0. Tile pixel (x, y) is in word 8y + x div 8
@@ -406,3 +408,130 @@ Inside the lane a request at ``rq_valid`` in cycle t returns its item at
 at least 10 cycles between the last ``bc_valid`` and the first ``rq_valid`` at
 its ports, so that every increment is written before its bin is read; the
 sequencer leaves 12.
+
+Timing budgets
+--------------
+
+The SRAM reads set the clock. Clock to read data of the 512-word macros is 6.4
+to 6.6 ns at the slow corner, about 6.9 ns with the 5% derate, which leaves
+about 1.5 ns of the 8.435 ns that remain after the 0.26 ns setup uncertainty
+for the wire and the capturing flop. Every SRAM output is therefore captured
+in flops at its pins with no logic in between, and arithmetic is pipelined to
+at most about 6 ns of logic a stage at the slow corner.
+
+SRAM address and data hold is about 0.85 ns at the slow corner and 0.34 ns at
+the fast one, so hold is repaired at both corners with a margin.
+
+Port budgets count from the block's mean clock arrival at its port registers
+(the ``at_mean_arrival`` convention of the sign-off constraints), not from the
+clock pin. The chip balances the image pipe, the frame-memory controller and
+the stage controller to that arrival within the skew figure below, and the
+integration notes give the arrival for each corner. Lane ports have 3.5 ns
+outside the lane each way, minimum 0, against the lane's own mean arrival, and
+one set of budgets holds at all four placements.
+
+Clock tree
+----------
+
+Clock insertion from either clock pin to every flop and SRAM clock pin,
+through both levels, is at most 5.1 ns, with at most 0.8 ns of skew across all
+of them. We aim at 2.0 ns inside the lane and about 3.5 ns overall, which
+leaves the chip room to balance its neighbours. ``aclk`` is balanced against
+``clk`` because every path between them is timed as a synchronous path.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Derivation
+   * - lane outline
+     - 999.84 x 1,160 um (first cut)
+     - four 402.61 x 219.77 um macros (353,900 um2) and the cells at 54%
+       utilization; confirmed from the first synthesis with scan, plus 15 to
+       20% for the tree and repair
+   * - lane macros
+     - trial 0 pair at the south edge, mirrored (MX, pins north); trial 1
+       pair 10 um below the north edge (R0, pins south)
+     - each pair flush with the lane's west and east edges, so the gap
+       between them is 999.84 - 2 x 402.61 = 194.62 um
+   * - lane ports
+     - north edge, Metal4, over the upper gap
+     - about 400 Metal4 tracks at 0.48 um for about 150 pins
+   * - channels
+     - 39.84 um
+     - at most 40 um, and the lane pitch of 1,039.68 um is a multiple of
+       0.48 um
+   * - die
+     - 4,159.2 x 1,663.68 um
+     - four lanes, three channels and 20.16 um margins west and east;
+       2.5:1
+   * - top macros
+     - four 784.48 x 191.34 um in a row along the north edge, R0 (pins
+       south), 30 um apart, centered: tile, window 0, window 1, window 2
+     - the row spans 3,227.92 um; the gap between windows 0 and 1 is at the
+       die center, where the clock pin lands
+   * - top band
+     - between the lanes' north edges and the macro row, about 270 um
+     - carries the buses and the top's logic
+
+Lane origins lie on the 0.48 um grid in x and on the 3.78 um row grid in y,
+and the lane pins lie on the top's tracks, so one abstract routes at all four
+placements.
+
+The lane has signal routing on Metal1 to Metal5 and its grid on Metal5 and
+TopMetal1. The top routes signals up to TopMetal1 and uses TopMetal2 for power.
+
+Bus plan
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Bits
+     - Route
+     - Layers
+   * - broadcast
+     - 81
+     - launch under the window macros, trunk station at the band center,
+       east and west along the band to the four lane stations, down to the
+       lane pins
+     - Metal5 trunk, Metal4 drops
+   * - readout, per lane
+     - 34
+     - lane pins up to the lane's station, along the band to the entropy
+       input register
+     - Metal4 up, Metal3 and Metal5 along
+   * - configuration and requests
+     - 26 per lane
+     - sequencer and scheduler to the lane stations
+     - Metal3
+
+No bus crosses an SRAM or a lane, so no feedthrough is planned. The measured
+slack of each bus is in the bus plan of the hand-off.
+
+Power grid
+----------
+
+The lane has Metal1 rails, Metal5 straps that also cross the SRAMs' Metal4
+supply pins (VDD and VDDARRAY both on VDD), and TopMetal1 straps that are its
+supply pins. The top has Metal1 rails in the band, Metal5 straps over its
+SRAMs, TopMetal1 straps across the band and the macro row, and TopMetal2 straps
+over the whole die that drop onto the lanes' TopMetal1 pins and are the
+block's supply pins. The specification's 3% static drop is shared as 1.5% in
+the lane and 1.5% in the top, because their drops add.
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop, swapped in after synthesis and stitched by location
+after global placement. There are 12 chains: two in each lane, three on
+``clk`` in the top and one on ``aclk``. No chain mixes clocks or ends on a
+synchronizer's first stage, and the chain ports are declared in the RTL. Clock
+gates (``sg13g2_slgcp_1`` behind ``mir_clock_gate``) enable each lane's
+histogram, marginal and readout logic, and the top's loader, neighborhood,
+entropy, search and station registers, only in their phases.

@@ -1,0 +1,47 @@
+{
+  "top": "mir_lane",
+  "files": [
+    "rtl/mir_clock_gate.sv",
+    "rtl/mir_sram_tp512x16.sv",
+    "rtl/mir_interp.sv",
+    "rtl/mir_histogram.sv",
+    "rtl/mir_marginal.sv",
+    "rtl/mir_lane_readout.sv",
+    "rtl/mir_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 8.695, "target_ns": 8.695}],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "mir_engine_tb",
+    "files": [
+      "rtl/mir_sync2.sv",
+      "rtl/mir_reset_sync.sv",
+      "rtl/mir_sram_sp512x64.sv",
+      "rtl/mir_axi_regs.sv",
+      "rtl/mir_sequencer.sv",
+      "rtl/mir_search.sv",
+      "rtl/mir_result.sv",
+      "rtl/mir_loader.sv",
+      "rtl/mir_neighborhood.sv",
+      "rtl/mir_readout.sv",
+      "rtl/mir_nlogn.sv",
+      "rtl/mir_booth_mul.sv",
+      "rtl/mir_entropy.sv",
+      "rtl/mir_engine.sv",
+      "tb/mir_engine_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "instance": "dut.u_lane0",
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/mir_model.py",
+  "macros": ["RM_IHPSG13_2P_512x16_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/lane/config.mk", "sdc": ["constraints/mir_lane.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,50 @@
+# Lane partition: implementation settings
+include = "signoff/mir_lane.limits.toml"
+design = "designs/mir_lane.json"
+
+[files]
+synth = "build/flow/lane/synth.v"
+def = "build/flow/lane/final.def"
+gds = "build/flow/lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mir_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mir_lane_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# Lane port budgets: 3.5 ns outside each way, against the lane's mean clock arrival
+[[timing.port]]
+name = ["bc_*", "cfg_*", "rq_*", "ro_*"]
+modes = ["func"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["clk"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are swapped in and stitched during layout; the RTL only declares their ports"
