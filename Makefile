@@ -23,9 +23,7 @@ cases:
 	$(PYTHON) scripts/gen_cases.py --out tests/cases
 
 cases-check:
-	rm -rf $(BUILD)/cases
-	$(PYTHON) scripts/gen_cases.py --out $(BUILD)/cases
-	diff -r tests/cases $(BUILD)/cases
+	$(PYTHON) scripts/gen_cases.py --out tests/cases --check
 
 # Function checks of both levels on the RTL
 bench:

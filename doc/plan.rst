@@ -302,10 +302,10 @@ For each count n (0 to 4,096) the entropy unit forms
 * e, the position of the leading one of n (0 to 12);
 * m = floor(64 n / 2^e) - 64, the six bits below the leading one (0 to 63);
 * L(n) = 4,096 e + T(m), with T(m) = round(4,096 log2(1 + m/64)), a 64-entry
-  table of 12-bit values from 0 to 4,049;
+  table of 12-bit values from 0 to 4,050;
 * the term n L(n), and 0 for n = 0.
 
-L(n) has 12 fraction bits and is at most 53,201 (16 bits), and a term is at
+L(n) has 12 fraction bits and is at most 53,202 (16 bits), and a term is at
 most 201,326,592 (28 bits unsigned). The product is formed by a radix-4 Booth
 multiplier with a pipelined partial-product adder ("HDL Design and Simulation
 of a 28x22-bit Pipelined Multiplier", section II.3 for the modified Booth
@@ -341,8 +341,9 @@ on a tie the lowest trial number, and decides:
 
 Every iteration sends one result word and waits until it is taken before the
 next iteration begins. The word of the last iteration has its final flag set,
-and the sequencer then returns to idle. A trial clamped to ±48 sets reason
-bit 5.
+and the sequencer then returns to idle. Reason bit 5 is set when the clamp to
+±48 changed the position of at least one trial of the iteration (a trial that
+lands exactly on ±48 without clamping does not set it).
 
 Result word
 ~~~~~~~~~~~
