@@ -7,7 +7,6 @@ SIGNOFF := signoff
 LEVELS := mir_lane mir_engine
 CHECKS_CI := lock,design,bench,mutants
 
--include tools/tools.mk
 -include flow/flow.mk
 
 .PHONY: test model-test cases cases-check bench early signoff clean

@@ -1,0 +1,3 @@
+# mir_engine, functional mode
+set sdc_mode func
+source [file join [file dirname [info script]] mir_engine.sdc]
