@@ -59,7 +59,9 @@ Resets
 ``rst_n`` resets the core (``clk``) domain and ``aresetn`` the AXI (``aclk``)
 domain. Both are active low, asserted asynchronously and released through a
 two-flop synchronizer (``mir_reset_sync``) of their own clock. Each lane gets
-the top's synchronized core reset on its ``rst_n`` port.
+the top's synchronized core reset on its ``rst_n`` port through one more
+synchronizer of its own, placed above the lane's port gap, so the release
+reaches every lane over a short net two cycles after the core's.
 
 A core reset alone aborts any registration, empties every pipeline, drops
 ``sem_ready``, ``ref_ready`` and ``res_valid``, and cancels a start that has
@@ -291,8 +293,10 @@ return undefined data, and clears the marginal counter as it is read.
 The readout scheduler issues TERMS requests a cycle. Request q (0 to 8,447)
 goes to trial q mod 8 and reads that trial's next item, so readout takes
 ceil(8,448 / TERMS) cycles and every trial sees its items in order. TERMS is a
-parameter of ``mir_engine`` (default 4, 2 to 6) and is readable in the ``ID``
-register.
+parameter of ``mir_engine`` (2 to 6) and is readable in the ``ID`` register.
+The plan was 4. The first synthesis gave the top 16,584 logic cells at 4,
+15,000 at 3 and 13,257 at 2, so the default is 3, which brings the top nearest
+its estimate of 15,000 cells.
 
 Entropy and score
 ~~~~~~~~~~~~~~~~~
@@ -373,13 +377,13 @@ Result word
 Iteration budget
 ----------------
 
-With TERMS = 4 an iteration takes, from the start of its broadcast to the
-result word: the lane configuration and neighborhood prefetch (about 8 cycles),
-4,096 broadcast cycles plus at most one bubble per tile row (64), the lane
-drain before readout (12), the readout (2,112), the request path and entropy
-drain (about 15), and the search and result (about 24). That is about 4,219
-cycles plus readout, against the specification's limit of 4,250 cycles plus
-readout. The testbench measures it as the cycles between successive result
+An iteration takes, from the start of its broadcast to the result word: the
+lane configuration and neighborhood prefetch (about 8 cycles), 4,096 broadcast
+cycles plus at most one bubble per tile row (64), the lane drain before
+readout (12), the readout (2,816 at TERMS = 3), the request path and entropy
+drain (about 15), and the search and result (about 24). That is at most about
+4,219 cycles plus readout, against the specification's limit of 4,250 cycles
+plus readout. The neighborhood as built has no bubbles. The testbench measures it as the cycles between successive result
 words with ``res_ready`` high.
 
 Fixed latencies

@@ -10,3 +10,5 @@ place_top_3,2026-12-22,mir_engine,detailed placement,-1.026,-3.313,-0.548,,,3798
 place_top_4,2026-12-22,mir_engine,detailed placement,0.573,0.000,-0.543,,,379851.9,73.2,21157,scan_en and test_mode bounded by 20 ns in the flow; all checks pass; no global route yet
 place_lane_3,2026-12-22,mir_lane,detailed placement,1.303,0.000,-0.361,,,177891.0,52.1,10022,135 port registers fenced into the upper gap; all checks pass; no global route yet
 place_top_5,2026-12-22,mir_engine,detailed placement,0.674,0.000,-0.548,,,379300.3,73.2,21098,lane views from place_lane_3; all checks pass; no global route yet
+synth_top_terms2,2026-12-22,mir_engine,synthesis,,,,,,258424.2,,14013,TERMS = 2 with the lanes as black boxes; 13257 logic cells; 3232 registers
+synth_top_terms3,2026-12-22,mir_engine,synthesis,,,,,,280318.9,,15727,TERMS = 3 with the lanes as black boxes; 15000 logic cells; 3378 registers; chosen

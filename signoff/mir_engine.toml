@@ -4,9 +4,9 @@ design = "design.json"
 related_clocks = [["clk", "aclk"]]
 
 [files]
-synth = "build/flow/top/synth.v"
-def = "build/flow/top/final.def"
-gds = "build/flow/top/final.gds"
+synth = "build/flow/top/synth/mir_engine.v"
+def = "build/flow/top/final/mir_engine.def"
+gds = "build/flow/top/final/mir_engine.gds"
 
 [[mode]]
 name = "func"
@@ -25,7 +25,7 @@ name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 [[macro]]
 name = "mir_lane"
 lef = "build/flow/lane/views/mir_lane.lef"
-gds = "build/flow/lane/final.gds"
+gds = "build/flow/lane/final/mir_lane.gds"
 lib = { slow = "build/flow/lane/views/mir_lane_slow.lib", typical = "build/flow/lane/views/mir_lane_typ.lib", fast = "build/flow/lane/views/mir_lane_fast.lib" }
 
 [[inserted]]

@@ -3,9 +3,9 @@ include = "signoff/mir_lane.limits.toml"
 design = "designs/mir_lane.json"
 
 [files]
-synth = "build/flow/lane/synth.v"
-def = "build/flow/lane/final.def"
-gds = "build/flow/lane/final.gds"
+synth = "build/flow/lane/synth/mir_lane.v"
+def = "build/flow/lane/final/mir_lane.def"
+gds = "build/flow/lane/final/mir_lane.gds"
 
 [[mode]]
 name = "func"
@@ -23,7 +23,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 # Lane port budgets: 3.5 ns outside each way, against the lane's mean clock arrival
 [[timing.port]]
-name = ["bc_*", "cfg_*", "rq_*", "ro_*"]
+name = ["rst_n", "bc_*", "cfg_*", "rq_*", "ro_*", "scan_*"]
 modes = ["func"]
 input_ns = [0.0, 3.5]
 output_ns = [0.0, 3.5]
