@@ -8,6 +8,7 @@ LEVELS := mir_lane mir_engine
 CHECKS_CI := lock,design,bench,mutants
 
 -include flow/flow.mk
+-include checks/checks.mk
 
 .PHONY: test model-test cases cases-check bench early signoff clean
 

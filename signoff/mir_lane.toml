@@ -48,3 +48,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped in and stitched during layout; the RTL only declares their ports"
+
+[[allow]]
+what = "unread_input"
+names = ["bc_data[0]", "bc_data[1]", "bc_data[2]"]
+reason = "the broadcast word carries the whole 8-bit SEM pixel and the lane quantizes it to its top five bits"

@@ -1,0 +1,243 @@
+Whiting-MIR engine: project checks
+==================================
+
+The engine is signed off by the sign-off command at two levels, the lane
+``mir_lane`` and the top ``mir_engine``. Some targets of the specification lie
+outside what that command measures. It does not shift the scan chains or look
+for unknown outputs after reset, and it times the top with the timing views of
+the lanes rather than flat, so clock insertion and latencies across both
+levels go unmeasured. The checks below cover these, and they also prove the
+last netlist of the CI flow equal to the RTL.
+
+Each check is a make target. It prints its results as ``FIGURE name value``
+lines, ends with a line ``PASS`` or ``FAIL``, and exits non-zero on a miss. A
+missing input, a crash or an answer that can't be read is a failure. Work
+files go to ``build/checks``. The tools behind each step are listed in the
+tools page (Tools, section Steps and tools).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it checks
+     - Passes when
+   * - ``equiv-lane``
+     - the lane netlist after global placement and scan stitching against the
+       lane RTL
+     - the equivalence checker proves them equal
+   * - ``equiv-top``
+     - the synthesized top netlist against the top RTL, lanes as black boxes
+     - the equivalence checker proves them equal
+   * - ``scan-sim-lane``, ``scan-sim-top`` (``scan-sim``)
+     - a shift through all chains of the stitched lane and top
+     - each bit reaches ``scan_out`` after as many cycles as its chain has
+       flops
+   * - ``xprop-sim-rtl``, ``xprop-sim-netlist`` (``xprop-sim``)
+     - a four-state run of the top from X through both resets and idle
+     - no control output is unknown from the first reset on, and ready and
+       valid outputs are low in their reset
+   * - ``flat-timing``
+     - setup and hold of the top with the lane netlist linked into all four
+       lanes, on extracted parasitics
+     - no negative slack, all loaded nets annotated
+   * - ``clock-report``
+     - clock insertion and skew over both levels, the broadcast and readout
+       latencies, lane utilization and the channels between lanes
+     - all figures within the limits of the specification
+
+``make checks`` runs them all, and ``make checks-faults`` runs each check once
+on a faulty copy of its input (section Faulty inputs).
+
+Equivalence
+-----------
+
+``equiv-lane`` takes the netlist that the placement step leaves, after global
+placement, scan stitching, repair and detailed placement. It is written from
+the placed DEF. The reference is the lane RTL, as listed in the design
+description of the lane. The RTL declares the scan ports but ties ``scan_out``
+low, so the check holds ``scan_en`` at 0 and leaves ``scan_out`` out of both
+designs.
+
+``equiv-top`` takes the synthesized top netlist with the four lanes as black
+boxes, which are compared at their pins. The top has no scan at synthesis, so
+no input is held. Both clocks are named, and with two clocks the checker does
+not look for pulses on clocks and resets. Crossings are left to the sign-off
+crossing check.
+
+Registers are matched by function rather than by name, and the netlist may
+start in any state. Where the reference holds unknown values (an index past
+the end of an array), the netlist may take any value there. The checker runs
+in the real path of its folder with the inputs one folder below, because it
+refuses a path through a link. Only a proof passes. A difference, no answer
+within the budget (30 minutes for the lane, 60 for the top) or a run that does
+not start is a failure, and ``FIGURE equiv_LEVEL_exit`` gives the exit code of
+the checker.
+
+Scan shift
+----------
+
+The check first traces the chains in the netlist. A chain starts at
+``scan_in[i]``, passes through buffers and inverters to the scan input of the
+next scan flop, and ends at ``scan_out[i]``. Its length is the number of flops
+passed. Each scan flop must lie on one chain only, no flop may be without
+scan, and no chain may fork or stop early.
+
+The testbench then holds ``scan_en`` and ``test_mode`` at 1 and both resets
+inactive, runs ``clk`` and ``aclk`` together at the 40 ns shift period, and
+shifts all chains at once. Each chain gets a flush of zeros as long as the
+chain, a walking one, eight zeros and 0011 repeated over 64 bits. Inputs
+change after the falling edge and ``scan_out`` is sampled a quarter period
+before the rising edge. From cycle L on, where L is the chain length, the
+output must equal the input of L cycles before, inverted where the path
+inverts. The flush catches a chain that is too long, because its output is
+still unknown at cycle L, and the walking one catches a chain that is too
+short.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Netlist
+   * - lane
+     - 0 and 1
+     - the routed lane, or the placed lane before it is routed
+   * - top
+     - 0 to 7 through the lanes, 8 to 10 on ``clk``, 11 on ``aclk``
+     - the routed or placed top, with the lane netlist linked into each lane
+
+The simulation has no delays. Cells are modelled from their Liberty
+functions, with flops that update once the clock edge has settled through the
+tree, because the kit models lose bits behind a clock tree when nothing has a
+delay. The integrated clock gates get models written by hand. SRAM outputs
+are unknown, which shifting does not read. Each chain gives
+``FIGURE scan_LEVEL_chainN_length`` and a line with its verdict.
+
+Unknowns after reset
+--------------------
+
+The testbench ``tests/xprop/mir_engine_xprop_tb.sv`` starts the top with all
+registers, memories and resets unknown. Data inputs stay unknown throughout,
+and valid and ready inputs stay low. ``clk`` runs at 8.695 ns and ``aclk`` at
+half that rate with its rising edges on those of ``clk``. After four cycles
+both resets are asserted together at their minimum lengths (specification,
+section Minimum reset length), and 600 idle cycles follow. Then ``rst_n`` is
+asserted alone and ``aresetn`` alone, each followed by 600 idle cycles.
+
+From the falling edge one cycle after the first assertion on, the bench
+samples these outputs at each falling edge of ``clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Must be
+   * - ``sem_ready``, ``ref_ready``, ``res_valid``, ``s_axi_awready``,
+       ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready``,
+       ``s_axi_rvalid``, ``scan_out[11:0]``
+     - 0 or 1 at each sample
+   * - ``sem_ready``, ``ref_ready``, ``res_valid``
+     - 0 while ``rst_n`` is low
+   * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
+       ``s_axi_bvalid``, ``s_axi_rvalid``
+     - 0 while ``aresetn`` is low
+
+The bench runs twice. ``xprop-sim-rtl`` simulates the RTL with the SRAM and
+clock-gate models of the kit. ``xprop-sim-netlist`` simulates the synthesized
+top and lane netlists with cells from Liberty, where gates pass unknowns on
+more readily than RTL does. The assertions in the RTL are left out of both
+runs, because they fire on the unknown state before the first reset. The
+figures are the cycles checked, the unknown samples and the samples of an
+output that was busy in its reset.
+
+Flat timing
+-----------
+
+``flat-timing`` links the top netlist with the lane netlist in each of
+``u_lane0`` to ``u_lane3``, reads the parasitics of the top, and reads those of
+the lane once for each lane instance. It times the functional mode with the
+functional constraints of the top, in one session for each corner, as
+sign-off does: setup and hold at the slow corner, hold at the fast one. It
+reports the worst and total negative slack of each, and the worst paths
+through a pin of a lane instance, which are the paths that cross a lane
+boundary.
+
+Each level comes from the first of these that exists:
+
+#. its finished sign-off run (the exported netlist and the extracted
+   parasitics of each corner);
+#. the final folder of the flow (final netlist and corner parasitics);
+#. the placed DEF, with a netlist written from it and wire parasitics
+   estimated from the placement.
+
+A placed level is an estimate, and the check then fails whatever the slack,
+saying so. A placed top has no clock tree yet, so its clocks stay ideal for
+the slack figures. The check passes when all driven nets with a load have
+parasitics (tie cells aside), setup slack at the slow corner and hold slack at
+both corners are not negative, and no level is an estimate.
+
+Clocks, latencies and floorplan
+-------------------------------
+
+``clock-report`` reads the same two timing sessions. For the insertion they
+take the source latency and the derates off, propagate both clocks and record
+the latest arrival at the clock pin of each flop and each SRAM, in the top and
+in all four lanes. The report gives the least, largest and mean insertion of
+each clock, and the skew as the spread over the pins of both clocks together,
+because paths between ``clk`` and ``aclk`` are timed as synchronous paths.
+Both are held to the limits of the specification (section Clock tree) at both
+corners.
+
+The latencies are counted in the linked netlists, as the number of registers
+that a signal passes, entered only through their data pins:
+
+* broadcast, from the launch registers ``u_neigh/bc_data_q`` and
+  ``u_neigh/bc_valid_q`` to the input registers ``bc_data_q`` and
+  ``bc_valid_q`` of each lane (trunk station, lane station, lane input);
+* readout, from the read data of the histogram SRAMs of each lane to the
+  entropy input registers ``u_entropy/count_q`` of its two trials (read data
+  capture, lane output, top station, entropy input).
+
+All bits of all lanes must take the same number of cycles, within the limits
+of the specification (section Fixed latencies). A count other than the one in
+the plan is printed as a note.
+
+Lane utilization is the area of the cells and SRAMs in the lane DEF, fill
+aside, over the core. It must lie within three points of the figure in the
+specification (section Floorplan), as in the placement check. The channels
+are the gaps between neighbouring lane instances in the top DEF, with the lane
+width taken from its abstract, and must not exceed the channel width of the
+specification.
+
+Faulty inputs
+-------------
+
+Each check has a target that runs it on a faulty copy of its input. That
+target passes only when the check fails there, for the expected reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Faulty copy
+     - Failure expected
+   * - ``equiv-lane-fault``
+     - the placed lane netlist with its first ``sg13g2_nand2_1`` changed into
+       ``sg13g2_nor2_1``
+     - the netlists are not equivalent
+   * - ``scan-sim-fault``
+     - the lane netlist with two neighbouring flops in the middle of chain 0
+       exchanging their scan inputs, the chains expected as in the good
+       netlist
+     - chain 0 delivers its bits one cycle early
+   * - ``xprop-sim-fault``
+     - the result stream RTL with the reset of its valid register removed
+     - ``res_valid`` is unknown after reset
+   * - ``flat-timing-fault``
+     - the lane parasitics of both corners without the first inner net that
+       has a load
+     - that net is unannotated in all four lanes
+   * - ``clock-report-fault``
+     - the top netlist with the lane station register of broadcast bit 5 of
+       ``u_lane0`` bypassed
+     - that bit reaches ``u_lane0`` a cycle early, so the latencies disagree

@@ -1,0 +1,143 @@
+# Flat timing of mir_engine with the lane netlist linked into each lane, at one corner
+# Settings come from the environment: FLAT_CORNER, FLAT_LIBS, FLAT_NETLISTS,
+# FLAT_TOP_SPEF, FLAT_LANE_SPEF, FLAT_LANES, FLAT_SDC, FLAT_CLOCK_TREE and
+# FLAT_FIGURES.
+
+foreach lib $::env(FLAT_LIBS) {
+    read_liberty $lib
+}
+foreach netlist $::env(FLAT_NETLISTS) {
+    read_verilog $netlist
+}
+link_design -hier mir_engine
+
+# Parasitics
+# Each lane copy takes the lane's file under its own instance.
+read_spef $::env(FLAT_TOP_SPEF)
+foreach lane $::env(FLAT_LANES) {
+    read_spef -path $lane $::env(FLAT_LANE_SPEF)
+}
+
+# Constraints
+# The port budgets count from the mean clock arrival, which the constraints
+# measure when they are read, so the parasitics come first. A placed top has
+# no tree yet: its clocks stay ideal for the slack, and its budgets count
+# from the clock pin.
+set ::clock_tree_built $::env(FLAT_CLOCK_TREE)
+read_sdc $::env(FLAT_SDC)
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+set figures [open $::env(FLAT_FIGURES) w]
+puts $figures "corner $::env(FLAT_CORNER)"
+
+# Annotation
+# A driver counts only if its net has a load and is no tie cell: open SRAM
+# outputs, unused inputs and constants need no parasitics.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
+    error "the parasitic annotation report can't be read"
+}
+set unannotated {}
+foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+        continue
+    }
+    set driver [get_pins -quiet $name]
+    if {[llength $driver]} {
+        if {[string match sg13g2_tie* [get_property [get_cells -of_objects $driver] ref_name]]} {
+            continue
+        }
+    } else {
+        set driver [get_ports -quiet $name]
+    }
+    if {![llength $driver]} {
+        error "unannotated driver $name is not found"
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    set loads [expr {[llength $net] ? [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] : 0}]
+    if {$loads} {
+        lappend unannotated $name
+    }
+}
+puts "unannotated drivers with loads: [llength $unannotated] [lrange $unannotated 0 19]"
+puts $figures "unannotated_drivers [llength $unannotated]"
+
+# Slack
+puts $figures "setup_wns_ns [format %.3f [worst_slack -max]]"
+puts $figures "setup_tns_ns [format %.3f [total_negative_slack -max]]"
+puts $figures "hold_wns_ns [format %.3f [worst_slack -min]]"
+puts $figures "hold_tns_ns [format %.3f [total_negative_slack -min]]"
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+
+# Paths across the lane boundary
+# Every pin of a lane instance is a boundary pin, so a path through one of
+# them crosses between the top and that lane.
+set boundary {}
+foreach lane $::env(FLAT_LANES) {
+    foreach pin [get_pins $lane/*] {
+        if {[get_property $pin name] ni {clk}} {
+            lappend boundary $pin
+        }
+    }
+}
+puts $figures "boundary_pins [llength $boundary]"
+foreach {side name} {max setup min hold} {
+    with_output_to_variable paths {report_checks -path_delay $side -through $boundary -group_path_count 5 -endpoint_path_count 1 -format end}
+    puts $paths
+    set rows 0
+    foreach line [split $paths \n] {
+        if {[regexp {^(\S+)(?:\s+\(\S+\))?\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)(?:\s+\((?:VIOLATED|MET)\))?$} [string trim $line] -> endpoint required arrival slack]} {
+            puts $figures "crossing_${name}_path $slack $endpoint"
+            incr rows
+        }
+    }
+    if {!$rows} {
+        error "no $name path crosses a lane boundary, or the report can't be read"
+    }
+}
+report_checks -path_delay max -through $boundary
+report_checks -path_delay min -through $boundary
+
+# Clock insertion
+# The trees' own delays: source latency and derates are taken off. Every
+# flop and every SRAM clock pin counts, in the top and in each lane.
+set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [all_clocks]
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+set arrivals [open [file rootname $::env(FLAT_FIGURES)]_arrivals.txt w]
+foreach clock {clk aclk} {
+    set pins {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[string match sg13g2_s*df* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend pins $pin
+        }
+    }
+    foreach cell [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13*"] {
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            if {[regexp {^[AB]_CLK$} [get_property $pin name]] && [llength [get_property $pin clocks]]
+                && [get_property [lindex [get_property $pin clocks] 0] name] eq $clock} {
+                lappend pins $pin
+            }
+        }
+    }
+    set flops 0
+    set macros 0
+    foreach pin $pins {
+        set cell [get_property [get_cells -of_objects $pin] ref_name]
+        set arrival [get_property $pin arrival_max_rise]
+        puts $arrivals "$clock [get_full_name $pin] $cell $arrival"
+        if {[string match RM_* $cell]} {
+            incr macros
+        } else {
+            incr flops
+        }
+    }
+    puts $figures "clock_sinks $clock $flops $macros"
+}
+close $arrivals
+close $figures
