@@ -25,24 +25,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.695, "target_ns": 8.695},
-    {"port": "aclk", "period_ns": 17.39, "target_ns": 17.39}
+    {
+      "port": "clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "aclk",
+      "period_ns": 17.39,
+      "target_ns": 17.39
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "aresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "mir_engine_tb",
-    "files": ["tb/mir_engine_tb.sv"],
+    "files": [
+      "tb/mir_engine_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=one_bin +seed=2",
+      "+test=back_to_back +seed=3",
+      "+test=search +seed=4",
+      "+test=more_cases +seed=5",
+      "+test=backpressure +seed=6",
+      "+test=axi +seed=7",
+      "+test=core_reset +seed=8",
+      "+test=axi_reset +seed=9",
+      "+test=reset_sweep +seed=10"
+    ],
+    "defines": [
+      "FUNCTIONAL"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/mir_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_512x16_c2_bm_bist", "mir_lane"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_2P_512x16_c2_bm_bist",
+    "mir_lane"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/top/config.mk", "sdc": ["constraints/mir_engine.sdc"]},
-  "goal": {"figure": "iteration_cycles_less_readout", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/top/config.mk",
+    "sdc": [
+      "constraints/mir_engine.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "iteration_cycles_less_readout",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -10,8 +10,18 @@
     "rtl/mir_lane.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 8.695, "target_ns": 8.695}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "mir_engine_tb",
     "files": [
@@ -32,16 +42,46 @@
       "tb/mir_engine_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.u_lane0",
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=one_bin +seed=2",
+      "+test=back_to_back +seed=3",
+      "+test=search +seed=4",
+      "+test=more_cases +seed=5",
+      "+test=backpressure +seed=6",
+      "+test=axi +seed=7",
+      "+test=core_reset +seed=8",
+      "+test=axi_reset +seed=9",
+      "+test=reset_sweep +seed=10"
+    ],
+    "defines": [
+      "FUNCTIONAL"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/mir_model.py",
-  "macros": ["RM_IHPSG13_2P_512x16_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_512x16_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/lane/config.mk", "sdc": ["constraints/mir_lane.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/lane/config.mk",
+    "sdc": [
+      "constraints/mir_lane.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -170,6 +170,40 @@ def all_cases():
             origin=(21, 30), invert=False, noise=5,
         ),
     ]
+
+    # North and north-west moves, clamping below -48, 1/16-pixel steps
+    cases += [
+        textured_case("north_west", 0x5EED0101, (-22, -28), (0, 0), 16, 1, 8),
+        textured_case(
+            "north", 0x5EED0102, (3, -30), (0, 0), 16, 1, 4,
+            octaves=[(5, 10), (2, 6)], edges=[(2, 1, 90, 40)], invert=False,
+        ),
+        textured_case("negative_clamp", 0x5EED0103, (-40, -44), (-90, -70), 5, 20, 3),
+        textured_case(
+            "fine_steps", 0x5EED0104, (9, -13), (3, -5), 1, 1, 6,
+            octaves=[(3, 10), (1, 5)], noise=2,
+        ),
+    ]
+
+    # Uniform random tile and window
+    random = SplitMix(0x5EED0105)
+    tile = random.integers(0, 255, (model.TILE_SIZE, model.TILE_SIZE)).astype(np.uint8)
+    window = random.integers(0, 255, (model.WINDOW_SIZE, model.WINDOW_SIZE)).astype(np.uint8)
+    cases.append(Case("uniform_random", tile, window, (0, 0), 16, 1, 10))
+
+    # A second one-bin case, off the origin
+    tile = np.full((model.TILE_SIZE, model.TILE_SIZE), 17, dtype=np.uint8)
+    window = np.full((model.WINDOW_SIZE, model.WINDOW_SIZE), 233, dtype=np.uint8)
+    cases.append(Case("one_bin_b", tile, window, (8, -8), 8, 1, 3))
+
+    # Flat images, so all eight trials tie
+    random = SplitMix(0x5EED0106)
+    tile = np.full((model.TILE_SIZE, model.TILE_SIZE), 141, dtype=np.uint8)
+    window = random.integers(0, 255, (model.WINDOW_SIZE, model.WINDOW_SIZE)).astype(np.uint8)
+    cases.append(Case("flat_tile", tile, window, (0, 0), 16, 8, 4))
+    tile = random.integers(0, 255, (model.TILE_SIZE, model.TILE_SIZE)).astype(np.uint8)
+    window = np.full((model.WINDOW_SIZE, model.WINDOW_SIZE), 58, dtype=np.uint8)
+    cases.append(Case("flat_window", tile, window, (-16, 16), 16, 8, 4))
     return cases
 
 
