@@ -186,17 +186,21 @@ Addresses are byte addresses. Bits 1:0 of an address are ignored. Writes use
      - the core domain is in reset
 
 READY, BUSY and ADJUSTED come from the core through two-flop synchronizers, so
-they lag the core by two or three ``aclk`` cycles.
+they lag the core by two or three ``aclk`` cycles. The core returns to idle,
+and READY rises, only after the final result word has been taken. A core
+reset clears ADJUSTED.
 
-Responses: an access to an address above 0x14 gets ``SLVERR`` (reads return
-0). A write to ``ID`` or ``STATUS`` is ignored with ``OKAY``. A write of 1 to
+Responses: an access to a word above ``ITER`` (byte address 0x18 and up)
+gets ``SLVERR`` (reads return 0). A write to ``ID`` or ``STATUS`` is ignored with ``OKAY``. A write of 1 to
 ``CTRL.START`` while READY is 0 or START_PENDING is 1 gets ``SLVERR`` and has
 no effect. A write of 0 to ``CTRL`` is ignored with ``OKAY``.
 
-The slave takes a write when both the address and the data are valid, and
-answers on the write response channel in the next cycle; it takes no new write
-until the response is accepted. It takes a read when no read data is waiting
-and answers in the next cycle.
+The slave raises ``awready`` and ``wready`` together for one cycle in the
+cycle after it sees both ``awvalid`` and ``wvalid`` high, and raises ``bvalid``
+in the cycle after that. It takes no new write until the response is
+accepted. It raises ``arready`` for one cycle in the cycle after it sees
+``arvalid``, and ``rvalid`` in the cycle after that, and takes no new read
+until the read data is accepted. Every handshake output comes from a flop.
 
 Requests that meet
 ------------------
