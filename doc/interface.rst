@@ -79,6 +79,15 @@ edge where both are high, and a source keeps valid and data steady until then.
      - scan chains: 0 to 7 in the lanes (lane l has 2l and 2l + 1), 8 to 10
        on ``clk`` and 11 on ``aclk`` in the top
 
+Result timing
+-------------
+
+With ``res_ready`` held high, successive result words of one registration
+are exactly 4,140 + ceil(8,448 / TERMS) cycles of ``clk`` apart (6,956 at
+TERMS = 3). An iteration does not begin while its predecessor's word waits,
+so with ``res_ready`` low the next word comes that many cycles after the
+waiting word is taken.
+
 Lane ports
 ----------
 
