@@ -68,7 +68,8 @@
       "+test=axi +seed=7",
       "+test=core_reset +seed=8",
       "+test=axi_reset +seed=9",
-      "+test=reset_sweep +seed=10"
+      "+test=reset_sweep +seed=10",
+      "+test=reset_points +seed=11"
     ],
     "defines": [
       "FUNCTIONAL"

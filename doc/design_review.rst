@@ -101,8 +101,11 @@ this table was written.
        fail hold in the chip while the block signs off.
      - minor
      - The chip keeps the ``aclk`` pin edge within 0.3 ns of the ``clk`` pin
-       edge, and the constraints give ``aclk`` a source latency of -0.3 ns
-       early and +0.3 ns late. The integration notes state the bound.
+       edge, and the constraints add 0.3 ns to the setup and hold
+       uncertainty of every path between the two clocks. A source latency
+       range on ``aclk`` was tried first and dropped, because the timer also
+       charged it to paths that start and end on ``aclk`` (run
+       ``signoff_top_timing_1``). The integration notes state the bound.
      - sign-off timing in ``func`` at the slow and the fast corner
    * - R8
      - A 940 x 1,130 um lane leaves 219,700 um² for cells at 54%

@@ -34,8 +34,8 @@ aligned, so every rising edge of ``aclk`` falls on every other rising edge of
 ``clk``. Inside the block every path between the two clocks is timed as a
 synchronous path. This holds only if the chip keeps the ``aclk`` pin edge
 within 0.3 ns of the ``clk`` pin edge at the block's pins, and the block's
-constraints cover that offset with a source latency of -0.3 ns early and
-+0.3 ns late on ``aclk``. Both clock trees are built and balanced against each
+constraints cover that offset by adding 0.3 ns to the setup and hold
+uncertainty of every path between the two clocks. Both clock trees are built and balanced against each
 other inside the block. The block is timed with 0.26 ns of setup and 0.05 ns
 of hold uncertainty and 5% derates on cells and nets.
 

@@ -45,8 +45,10 @@ The chip divides the core clock by two to make ``aclk``, so every rising edge
 of ``aclk`` coincides with every other rising edge of ``clk``. Both clocks are
 created on their ports with a common origin and every path between them is
 timed as a synchronous path. The chip keeps the ``aclk`` pin edge within 0.3 ns
-of the ``clk`` pin edge, and the constraints give ``aclk`` a source latency of
--0.3 ns early and +0.3 ns late to cover it.
+of the ``clk`` pin edge, and the constraints add 0.3 ns to the setup and hold
+uncertainty of every path between the two clocks to cover it. A source latency
+range on ``aclk`` would also be charged to paths that start and end on
+``aclk``, where launch and capture see the same pin edge.
 
 In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clock pins run
 at 25 MHz from the tester. ``test_mode`` bypasses the reset synchronizers,

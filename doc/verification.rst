@@ -20,12 +20,20 @@ Checks
 Every run applies the same monitors from the first judged reset on. Before a
 reset has acted, nothing is judged, because memories and variables may start
 random. A run starts with both resets low, releases them for eight clk cycles
-and then asserts them again for the judged reset (``rst_n`` for 8 clk cycles,
-``aresetn`` for 8 ``aclk`` cycles). A simulator resets an asynchronous-reset
+and then asserts them again for the judged reset (``rst_n`` for 8 or 9 clk
+cycles, ``aresetn`` for 16 or 17). A simulator resets an asynchronous-reset
 flop only on a falling reset edge or on its own clock edge, so the second fall
 is needed to reach the flops behind a closed clock gate when the state starts
 random. The reset sweep instead starts with random traffic and both resets
 high.
+
+In every run but the sweep, the seed moves the release of each judged reset
+by one clk cycle. With an odd seed the first clk edge that sees ``rst_n`` high
+is also a rising ``aclk`` edge, and with an even seed it is not. With seeds 2,
+3, 6, 7 and 11 ``aresetn`` rises half a clk cycle before an ``aclk`` edge, and
+with the others one and a half. A register that toggles wrongly from reset
+shows only for one of these. In every run but the workload, each registration
+of a case is started 0 to 9 clk cycles after READY is seen, at random.
 
 .. list-table::
    :header-rows: 1
@@ -52,12 +60,14 @@ high.
        above 0x14, start accepted or refused as the test expects)
    * - ``status``
      - STATUS before, during and after each registration, right after a start
-       (START_PENDING), in core reset (CORE_RESET), and ADJUSTED against the
-       configuration rules
+       (START_PENDING), in core reset (CORE_RESET), ADJUSTED against the
+       configuration rules and clear after every core reset, and READY low
+       with BUSY high while a final word waits
    * - ``timing``
-     - for each result word, the cycles from the point where its iteration
-       could begin (both loads complete, or the previous word taken) to the
-       word lie between 4,096 plus readout and 4,250 plus readout
+     - word 1 of a registration comes 4,096 plus readout to 4,250 plus readout
+       cycles after both loads are complete, and every later word exactly
+       4,140 plus readout cycles after the previous word was taken, whether
+       ``res_ready`` was high or low
    * - ``reset``
      - ready and valid outputs low while a reset is low, READY after the
        clear pass, the outcome of each reset in the sweep
@@ -117,8 +127,10 @@ interface document that the run holds the design to.
    * - ``+test=backpressure +seed=6``
      - second
      - ``res_ready`` high 35% of the time, the first word held for longer
-       than an iteration, two more held briefly
-     - Search (a word waits and the next iteration does not begin)
+       than an iteration, two more held briefly, and the final word held for
+       60 cycles while STATUS is read
+     - Result timing, Search (a word waits and the next iteration does not
+       begin), Registers (READY)
    * - ``+test=axi +seed=7``
      - iter_limit, min_step
      - reset values, unmapped addresses, ignored writes, 160 random accesses
@@ -147,8 +159,24 @@ interface document that the run holds the design to.
        cycles after a start write and in 12 clk cycles around the status
        transfer at the end of the clear pass, then a full registration
      - Minimum reset length, Start and status between the clocks
+   * - ``+test=reset_points +seed=11``
+     - dark window, iter_limit
+     - 18 registrations of the dark window, each with word 1 taken and then
+       a core reset in iteration 2 at 1, 3, 8 or 30 cycles after word 1, at
+       four points of the marginal part of readout, or at 1 to 10 cycles
+       before word 2 is due (search decision and result load), each followed
+       by the next registration's word 1, then two full registrations
+     - Resets, Readout, Search, Result timing
 
-The runs take about 7 s together in Verilator on one core.
+The dark window is made by the testbench. Its window is all zeros, so every
+reference sample falls in bin 0 and all eight trials tie, and its tile is
+random from the seed. Word 1 moves one step east, and word 2 halves the step
+and ends at the iteration limit of 2, both with the score that the bench
+computes from the tile's histogram (SHIFT 0, STEP 0x0110, ITER 2). A trial
+that loses a single count, even that of the first pixel, scores higher and
+takes the lead.
+
+The runs take about 7.5 s together in Verilator on one core.
 
 In the sweep, a start that meets an AXI reset alone must be dropped at clk
 offset 0 and standing from offset 12 on, with no drop after a commit. A
@@ -191,10 +219,94 @@ Not checked
 * Addresses 0x15 to 0x17. The interface document ignores address bits 1:0 but
   also answers ``SLVERR`` above 0x14, so these three addresses have no single
   expected answer.
-* STATUS.ADJUSTED between a core reset and the next commit, which the
-  specification does not settle.
-* READY while the final word of a registration still waits. The specification
-  does not say whether the sequencer returns to idle when the word is sent or
-  when it is taken.
 * The exact cycle of READY. It lags the core through two-flop synchronizers,
   so the bench accepts READY from 520 to 580 clk cycles after ``rst_n`` rises.
+
+Surviving mutants
+-----------------
+
+The sign-off mutates the RTL and runs every run on each mutant. With the runs
+above it catches 26 of 30 mutants of the general draw and 16 of 20 of the
+control draw at the top, and 25 of 30 and 14 of 20 at the lane, which is
+tested as the four lanes of the top. No sequence at the ports of
+``mir_engine`` in functional mode shows the survivors below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - Mutant
+     - Reason
+   * - top
+     - 7, 15, 104
+     - clock enable of ``u_lane2.u_interp0`` or ``u_lane1.u_marg1`` stuck
+       at 1, test input of the gate of ``u_lane2.u_hist1`` stuck at 1
+     - The gate stays open. The registers behind it also load in idle
+       cycles, but every valid bit still follows its input and nothing is
+       used without its valid bit, so only power changes.
+   * - top
+     - 105
+     - hold counter of the search clock enable, bit 1 inverted at the
+       decrement
+     - The counter never reaches 1, so the search clock stays enabled after
+       the first pass. The search holds its state while idle.
+   * - top
+     - 91
+     - hold counter of the accumulation clock enable, bit 1 inverted where
+       it is read
+     - The counter runs 6, 7, 4, 1 instead of 4, 3, 2, 1, so the enable still
+       falls on the fourth cycle after done.
+   * - top
+     - 22
+     - bit 2 of the live iteration limit inverted at its input
+     - The bit is loaded inverted at the commit and then toggles every
+       cycle. The search reads the limit only two cycles after the commit,
+       when the bit is right again.
+   * - top
+     - 30
+     - readout guard timer loaded with 1 instead of 0
+     - The guard is one cycle shorter, but the entropy unit's done flag is
+       already cleared at the end of the first guard cycle.
+   * - top, lane
+     - 94 (top), 108 (lane)
+     - ``test_mode`` dropped from the port A enable of a histogram macro
+     - Only test mode differs. Every functional run holds ``test_mode`` low,
+       and the specification defines no port behaviour in test mode.
+   * - lane
+     - 6, 95
+     - ``scan_en`` dropped from the test input of the clock gates, or the
+       test input stuck at 0
+     - Only scan shift differs.
+   * - lane
+     - 11, 25, 100, 107
+     - clock enable of ``u_marg0``, ``u_marg1`` or ``u_hist1`` held on, test
+       input of the gate of ``u_marg0`` inverted
+     - The gate stays open in functional mode, which only adds power.
+   * - lane
+     - 2
+     - port B enable of a histogram macro held high
+     - The write enable still gates every write and port B never reads, so
+       only idle pins change.
+   * - lane
+     - 28
+     - ``u_interp1.bin`` without reset
+     - The register is written on the interpolator's first clock after
+       reset, two cycles before its valid bit rises.
+   * - lane
+     - 103
+     - ``u_hist1.capture_valid_q`` without reset
+     - A stale valid bit only sets forwarding flags during the clear pass,
+       which writes zero to every word while no read is in flight.
+   * - lane
+     - 105
+     - ``u_readout0.capture_valid_q`` without reset
+     - The lane raises ``ro_valid`` for one cycle two cycles after its reset
+       ends. The top's lane stations are behind a clock gate that stays
+       closed until the first accumulation, so the item never reaches the
+       entropy unit. Only the lane's own ports show it, and the testbench
+       reaches the lane only through the top.
+
+Five of the lane's general draw (2, 6, 11, 25 and 28) are in this table, so
+the testbench can catch at most 25 of 30 (83%) there, below the sign-off's
+bar of 85%. The lane's mutant check is not met.
