@@ -10,8 +10,8 @@ hazards), recomputed the budgets, and kept only the faults that it could show
 with a failing case. Every fault in the table below was fixed before design
 work began. The last column names the run or check that must show the case
 fixed. A bench run is a run of the top-level testbench, and sign-off checks
-are named as the sign-off command names them. None of these had been run when
-this table was written.
+are named as the sign-off command names them. The state of each covering run
+is in the README and in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +65,7 @@ this table was written.
        rounded down to a power of two from 1 to 16, the shift is clamped to
        ±48 and rounded toward zero to a multiple of the step, and any change
        sets ``STATUS.ADJUSTED`` and reason bit 4 of every result word.
-     - bench run search_limits (out-of-range and misaligned start values,
+     - bench run search (out-of-range and misaligned start values,
        checked against the model)
    * - R4
      - A trial at offset +16 has integer part +1 and fraction 0, so an
@@ -76,7 +76,7 @@ this table was written.
      - The interpolation base is -1 for an offset of zero or less and 0
        otherwise. The fraction then runs from 0 to 16 (5 bits) and a weight
        product reaches 256 (9 bits).
-     - bench runs workload and search_limits (iterations at step 16 with
+     - bench runs workload and search (iterations at step 16 with
        trials at exactly ±16, checked against the model)
    * - R5
      - A 44-bit score does not fit into the 64-bit result word beside the
@@ -218,7 +218,8 @@ below.
        opens a load phase that takes one full tile and one full window, and
        no stream is ready outside it. Since no start is accepted before the
        clear pass ends, nothing loads during the clear pass.
-     - bench runs stream_misuse, back_to_back and core_reset
+     - bench runs back_to_back (beats offered before the start and beyond a
+       full tile and window) and core_reset
 
 Cases that held
 ---------------

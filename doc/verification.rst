@@ -310,3 +310,87 @@ tested as the four lanes of the top. No sequence at the ports of
 Five of the lane's general draw (2, 6, 11, 25 and 28) are in this table, so
 the testbench can catch at most 25 of 30 (83%) there, below the sign-off's
 bar of 85%. The lane's mutant check is not met.
+
+Lane testbench
+--------------
+
+The lane has a testbench of its own, ``mir_lane_tb``, which drives one
+``mir_lane`` (instance ``dut``) through its ports. It catches faults that
+show only at the lane's own ports, such as a valid bit raised after a reset or
+a single wrong count that never changes a result word. The sign-off runs it
+as an extra bench of the lane, with the kit's two-port SRAM model.
+
+Inputs change at the falling ``clk`` edge and the outputs are judged a tenth
+of a period before the rising edge. A request counts in cycle t when
+``rq_valid`` is high before the rising edge that ends cycle t, and its item
+must then be on ``ro_valid`` and ``ro_dataK`` in cycle t + 5. ``ro_valid``
+is judged in every cycle and must be low while ``rst_n`` is low and in every
+cycle that no accepted request is due. The clear pass is taken as the first
+512 rising edges that see ``rst_n`` high, so the 513th edge is the first one
+that may take a word or a request.
+
+Expected counts are computed in the testbench itself, from the interpolation
+and quantization rules of the specification. Each accepted word adds one to
+joint bin 32 sem5 + ref5 and to marginal bin ref5 of both trials, each
+accepted request returns and clears the trial's next item, and a reset clears
+every count and both item counters. A word taken with ``test_mode`` high
+changes no joint bin. Its marginal bin is left unjudged until it has been
+read once, because the marginal counters are flops and the specification
+lets them count. The stimulus keeps at least 10 idle cycles between the last
+word and the first request and never lets a count pass 4,096. Pixels come from
+random tiles and windows (noise, gradients or flat blocks) at a random
+neighborhood center, or from words drawn at random.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs
+     - What the run does
+     - Check groups
+   * - ``+test=accumulate +seed=1``
+     - eight full images at offsets that include -16, 0 and +16 on each axis
+       and mixed ones, then 3,000 random words twice, each followed by a whole
+       readout of both trials
+     - ``image``
+   * - ``+test=one_bin +seed=2``, ``+seed=8``
+     - 4,096 words on one bin back to back and with gaps, repeats of one word
+       1 to 4 cycles apart with idle cycles or other bins between, and long
+       runs drawn from two to four words
+     - ``storm``
+   * - ``+test=reset_points +seed=3``, ``+seed=7``
+     - resets at random points of accumulation, at joint items 0, 1, 511,
+       1,022 and 1,023 and marginal items 1,024 to 1,055 with requests still
+       in flight, and inside the clear pass, each followed by a checked round
+     - ``reset``
+   * - ``+test=clear_pass +seed=4``
+     - garbage words and requests through the whole pass, a readout from the
+       first accepted cycle that must return zeros, words and requests on the
+       last two ignored and the first accepted edges
+     - ``clear_pass``
+   * - ``+test=test_mode +seed=5``
+     - words in test mode with ``scan_en`` low, high and toggling, with
+       ``scan_in`` random, then a readout that must show only the functional
+       counts, a reset and a full checked round
+     - ``test_mode``, ``after_test``
+   * - ``+test=requests +seed=6``
+     - requests for one trial only, alternating, both at once and in random
+       bursts and gaps, reads through the wrap from item 1,055 to item 0 with
+       new counts waiting there, and single requests far apart
+     - ``requests``
+
+Every run also checks the ``ro_valid`` group and has a watchdog (the ``run``
+group, 400,000 cycles by default, ``+watchdog=N``). Each run prints one
+``CHECK`` line per group, a ``SUMMARY`` line, and ``BENCH PASS`` only when
+nothing failed. The tenth failure ends the run. The eight runs take about 1.2 s
+together in the simulator on one core.
+
+Each group was seen to fail on a copy of the testbench with a corrupted
+expectation: a joint or marginal count one too high (every item group), a
+latency of 4 (``ro_valid``), a clear pass of 511 cycles (``clear_pass``),
+test-mode words counted in the joint bins (``test_mode``), counts kept over a
+reset (``reset``), and a watchdog of 2,000 cycles (``run``).
+
+``scan_out`` is not checked. With ``scan_en`` high the run relies on the RTL,
+in which the chains are not yet stitched. On a netlist the shift would load
+``scan_in`` into the item counters, so the ``test_mode`` run is meant for the
+RTL only.

@@ -53,3 +53,19 @@ reason = "scan chains are swapped in and stitched during layout; the RTL only de
 what = "unread_input"
 names = ["bc_data[0]", "bc_data[1]", "bc_data[2]"]
 reason = "the broadcast word carries the whole 8-bit SEM pixel and the lane quantizes it to its top five bits"
+
+# Port-level testbench of the lane on its own
+[[extra_bench]]
+top = "mir_lane_tb"
+files = ["tb/mir_lane_tb.sv"]
+defines = ["FUNCTIONAL"]
+plusargs = [
+  "+test=accumulate +seed=1",
+  "+test=one_bin +seed=2",
+  "+test=reset_points +seed=3",
+  "+test=clear_pass +seed=4",
+  "+test=test_mode +seed=5",
+  "+test=requests +seed=6",
+  "+test=reset_points +seed=7",
+  "+test=one_bin +seed=8",
+]
