@@ -12,12 +12,18 @@ set axi_period [expr {$sdc_mode eq "shift" ? 40.0 : 2 * $core_period}]
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name aclk -period $axi_period -waveform [list 0 [expr {$axi_period / 2}]] [get_ports aclk]
 
-# The chip keeps the aclk pin edge within 0.3 ns of the clk pin edge.
-set_clock_latency -source -early -0.3 [get_clocks aclk]
-set_clock_latency -source -late 0.3 [get_clocks aclk]
-
 set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# The chip keeps the aclk pin edge within 0.3 ns of the clk pin edge, so that
+# skew is added to the uncertainty of every path between the two clocks. It is
+# not a source latency range on aclk: the timer would then charge it to paths
+# that start and end on aclk as well, the AXI ports among them, where launch
+# and capture see the same pin edge and nothing of the range is credited back.
+foreach {from to} {clk aclk aclk clk} {
+    set_clock_uncertainty -setup [expr {0.26 + 0.3}] -from [get_clocks $from] -to [get_clocks $to]
+    set_clock_uncertainty -hold [expr {0.05 + 0.3}] -from [get_clocks $from] -to [get_clocks $to]
+}
 
 # Derates
 set_timing_derate -early -cell_delay 0.95

@@ -1,4 +1,4 @@
-# Synthesis and physical flow of mir_lane and mir_engine, through global placement
+# Synthesis and physical flow of mir_lane and mir_engine
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 flow_default_goal := $(.DEFAULT_GOAL)
@@ -36,7 +36,7 @@ LANE_RESULTS = $(LANE_BUILD)/results/ihp-sg13g2/lane/base
 TOP_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/top/base
 
 .PHONY: synth-lane synth-top floorplan-lane floorplan-top place-lane place-top check-lane check-top
-.PHONY: lane-views early-lane FORCE
+.PHONY: route-lane route-top final-lane final-top lane-views early-lane FORCE
 FORCE:
 
 # Synthesis
@@ -120,16 +120,107 @@ floorplan-top: $(TOP_BUILD)/stamps/2_4_floorplan_pdn
 place-lane: check-lane
 place-top: check-top
 
-# Lane views for the top, one corner a session
-# For now they come from the placed lane.
-VIEW_LIBS_slow = $(SLOW_STDCELL_LIB) $(SRAM_DIR)/lib/$(LANE_SRAM)_slow_1p08V_125C.lib
-VIEW_LIBS_fast = $(FAST_STDCELL_LIB) $(SRAM_DIR)/lib/$(LANE_SRAM)_fast_1p32V_m55C.lib
-VIEW_LIBS_typ = $(TYP_STDCELL_LIB) $(SRAM_DIR)/lib/$(LANE_SRAM)_typ_1p20V_25C.lib
+# Libraries of each level at each corner
+LANE_LIBS_slow = $(SLOW_STDCELL_LIB) $(SRAM_DIR)/lib/$(LANE_SRAM)_slow_1p08V_125C.lib
+LANE_LIBS_fast = $(FAST_STDCELL_LIB) $(SRAM_DIR)/lib/$(LANE_SRAM)_fast_1p32V_m55C.lib
+LANE_LIBS_typ = $(TYP_STDCELL_LIB) $(SRAM_DIR)/lib/$(LANE_SRAM)_typ_1p20V_25C.lib
+TOP_LIBS_slow = $(SLOW_STDCELL_LIB) $(SRAM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib $(LANE_BUILD)/views/mir_lane_slow.lib
+TOP_LIBS_fast = $(FAST_STDCELL_LIB) $(SRAM_DIR)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib $(LANE_BUILD)/views/mir_lane_fast.lib
+TOP_LIBS_typ = $(TYP_STDCELL_LIB) $(SRAM_DIR)/lib/$(TOP_SRAM)_typ_1p20V_25C.lib $(LANE_BUILD)/views/mir_lane_typ.lib
 
+# Corner parasitics
+# The kit's extraction rules are nominal. The slow and fast corners scale the
+# extracted capacitance by +12% and -12%, the spread of the kit's other rule
+# sets, as sign-off does.
+CAPACITANCE_slow = 1.12
+CAPACITANCE_typ = 1
+CAPACITANCE_fast = 0.88
+
+# Clock tree, routing and final layout
+# The stock flow's steps after placement, grouped so that each stamp covers
+# the settings file that its steps read. The final step streams the GDS from
+# the final DEF in the results folder, whose technology file finds the LEFs
+# from there. Pin shapes stream to the kit's pin datatype (2) over the drawn
+# metal (0), with labels on 25. The step then copies the DEF, GDS, netlist
+# and corner parasitics into the level's final folder, where sign-off and the
+# top read them, and reports the figures of each corner.
+
+# $(1) level in capitals, $(2) level's folder in flow/
+define route_steps
+$$($(1)_BUILD)/stamps/4_cts: $$($(1)_BUILD)/stamps/3_5_place_dp FORCE
+	$$(STAGE) $$@ '$$< $$(addprefix $$(PROJECT_ROOT)/flow/,$(2)/cts.mk cts_repair.tcl) $$(TOOLS_DIR)/layout.mk \
+	    $$(wildcard $$(PROJECT_ROOT)/flow/$(2)/clock_balance.tcl)' \
+	    '$$(TOOL_VERSIONS)' $$(ORFS_$(1)) do-cts
+
+$$($(1)_BUILD)/stamps/5_1_grt: $$($(1)_BUILD)/stamps/4_cts FORCE
+	$$(STAGE) $$@ '$$< $$(addprefix $$(PROJECT_ROOT)/flow/,$(2)/route.mk $(2)/global_route.tcl diodes.tcl)' \
+	    '$$(TOOL_VERSIONS)' $$(ORFS_$(1)) do-5_1_grt
+
+$$($(1)_BUILD)/stamps/5_2_route: $$($(1)_BUILD)/stamps/5_1_grt FORCE
+	$$(STAGE) $$@ '$$<' '$$(TOOL_VERSIONS)' \
+	    $$(ORFS_$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$$($(1)_BUILD)/stamps/6_final: $$($(1)_BUILD)/stamps/5_2_route FORCE
+	$$(STAGE) $$@ '$$< $$(PROJECT_ROOT)/flow/figures.tcl' '$$(TOOL_VERSIONS)' \
+	    $$(MAKE) -f $$(PROJECT_ROOT)/flow/flow.mk $(2)-final
+endef
+
+$(eval $(call route_steps,LANE,lane))
+$(eval $(call route_steps,TOP,top))
+
+route-lane: $(LANE_BUILD)/stamps/5_2_route
+route-top: $(TOP_BUILD)/stamps/5_2_route
+final-lane: $(LANE_BUILD)/stamps/6_final
+final-top: $(TOP_BUILD)/stamps/6_final
+
+.PHONY: lane-final top-final
+lane-final top-final: %-final:
+	$(ORFS_$(call upper,$*)) do-finish do-gds
+	mkdir -p $(FLOW_BUILD)/$*/final
+	for suffix in def v gds; do \
+	    cp $(call results,$*)/6_final.$$suffix $(FLOW_BUILD)/$*/final/$(design_$*).$$suffix || exit 1; \
+	done
+	$(foreach corner,slow typ fast,sed -e 's/^\*C_UNIT 1 PF/*C_UNIT $(CAPACITANCE_$(corner)) PF/' \
+	    $(call results,$*)/6_final.spef > $(FLOW_BUILD)/$*/final/$(design_$*)_$(corner).spef;)
+	for corner in slow fast; do \
+	    FIGURES_CORNER=$$corner \
+	    FIGURES_SPEF=$(FLOW_BUILD)/$*/final/$(design_$*)_$$corner.spef \
+	    FIGURES_DB=$(call results,$*)/6_final.odb FIGURES_SDC=$(PROJECT_ROOT)/constraints/$(design_$*).sdc \
+	    FIGURES_REPORT=$(FLOW_BUILD)/$*/final/figures_$$corner.rpt \
+	    $(call run_pnr_tcl,$(PROJECT_ROOT)/flow/figures.tcl,$(FLOW_BUILD)/$*/final/figures_$$corner.log) || exit 1; \
+	done
+	cat $(FLOW_BUILD)/$*/final/figures_slow.rpt $(FLOW_BUILD)/$*/final/figures_fast.rpt
+
+lane-final: export FIGURES_LIBS_slow = $(LANE_LIBS_slow)
+lane-final: export FIGURES_LIBS_fast = $(LANE_LIBS_fast)
+top-final: export FIGURES_LIBS_slow = $(TOP_LIBS_slow)
+top-final: export FIGURES_LIBS_fast = $(TOP_LIBS_fast)
+
+results = $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
+
+# Pictures of the routed levels
+# OpenROAD draws them from the final DEF, without a display, and ImageMagick
+# cuts them to 64 colours, which keeps a picture under 200 kB.
+OPENROAD ?= openroad
+CONVERT ?= convert
+LANE_LEFS = $(TECH_LEF_FILE) $(STDCELL_LEF) $(SRAM_DIR)/lef/$(LANE_SRAM).lef
+TOP_LEFS = $(TECH_LEF_FILE) $(STDCELL_LEF) $(SRAM_DIR)/lef/$(TOP_SRAM).lef $(LANE_BUILD)/views/mir_lane.lef
+
+.PHONY: picture-lane picture-top
+picture-lane picture-top: picture-%: $(FLOW_BUILD)/%/stamps/6_final
+	mkdir -p $(PROJECT_ROOT)/doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$($(call upper,$*)_LEFS)' \
+	PICTURE_DEF=$(FLOW_BUILD)/$*/final/$(design_$*).def PICTURE_PNG=$(PROJECT_ROOT)/doc/images/$(design_$*).png \
+	$(OPENROAD) -no_init -threads $(THREADS) -exit $(PROJECT_ROOT)/flow/picture.tcl > $(FLOW_BUILD)/$*/final/picture.log 2>&1 \
+	    || (tail -20 $(FLOW_BUILD)/$*/final/picture.log; exit 1)
+	$(CONVERT) $(PROJECT_ROOT)/doc/images/$(design_$*).png -colors 64 PNG8:$(PROJECT_ROOT)/doc/images/$(design_$*).png
+
+# Lane views for the top, one corner a session
+# They come from the routed lane and its corner parasitics.
 lane-views: $(LANE_BUILD)/stamps/views
 
-$(LANE_BUILD)/stamps/views: $(LANE_BUILD)/stamps/3_5_place_dp FORCE
-	$(STAGE) $@ '$< $(PROJECT_ROOT)/flow/views.tcl' '$(TOOL_VERSIONS)' \
+$(LANE_BUILD)/stamps/views: $(LANE_BUILD)/stamps/6_final FORCE
+	$(STAGE) $@ '$< $(PROJECT_ROOT)/flow/views.tcl $(PROJECT_ROOT)/constraints/mir_lane.sdc' '$(TOOL_VERSIONS)' \
 	    $(MAKE) -f $(PROJECT_ROOT)/flow/flow.mk lane-view-corners
 
 .PHONY: lane-view-corners lane-view-slow lane-view-fast lane-view-typ
@@ -137,8 +228,9 @@ lane-view-corners: lane-view-slow lane-view-fast lane-view-typ
 
 lane-view-slow lane-view-fast lane-view-typ: lane-view-%:
 	mkdir -p $(LANE_BUILD)/views
-	VIEW_CORNER=$* VIEW_LIBS='$(VIEW_LIBS_$*)' VIEW_DB=$(LANE_RESULTS)/3_place.odb \
-	VIEW_SDC=$(PROJECT_ROOT)/constraints/mir_lane.sdc VIEW_RC=$(PLATFORM_DIR)/setRC.tcl VIEW_DIR=$(LANE_BUILD)/views \
+	VIEW_CORNER=$* VIEW_LIBS='$(LANE_LIBS_$*)' VIEW_DB=$(LANE_RESULTS)/6_final.odb \
+	VIEW_SPEF=$(LANE_BUILD)/final/mir_lane_$*.spef VIEW_SDC=$(PROJECT_ROOT)/constraints/mir_lane.sdc \
+	VIEW_DIR=$(LANE_BUILD)/views \
 	$(call run_pnr_tcl,$(PROJECT_ROOT)/flow/views.tcl,$(LANE_BUILD)/views/$*.log)
 
 # Checks on a placed level

@@ -12,3 +12,17 @@ place_lane_3,2026-12-22,mir_lane,detailed placement,1.303,0.000,-0.361,,,177891.
 place_top_5,2026-12-22,mir_engine,detailed placement,0.674,0.000,-0.548,,,379300.3,73.2,21098,lane views from place_lane_3; all checks pass; no global route yet
 synth_top_terms2,2026-12-22,mir_engine,synthesis,,,,,,258424.2,,14013,TERMS = 2 with the lanes as black boxes; 13257 logic cells; 3232 registers
 synth_top_terms3,2026-12-22,mir_engine,synthesis,,,,,,280318.9,,15727,TERMS = 3 with the lanes as black boxes; 15000 logic cells; 3378 registers; chosen
+route_lane_1,2026-12-22,mir_lane,clock tree,1.005,0.000,0.101,,,,,,tree without a skew bound: latency 0.77 to 2.11 ns and 1.34 ns of skew; slacks on placement estimates after repair; global route stopped on a script error
+route_lane_2,2026-12-22,mir_lane,final,1.42,0.000,,234,0,187131.8,53.0,10918,tree bounded to 0.2 ns of skew; port buffers stood outside the port register fence 240 um below the pins; 234 tracks over the adjusted capacity on 128 gcell edges at the upper gap's mouth; slack from the final report on nominal extraction
+route_lane_3,2026-12-22,mir_lane,final,1.213,0.000,0.026,0,0,186935.8,53.0,10701,fence stops 8 rows under the pins and the port buffers stand there; slacks extracted at slow (setup) and fast (hold) with 1.12 and 0.88 of the capacitance; 109 port diodes
+signoff_lane_1,2026-12-22,mir_lane,sign-off,1.242,,0.032,,0,186936,,,whole run of route_lane_3: FAIL; drc lvs routing antenna equiv rtl and timing pass; bench coverage mutants gatesim power and ir failed on a testbench that was being changed; structure fails on 3 unread inputs bc_data[2:0]
+signoff_lane_2,2026-12-22,mir_lane,sign-off,1.242,,0.032,,,186936,,,whole run of route_lane_3 stopped during drc because the lane was rebuilt under it; bench gatesim power ir rtl and timing passed; coverage 69.9% of lines and mutants 80% failed; not counted
+route_lane_4,2026-12-23,mir_lane,final,1.493,0.000,0.071,0,0,185607.7,53.1,10735,core stops one row under the north edge so that the abstract's blockage ends at the pins; tree latency 0.97 to 1.15 ns; slacks extracted at slow (setup) and fast (hold)
+signoff_lane_3,2026-12-23,mir_lane,sign-off,1.486,,0.068,,0,185607.7,53.1,10735,whole run of route_lane_4: FAIL on mutants (80% against 85%) and on a pending row for structure that nothing failed under any more; drc lvs routing antenna ir (0.085%) power (11.29 mW) timing and equivalence pass
+route_top_1,2026-12-23,mir_engine,global route,,,,,,,,,tree built each clock alone: aclk registers at 0.31 ns against 3.23 ns for clk and 725 hold buffers; global route stopped in pin access with no access to 572 lane pins under the lane abstract's blockage
+route_top_2,2026-12-23,mir_engine,detailed route,,,,1,0,,,,aclk delayed by 27 buffers to clk's mean arrival; lane core one row under its north edge; routed clean; the GDS merge stopped without the lane's GDS
+route_top_3,2026-12-23,mir_engine,final,0.576,0.000,0.089,1,0,388742.5,73.3,22051,lane GDS in the merge; 1387 hold buffers; slacks extracted at slow (setup) and fast (hold); utilization counts the lanes as macros
+signoff_top_timing_1,2026-12-23,mir_engine,sign-off timing,0.708,,-0.435,,,,,,timing checks of route_top_3 only: output hold misses at 42 of 120 AXI outputs (s_axi_rdata[29] worst) from the aclk source latency range
+route_top_4,2026-12-23,mir_engine,final,0.401,0.000,0.033,3,0,380408.9,73.2,21804,pin skew between clk and aclk as uncertainty between the clocks in place of an aclk source latency range; 21 aclk balance buffers; 774 hold buffers
+signoff_top_timing_2,2026-12-23,mir_engine,sign-off timing,0.529,,0.046,,,,,,timing checks of route_top_4 only: slack clocks electrical sdc constrained and exceptions pass; clk mean arrival 2.91 ns and aclk 2.97 ns at slow
+signoff_lane_4,2026-12-23,mir_lane,sign-off,1.486,,0.068,,0,185607.7,53.1,10735,whole run of route_lane_4: OPEN; 27 checks pass; mutants open at 80% against 85%; ir 0.085%; power 11.29 mW; clock latency 1.08 ns and skew 0.13 ns at slow

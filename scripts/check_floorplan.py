@@ -121,7 +121,7 @@ def on_grid(value, grid):
 def check_utilization(report, design, masters, level, plan):
     x0, y0, x1, y1 = design["die"]
     inset = plan.get("core_inset", 0.0)
-    core = (x1 - x0 - 2 * inset) * (y1 - y0)
+    core = (x1 - x0 - 2 * inset) * (plan.get("core_top", y1) - y0)
     area = 0.0
     for component in design["components"].values():
         width, height = masters[component["master"]]["size"]

@@ -55,6 +55,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_FLOW)/scan_stitch.tcl
 export SCAN_CHAINS = clk:0 clk:1
 
-# Finishing
-# Decap cells are left out of the fill because they break the kit's Metal1 rule.
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# Clock tree, routing and finishing
+include $(LEVEL_FLOW)/lane/cts.mk
+include $(LEVEL_FLOW)/lane/route.mk
+include $(PROJECT_ROOT)/tools/layout.mk

@@ -2,6 +2,9 @@
 # Every lane port is registered at the port gap. The registers that a port
 # reaches through buffers alone are fenced into the upper gap, between the
 # trial 1 macros and their keep-outs, so their wires to the pins stay short.
+# The fence stops a few rows under the pins: the placer keeps every other cell
+# out of it, and the port buffers and diodes, which come later, must stand
+# between the pins and the registers.
 source $::env(FLOW_BUILD)/floorplan/sizes.tcl
 set block [ord::get_db_block]
 
@@ -58,11 +61,13 @@ foreach bterm [$block getBTerms] {
 }
 set registers [lsort -unique $registers]
 
-# The fence spans the gap above the trial 1 macros' southern keep-out.
+# The fence spans the gap above the trial 1 macros' southern keep-out, up to
+# the strip of rows under the pins.
 set halo $::floorplan(lane,macro_halo)
 set north_y [lindex [dict get $::floorplan(lane,macros) trial1_west] 1]
 set fence [list [expr {$::floorplan(lane,gap_west) + $halo}] [expr {$north_y - $halo}] \
-               [expr {$::floorplan(lane,gap_east) - $halo}] $::floorplan(lane,height)]
+               [expr {$::floorplan(lane,gap_east) - $halo}] \
+               [expr {$::floorplan(lane,height) - $::floorplan(lane,port_buffer_strip)}]]
 set region [odb::dbRegion_create $block port_registers]
 odb::dbBox_create $region {*}[lmap value $fence {ord::microns_to_dbu $value}]
 $region setRegionType INCLUSIVE

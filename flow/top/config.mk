@@ -16,14 +16,15 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/mir_engine.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 8695
 
 # Libraries and corners
-# The lanes come in as their abstract and timing views.
+# The lanes come in as their abstract and timing views, and as the routed
+# lane's GDS in the final merge.
 LANE_VIEWS = $(FLOW_BUILD)/lane/views
 export CORNERS = slow fast
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(TOP_SRAM).lef $(LANE_VIEWS)/mir_lane.lef
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib $(LANE_VIEWS)/mir_lane_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib $(LANE_VIEWS)/mir_lane_fast.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(TOP_SRAM)_typ_1p20V_25C.lib $(LANE_VIEWS)/mir_lane_typ.lib
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(TOP_SRAM).gds
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(TOP_SRAM).gds $(FLOW_BUILD)/lane/final/mir_lane.gds
 export LOAD_ADDITIONAL_FILES = 0
 
 # Run
@@ -56,6 +57,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_FLOW)/scan_stitch.tcl
 export SCAN_CHAINS = clk:8 clk:9 clk:10 aclk:11
 
-# Finishing
-# Decap cells are left out of the fill because they break the kit's Metal1 rule.
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# Clock tree, routing and finishing
+include $(LEVEL_FLOW)/top/cts.mk
+include $(LEVEL_FLOW)/top/route.mk
+include $(PROJECT_ROOT)/tools/layout.mk

@@ -1,0 +1,58 @@
+# Figures of a routed level at one corner, for the run table
+# Settings come from the environment: FIGURES_CORNER, FIGURES_LIBS_CORNER,
+# FIGURES_DB, FIGURES_SPEF, FIGURES_SDC and FIGURES_REPORT.
+
+foreach lib $::env(FIGURES_LIBS_$::env(FIGURES_CORNER)) {
+    read_liberty $lib
+}
+read_db $::env(FIGURES_DB)
+set ::clock_tree_built 1
+read_sdc $::env(FIGURES_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(FIGURES_SPEF)
+set block [ord::get_db_block]
+
+# Area and utilization
+# Utilization counts cells and macros over the core, without fill.
+set cell_area 0.0
+set macro_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {![$master isFiller]} {
+        set cell_area [expr {$cell_area + $area}]
+        incr cells
+    }
+}
+set core [$block getCoreArea]
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+
+# Clock arrival at the register clock pins
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} {
+        continue
+    }
+    lappend arrivals [get_property $pin arrival_max_rise]
+}
+set arrivals [lsort -real $arrivals]
+
+set report [open $::env(FIGURES_REPORT) w]
+puts $report "corner $::env(FIGURES_CORNER)"
+puts $report "setup_wns_ns [format %.3f [worst_slack -max]]"
+puts $report "setup_tns_ns [format %.3f [total_negative_slack -max]]"
+puts $report "hold_wns_ns [format %.3f [worst_slack -min]]"
+puts $report "clock_arrival_ns [format %.3f [lindex $arrivals 0]] [format %.3f [lindex $arrivals end]]"
+puts $report "cells $cells"
+puts $report "cell_area_um2 [format %.1f $cell_area]"
+puts $report "macro_area_um2 [format %.1f $macro_area]"
+puts $report "util_pct [format %.1f [expr {100 * ($cell_area + $macro_area) / $core_area}]]"
+close $report
+
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max
+report_checks -path_delay min
