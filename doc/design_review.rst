@@ -204,8 +204,9 @@ below.
        registers. That arrival, per corner, is the one insertion figure to
        which the chip balances the image pipe, the frame-memory controller
        and the stage controller, within 0.8 ns. Sign-off holds the port
-       registers within 2% of the period (or 300 ps) of the mean. The
-       arrival figures are to be measured at the first routed run.
+       registers within 2% of the period (or 300 ps) of the mean. At the slow
+       corner the arrival is 2.91 ns for ``clk`` and 2.97 ns for ``aclk``
+       (run ``signoff_top_timing_2``).
      - sign-off timing (sdc, clocks, and slack in ``func`` at both corners)
        and the flat timing script
    * - S4

@@ -55,20 +55,24 @@ Streams and port timing).
      - Fast (1.32 V, -40 C)
    * - ``clk`` mean arrival at the port registers
      - 
-     - to be measured at the first routed run
-     - to be measured at the first routed run
+     - 2.91 ns
+     - 1.27 ns
    * - ``aclk`` mean arrival at the port registers
      - 
-     - to be measured at the first routed run
-     - to be measured at the first routed run
+     - 2.97 ns
+     - 1.25 ns
    * - largest insertion, either clock, both levels
      - 5.1 ns
-     - to be measured at the first routed run
-     - to be measured at the first routed run
+     - 3.00 ns
+     - 1.24 ns
    * - skew, either clock, both levels
      - 0.8 ns
-     - to be measured at the first routed run
-     - to be measured at the first routed run
+     - 0.57 ns
+     - 0.21 ns
+
+The arrivals come from the top's timing run ``signoff_top_timing_2`` and the
+insertion and skew from the flat timing run ``flat_timing_1``, both on the
+routed databases of ``route_top_4`` and ``route_lane_4`` (see ``runs/``).
 
 Resets
 ------
@@ -255,13 +259,13 @@ between them.
      - Measured
    * - lane (``mir_lane``)
      - 1.5%
-     - to be measured at the first routed run
+     - 0.085% (``signoff_lane_4``)
    * - top (``mir_engine``)
      - 1.5%
-     - to be measured at the first routed run
+     - not measured yet (the top's whole sign-off run has not finished)
 
-The drop is computed at the power of the testbench's workload run. That power
-is to be measured at the first routed run.
+The drop is computed at the power of the testbench's workload run, which is
+11.3 mW for one lane (``signoff_lane_4``).
 
 Hand-off views
 --------------

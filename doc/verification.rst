@@ -312,7 +312,7 @@ the top-level testbench alone catches at most 25 of 30 (83%) there, below the
 sign-off's bar of 85%. With the lane testbench below as an extra bench of the
 lane, the lane's mutant check passes (run ``mutants_lane_3`` in
 ``runs/``): 26 of 30 in the general draw, 2 and 105 now
-caught, and 14 of 20 in the control draw. The survivors left are 6, 11, 25
+caught, and 15 of 20 in the control draw. The survivors left are 6, 11, 25
 and 28 (general) and 95, 100, 103, 107 and 108 (control), all in the table
 above. At a release only the design's own bench counts, so the lane would be
 at 25 of 30 there.

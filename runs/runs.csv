@@ -26,4 +26,7 @@ signoff_top_timing_1,2026-12-23,mir_engine,sign-off timing,0.708,,-0.435,,,,,,ti
 route_top_4,2026-12-23,mir_engine,final,0.401,0.000,0.033,3,0,380408.9,73.2,21804,pin skew between clk and aclk as uncertainty between the clocks in place of an aclk source latency range; 21 aclk balance buffers; 774 hold buffers
 signoff_top_timing_2,2026-12-23,mir_engine,sign-off timing,0.529,,0.046,,,,,,timing checks of route_top_4 only: slack clocks electrical sdc constrained and exceptions pass; clk mean arrival 2.91 ns and aclk 2.97 ns at slow
 signoff_lane_4,2026-12-23,mir_lane,sign-off,1.486,,0.068,,0,185607.7,53.1,10735,whole run of route_lane_4: OPEN; 27 checks pass; mutants open at 80% against 85%; ir 0.085%; power 11.29 mW; clock latency 1.08 ns and skew 0.13 ns at slow
-mutants_lane_3,2026-12-23,mir_lane,mutants,,,,,,,,,lane testbench added as an extra bench: 26 of 30 general and 14 of 20 control caught; mutants pass; survivors 6 11 25 28 95 100 103 107 108
+mutants_lane_3,2026-12-23,mir_lane,mutants,,,,,,,,,lane testbench added as an extra bench: 26 of 30 general and 15 of 20 control caught; mutants pass; survivors 6 11 25 28 95 100 103 107 108
+mutants_top_2,2026-12-23,mir_engine,mutants,,,,,,,,,bench with exact word spacing and resets at eighteen points: 26 of 30 general and 16 of 20 control caught; lines 99.7% and branches 99.3%
+flat_timing_1,2026-12-23,both,flat timing,0.401,0.000,0.033,,,,,,top route_top_4 with the lane of route_lane_4 linked four times and extracted parasitics read per instance; insertion 2.43 to 3.00 ns clk and 2.97 ns aclk at slow; skew 0.572 ns slow and 0.210 ns fast; broadcast 3 and readout 4 cycles in every lane; channels 39.84 um
+signoff_top_1,2026-12-23,mir_engine,sign-off,0.529,,0.046,,,380408.9,,,whole run of route_top_4 with the extra IHP rules: every check passed but structure (22 AXI inputs unread and then unlisted) and drc; the main rules and four of six extra decks found no marker and two extra decks were still running after 105 minutes; stopped when the configuration left the extra rules out
