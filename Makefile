@@ -10,7 +10,7 @@ CHECKS_CI := lock,design,bench,coverage,mutants
 -include flow/flow.mk
 -include checks/checks.mk
 
-.PHONY: test model-test cases cases-check bench ci-flow early-top-synth signoff clean
+.PHONY: test model-test cases cases-check bench ci-flow early-top-synth signoff views clean
 
 # What CI runs, and what the README gives as the test command
 test: model-test cases-check bench ci-flow
@@ -38,6 +38,35 @@ ci-flow: place-lane equiv-lane early-lane early-top-synth
 
 early-top-synth: synth-top
 	$(SIGNOFF) run signoff/mir_engine.toml --early $(BUILD)/flow/top/synth/mir_engine.v --out $(BUILD)/signoff/mir_engine.early
+
+# Whole sign-off
+# Both levels go to GDS, the lane's run comes first because the top reads its
+# verdict, and the project's own checks follow. A level whose run ends in FAIL
+# fails the target after the rest has run.
+signoff: final-lane lane-views final-top
+	status=0; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j 8 --out $(BUILD)/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
+
+# Hand-off views of both levels
+VIEWS := $(BUILD)/views
+views: final-lane lane-views final-top
+	mkdir -p $(VIEWS)
+	for level in lane:mir_lane top:mir_engine; do \
+	  folder=$${level%%:*}; name=$${level##*:}; \
+	  cp $(BUILD)/flow/$$folder/final/$$name.gds $(BUILD)/flow/$$folder/final/$$name.v $(VIEWS)/; \
+	  for corner in slow typ fast; do \
+	    cp $(BUILD)/flow/$$folder/final/$${name}_$$corner.spef $(VIEWS)/; \
+	  done; \
+	  for mode in func shift; do \
+	    cp constraints/$${name}_$$mode.sdc $(VIEWS)/; \
+	  done; \
+	done
+	cp $(BUILD)/flow/lane/views/mir_lane.lef $(BUILD)/flow/lane/views/mir_lane_*.lib $(VIEWS)/
+	cp constraints/mir_lane.sdc constraints/mir_engine.sdc $(VIEWS)/
 
 clean:
 	rm -rf $(BUILD)/*

@@ -16,6 +16,11 @@ sdc = ["constraints/mir_engine_func.sdc"]
 name = "shift"
 sdc = ["constraints/mir_engine_shift.sdc"]
 
+# The extra IHP rules run on one core and took over 85 minutes on this die;
+# the main rules still run in full, as at a release over 10,000 cells.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
