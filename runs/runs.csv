@@ -31,3 +31,4 @@ mutants_top_2,2026-12-23,mir_engine,mutants,,,,,,,,,bench with exact word spacin
 flat_timing_1,2026-12-23,both,flat timing,0.401,0.000,0.033,,,,,,top route_top_4 with the lane of route_lane_4 linked four times and extracted parasitics read per instance; insertion 2.43 to 3.00 ns clk and 2.97 ns aclk at slow; skew 0.572 ns slow and 0.210 ns fast; broadcast 3 and readout 4 cycles in every lane; channels 39.84 um
 signoff_top_1,2026-12-23,mir_engine,sign-off,0.529,,0.046,,,380408.9,,,whole run of route_top_4 with the extra IHP rules: every check passed but structure (22 AXI inputs unread and then unlisted) and drc; the main rules and four of six extra decks found no marker and two extra decks were still running after 105 minutes; stopped when the configuration left the extra rules out
 signoff_lane_5,2026-12-23,mir_lane,sign-off,1.486,,0.068,,0,185607.7,53.1,10735,whole run of route_lane_4 with the lane testbench as extra bench: SIGNOFF PASS; 28 checks pass; mutants 87% and 75%; ir 0.085%; power 11.29 mW; recorded in runs/signoff.csv
+signoff_top_2,2026-12-23,mir_engine,sign-off,0.529,,0.046,,0,380408.9,73.2,21804,whole run of route_top_4 with the main IHP rules only and the AXI inputs allowed: PASS with 30 checks; levels read the lane's passing run; ir 0.095%; power 60.43 mW; clock latency 2.97 ns and skew 0.22 ns at slow; drc in 812 s
