@@ -16,13 +16,9 @@ LANE_SRAM = (402.61, 219.77)    # RM_IHPSG13_2P_512x16_c2_bm_bist, pins on the s
 TOP_SRAM = (784.48, 191.34)     # RM_IHPSG13_1P_512x64_c2_bm_bist, pins on the south edge
 
 # Lane
-# The cell area is the standard-cell area at the lane's first synthesis
-# (8,397 cells, 143,450 um2), with the scan flops swapped in (23,123 um2 more),
-# plus 18% for the clock tree and repair.
-LANE_SYNTH_AREA = 143449.8
-LANE_SCAN_AREA = 23122.7
-GROWTH = 1.18
-LANE_CELL_AREA = round((LANE_SYNTH_AREA + LANE_SCAN_AREA) * GROWTH, 1)
+# The cell area is the standard-cell area of the routed lane at the first
+# outline (signoff_lane_5), with scan, tree, repair and diodes in it.
+LANE_CELL_AREA = 185607.7
 LANE_UTILIZATION = 0.54
 PORT_GAP_MIN = 194.6      # gives 405 Metal4 tracks for about 150 lane pins
 NORTH_MARGIN = 10.0       # between the trial 1 macros and the lane's north edge
@@ -60,14 +56,14 @@ def lane_floorplan():
     width = up(2 * LANE_SRAM[0] + PORT_GAP_MIN + 2 * CORE_INSET, SITE)
     gap = width - 2 * CORE_INSET - 2 * LANE_SRAM[0]
 
-    # Height: macros and cells fill the lane to the target utilization,
-    # rounded up to whole rows. The core stops one row under the north edge:
-    # the rail and the grid's vias on the last row's edge would otherwise
-    # stand past the pins, and the abstract's blockage with them, so that the
-    # top could not reach the pins.
+    # Height: macros and cells fill the core to the target utilization, in
+    # whole rows. The core stops one row under the north edge: the rail and
+    # the grid's vias on the last row's edge would otherwise stand past the
+    # pins, and the abstract's blockage with them, so that the top could not
+    # reach the pins.
     macro_area = 4 * LANE_SRAM[0] * LANE_SRAM[1]
-    height = up((macro_area + LANE_CELL_AREA) / (LANE_UTILIZATION * (width - 2 * CORE_INSET)), ROW)
-    core_top = height - ROW
+    core_top = up((macro_area + LANE_CELL_AREA) / (LANE_UTILIZATION * (width - 2 * CORE_INSET)), ROW)
+    height = core_top + ROW
 
     # Trial 0 at the south edge, mirrored so that its pins face north; trial 1
     # under the north margin, pins facing south, on the row grid.
