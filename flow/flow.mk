@@ -158,9 +158,16 @@ $$($(1)_BUILD)/stamps/5_1_grt: $$($(1)_BUILD)/stamps/4_cts FORCE
 
 $$($(1)_BUILD)/stamps/5_2_route: $$($(1)_BUILD)/stamps/5_1_grt FORCE
 	$$(STAGE) $$@ '$$<' '$$(TOOL_VERSIONS)' \
-	    $$(ORFS_$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	    $$(ORFS_$(1)) do-5_2_route do-5_3_fillcell do-5_route.sdc
 
-$$($(1)_BUILD)/stamps/6_final: $$($(1)_BUILD)/stamps/5_2_route FORCE
+# The ECO round writes the routed database that the final step reads. The
+# stock shell's log hides its exit status, so the database it writes last is
+# what shows that it ran through.
+$$($(1)_BUILD)/stamps/5_4_eco: $$($(1)_BUILD)/stamps/5_2_route FORCE
+	$$(STAGE) $$@ '$$< $$(PROJECT_ROOT)/flow/eco.tcl' '$$(TOOL_VERSIONS)' \
+	    $$(MAKE) -f $$(PROJECT_ROOT)/flow/flow.mk $(2)-eco
+
+$$($(1)_BUILD)/stamps/6_final: $$($(1)_BUILD)/stamps/5_4_eco FORCE
 	$$(STAGE) $$@ '$$< $$(PROJECT_ROOT)/flow/figures.tcl' '$$(TOOL_VERSIONS)' \
 	    $$(MAKE) -f $$(PROJECT_ROOT)/flow/flow.mk $(2)-final
 endef
@@ -168,8 +175,18 @@ endef
 $(eval $(call route_steps,LANE,lane))
 $(eval $(call route_steps,TOP,top))
 
-route-lane: $(LANE_BUILD)/stamps/5_2_route
-route-top: $(TOP_BUILD)/stamps/5_2_route
+route-lane: $(LANE_BUILD)/stamps/5_4_eco
+route-top: $(TOP_BUILD)/stamps/5_4_eco
+
+.PHONY: lane-eco top-eco
+lane-eco top-eco: %-eco:
+	rm -f $(call results,$*)/5_route.odb
+	ECO_LIBS_slow='$($(call upper,$*)_LIBS_slow)' ECO_LIBS_fast='$($(call upper,$*)_LIBS_fast)' \
+	ECO_DB=$(call results,$*)/5_3_fillcell.odb ECO_SPEF_DIR=$(call results,$*)/eco \
+	ECO_OUT=$(call results,$*)/5_route.odb \
+	$(ORFS_$(call upper,$*)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -s $(call results,$*)/5_route.odb
+	grep "^before:\|^after:\|^ECO" $(FLOW_BUILD)/$*/logs/ihp-sg13g2/$*/base/5_4_eco.log
 final-lane: $(LANE_BUILD)/stamps/6_final
 final-top: $(TOP_BUILD)/stamps/6_final
 

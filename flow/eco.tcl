@@ -1,0 +1,117 @@
+# ECO on the routed level: hold repair on extracted parasitics
+# Runs in the stock flow's environment, with ECO_LIBS_slow, ECO_LIBS_fast,
+# ECO_DB, ECO_SPEF_DIR and ECO_OUT set by the project's flow.
+#
+# The repair at global route sees wire estimates, and a few SRAM data pins
+# came out of detailed routing with less hold than it left them. This round
+# times the routed level on its own extraction at both corners, repairs what
+# misses the margin, and reroutes only the nets whose pins changed or moved.
+
+define_corners slow fast
+foreach corner {slow fast} {
+    foreach lib $::env(ECO_LIBS_$corner) {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db $::env(ECO_DB)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+
+# Extraction
+# The kit's rules are nominal; the corners scale capacitance as the final
+# report and sign-off do.
+proc read_corner_parasitics {tag} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set nominal [file join $::env(ECO_SPEF_DIR) ${tag}_nominal.spef]
+    write_spef $nominal
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set in [open $nominal]
+        set text [read $in]
+        close $in
+        set scaled [file join $::env(ECO_SPEF_DIR) ${tag}_$corner.spef]
+        set out [open $scaled w]
+        puts -nonewline $out [regsub -line {^\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+        close $out
+        read_spef -corner $corner $scaled
+    }
+}
+file mkdir $::env(ECO_SPEF_DIR)
+read_corner_parasitics before
+
+puts "before: setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
+report_checks -path_delay min -group_path_count 5 -format end
+
+# Cells and their places before the repair
+set masters [dict create]
+set places [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set places [$inst getName] [$inst getLocation]
+}
+
+# Repair
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Placement of new and resized cells
+# Every other cell is locked, so that legalization moves only what changed.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] ne [$inst getLocation]} {
+        lappend changed $inst
+    }
+}
+puts "ECO cells: [llength $changed] new, resized or moved"
+
+# Rerouting
+# Each net on a changed cell loses its wires and is routed again.
+set rerouted 0
+foreach inst [lsort -unique $changed] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
+    }
+}
+puts "ECO nets: $rerouted wires removed"
+global_route -end_incremental
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -verbose 1
+check_antennas
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Result
+read_corner_parasitics after
+puts "after: setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max -group_path_count 5 -format end
+write_db $::env(ECO_OUT)
