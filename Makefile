@@ -10,7 +10,7 @@ CHECKS_CI := lock,design,bench,coverage,mutants
 -include flow/flow.mk
 -include checks/checks.mk
 
-.PHONY: test model-test cases cases-check bench ci-flow early-top-synth signoff views clean
+.PHONY: test model-test cases cases-check bench ci-flow early-top-synth signoff release views clean
 
 # What CI runs, and what the README gives as the test command
 test: model-test cases-check bench ci-flow
@@ -49,6 +49,16 @@ signoff: final-lane lane-views final-top
 	  $(SIGNOFF) run signoff/$$level.toml -j 8 --out $(BUILD)/signoff/$$level || status=1; \
 	done; \
 	$(MAKE) -k checks || status=1; \
+	exit $$status
+
+# Release bars
+# Run on the build that `make signoff` left, each level into its own folder.
+# Extra benches do not count here, and the top's DRC keeps to the main rules.
+release:
+	status=0; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --release -j 8 --out $(BUILD)/signoff/$$level.release || status=1; \
+	done; \
 	exit $$status
 
 # Hand-off views of both levels

@@ -113,9 +113,10 @@ is in the README and in ``runs/``.
        flops. With 1,700 to 2,000 flops and 15 to 20% growth for the clock
        tree and repair, the lane lands at 57 to 60%.
      - serious
-     - The lane's first cut is 999.84 x 1,160 um and the die about
-       4,160 x 1,664 um. The lane size is confirmed from the first synthesis
-       with scan plus that growth, and the outline follows it.
+     - The lane's first cut was 999.84 x 1,160 um and the die about
+       4,160 x 1,664 um. The final lane is 1,000.8 x 1,005.48 um, sized from
+       the routed cell area of the first routed lane at 54% of the core, and
+       the die is 4,163.04 x 1,663.2 um (specification, "Floorplan").
      - cell area of the first synthesis with scan, the floorplan check on the
        placed and the final lane, and sign-off placement
    * - R9

@@ -456,34 +456,51 @@ Floorplan
      - Figure
      - Derivation
    * - lane outline
-     - 999.84 x 1,160 um (first cut)
-     - four 402.61 x 219.77 um macros (353,900 um2) and the cells at 54%
-       utilization; confirmed from the first synthesis with scan, plus 15 to
-       20% for the tree and repair
+     - 1,000.8 x 1,005.48 um (core 999.84 x 1,001.7 um)
+     - width from the two macros of a pair (2 x 402.61 um), the 194.62 um
+       port gap and a 0.48 um core inset at each side, on the site grid;
+       height from the four macros (353,926 um2) and the routed cells
+       (185,608 um2, measured on the first routed lane) at 54% of the core,
+       265 rows, plus one row above the core for the pins
    * - lane macros
      - trial 0 pair at the south edge, mirrored (MX, pins north); trial 1
        pair 10 um below the north edge (R0, pins south)
-     - each pair flush with the lane's west and east edges, so the gap
+     - each pair flush with the core's west and east edges, so the gap
        between them is 999.84 - 2 x 402.61 = 194.62 um
    * - lane ports
      - north edge, Metal4, over the upper gap
      - about 400 Metal4 tracks at 0.48 um for about 150 pins
    * - channels
      - 39.84 um
-     - at most 40 um, and the lane pitch of 1,039.68 um is a multiple of
+     - at most 40 um, and the lane pitch of 1,040.64 um is a multiple of
        0.48 um
    * - die
-     - 4,159.2 x 1,663.68 um
-     - four lanes, three channels and 20.16 um margins west and east;
-       2.5:1
+     - 4,163.04 x 1,663.2 um (2.503:1)
+     - four lanes, three channels and 20.16 um margins west and east give
+       the width; the height is the width over 2.5, down to whole rows
    * - top macros
      - four 784.48 x 191.34 um in a row along the north edge, R0 (pins
        south), 30 um apart, centered: tile, window 0, window 1, window 2
      - the row spans 3,227.92 um; the gap between windows 0 and 1 is at the
        die center, where the clock pin lands
    * - top band
-     - between the lanes' north edges and the macro row, about 270 um
+     - between the lanes' north edges and the macro row, 434.7 um
      - carries the buses and the top's logic
+
+The first cut was 999.84 x 1,160 um for the lane and 4,159.2 x 1,663.68 um for
+the die. It assumed about 270,000 um2 of lane cells after scan, tree and
+repair, from the estimate of 12,000 cells a lane. The complete RTL gives the
+lane 8,120 logic cells at synthesis (1,593 of them registers) and about 10,800
+cells once routed, with scan flops, clock tree, repair and hold buffers and
+diodes. The top gives 14,885 logic cells at synthesis and about 22,500 routed,
+near its estimate of 15,000 at synthesis. The lane came out smaller than its
+estimate because each joint histogram lives in two SRAM macros behind a short
+read-modify-write pipeline, so only the two reference marginals (32 counters of
+13 bits each) are held in flops, and the pixels are quantized to 5 bits before
+the interpolators. No function was added or removed to reach these counts. The
+whole block is about 65,800 routed cells (four lanes and the top). The
+outline above follows from these routed areas, and scripts/floorplan.py
+computes every figure in this table.
 
 Lane origins lie on the 0.48 um grid in x and on the 3.78 um row grid in y,
 and the lane pins lie on the top's tracks, so one abstract routes at all four

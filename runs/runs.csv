@@ -32,3 +32,7 @@ flat_timing_1,2026-12-23,both,flat timing,0.401,0.000,0.033,,,,,,top route_top_4
 signoff_top_1,2026-12-23,mir_engine,sign-off,0.529,,0.046,,,380408.9,,,whole run of route_top_4 with the extra IHP rules: every check passed but structure (22 AXI inputs unread and then unlisted) and drc; the main rules and four of six extra decks found no marker and two extra decks were still running after 105 minutes; stopped when the configuration left the extra rules out
 signoff_lane_5,2026-12-23,mir_lane,sign-off,1.486,,0.068,,0,185607.7,53.1,10735,whole run of route_lane_4 with the lane testbench as extra bench: SIGNOFF PASS; 28 checks pass; mutants 87% and 75%; ir 0.085%; power 11.29 mW; recorded in runs/signoff.csv
 signoff_top_2,2026-12-23,mir_engine,sign-off,0.529,,0.046,,0,380408.9,73.2,21804,whole run of route_top_4 with the main IHP rules only and the AXI inputs allowed: PASS with 30 checks; levels read the lane's passing run; ir 0.095%; power 60.43 mW; clock latency 2.97 ns and skew 0.22 ns at slow; drc in 812 s
+route_lane_5,2026-12-23,mir_lane,final,1.434,0.000,0.065,0,0,185364.5,53.8,10644,lane 1000.8 x 1005.48 um (265 core rows); slacks extracted at slow (setup) and fast (hold)
+route_top_5,2026-12-23,mir_engine,final,0.728,0.000,-0.021,0,0,380721.0,72.3,21720,on the lane of route_lane_5; hold missed at u_win_mem0 A_DIN[49] after the setup repair at global route put an inv_1 and inv_16 pair ahead of the pin (0.100 ns at global route and -0.021 ns extracted)
+route_lane_6,2026-12-23,mir_lane,final,1.435,0.000,0.113,0,0,186903.2,54.0,10831,ECO stage after detailed route: hold repaired to 0.1 ns on extracted parasitics at both corners; 252 cells new or resized and 101 nets rerouted
+route_top_6,2026-12-23,mir_engine,final,0.329,0.000,0.125,0,0,385775.9,72.4,22551,ECO stage on the lane of route_lane_6: 1121 cells new or resized and 210 nets rerouted; the top was synthesized again on the new lane views and its worst setup path is now inside u_entropy (0.33 ns with 0.25 ns of clock skew against it)
