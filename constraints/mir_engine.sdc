@@ -60,14 +60,26 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set axi_outside [at_mean_arrival aclk]
 
-proc set_port_budget {outside budget inputs outputs} {
+# Neighbour skew
+# The chip balances its neighbours to that mean arrival, and a neighbour
+# clocked late or early by some skew needs that much minimum delay outside
+# the block, taken here with nothing for the neighbour's own clock-to-output.
+# The AXI ports have half their period inside and take the 0.8 ns that the
+# block's own skew may reach. The streams keep 0.4 ns, because a hold delay
+# grows about 2.3 times from the fast corner to the slow one and their
+# budgets leave 3.6 to 4.9 ns inside. The scan ports keep 0, and the
+# integration notes leave the skew of the chip's test access to the chip.
+set axi_skew 0.8
+set stream_skew 0.4
+
+proc set_port_budget {outside budget skew inputs outputs} {
     if {[llength $inputs]} {
         set_input_delay {*}$outside -max $budget $inputs
-        set_input_delay {*}$outside -min 0.0 $inputs
+        set_input_delay {*}$outside -min [expr {-$skew}] $inputs
     }
     if {[llength $outputs]} {
         set_output_delay {*}$outside -max $budget $outputs
-        set_output_delay {*}$outside -min 0.0 $outputs
+        set_output_delay {*}$outside -min [expr {-$skew}] $outputs
     }
 }
 
@@ -77,28 +89,28 @@ proc budget {functional} {
 }
 
 # SEM stream
-set_port_budget $core_outside [budget 3.5] \
+set_port_budget $core_outside [budget 3.5] $stream_skew \
     [get_ports {sem_data[*] sem_valid}] [get_ports sem_ready]
 
 # Reference stream
-set_port_budget $core_outside [budget 4.8] \
+set_port_budget $core_outside [budget 4.8] $stream_skew \
     [get_ports {ref_data[*] ref_valid}] [get_ports ref_ready]
 
 # Result stream
-set_port_budget $core_outside [budget 3.9] \
+set_port_budget $core_outside [budget 3.9] $stream_skew \
     [get_ports res_ready] [get_ports {res_data[*] res_valid}]
 
 # AXI4-Lite
-set_port_budget $axi_outside [budget [expr {0.5 * $axi_period}]] \
+set_port_budget $axi_outside [budget [expr {0.5 * $axi_period}]] $axi_skew \
     [get_ports s_axi_* -filter "direction == input"] \
     [get_ports s_axi_* -filter "direction == output"]
 
 # Scan
 # Chains 0 to 10 run on clk (0 to 7 through the lanes), chain 11 on aclk.
-set_port_budget $core_outside [budget [expr {0.5 * $core_period}]] \
+set_port_budget $core_outside [budget [expr {0.5 * $core_period}]] 0.0 \
     [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}] \
     [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
-set_port_budget $axi_outside [budget [expr {0.5 * $axi_period}]] \
+set_port_budget $axi_outside [budget [expr {0.5 * $axi_period}]] 0.0 \
     [get_ports {scan_in[11]}] [get_ports {scan_out[11]}]
 
 # Asynchronous resets
