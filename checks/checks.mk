@@ -250,4 +250,42 @@ clock-report-fault: $(FLAT_ESTIMATES)
 	    FLAT_TOP_NETLIST=$(CHECKS_BUILD)/faults/mir_engine_bypass.v,\
 	    $(CHECKS_BUILD)/faults/clock_report.log,FAIL  broadcast: one latency for every bit)
 
+# Bus plan as routed
+# The top's routed database gives the stations, the wires of every bus and
+# what runs over the macros. The flat timing above gives the slack by bus and
+# lane. The run's name goes into every caption of the generated fragment.
+BUS_DIR = $(CHECKS_BUILD)/bus
+BUS_DB = $(TOP_RESULTS)/6_final.odb
+BUS_STAMP = $(TOP_BUILD)/stamps/6_final
+BUS_RST = $(PROJECT_ROOT)/doc/bus_plan_measured.rst
+BUS_LEFS = $(STDCELL_LEF) $(SRAM_DIR)/lef/$(LANE_SRAM).lef $(SRAM_DIR)/lef/$(TOP_SRAM).lef $(LANE_BUILD)/views/mir_lane.lef
+
+.PHONY: bus-plan bus-plan-fault
+
+bus-plan: $(FLAT_DIR)/slow.figures $(FLAT_DIR)/fast.figures
+	@test -n "$(BUS_PLAN_RUN)" || { echo "name the run: make bus-plan BUS_PLAN_RUN=NAME"; echo FAIL; exit 1; }
+	@$(foreach file,$(BUS_DB) $(BUS_STAMP),$(call require,$(file),make final-top);)
+	@$(call require,$(LANE_BUILD)/views/mir_lane.lef,make lane-views)
+	mkdir -p $(BUS_DIR)
+	rm -f $(BUS_DIR)/routes.txt
+	cp $(BUS_STAMP) $(BUS_DIR)/flow_stamp
+	BUS_DB=$(BUS_DB) BUS_OUT=$(BUS_DIR)/routes.txt $(call run_check_tcl,$(SCRIPTS)/bus_plan.tcl,$(BUS_DIR)/routes.log)
+	$(PYTHON) $(SCRIPTS)/bus_plan.py --routes $(BUS_DIR)/routes.txt --slow $(FLAT_DIR)/slow.figures --fast $(FLAT_DIR)/fast.figures \
+	    --netlist $(FLAT_TOP_NETLIST) --netlist $(FLAT_LANE_NETLIST) $(addprefix --lef ,$(BUS_LEFS)) $(FLAT_SOURCES) \
+	    --stamp $(BUS_DIR)/flow_stamp --database-label $(patsubst $(PROJECT_ROOT)/%,%,$(BUS_DB)) --run $(BUS_PLAN_RUN) \
+	    --json $(BUS_DIR)/bus_plan.json --rst $(BUS_RST)
+
+# The faulty copy has bit 0 of lane 1's broadcast routed 300 um into the lane
+# on Metal4, as a feedthrough would run. It is judged in a folder of its own.
+BUS_FAULT_DIR = $(CHECKS_BUILD)/bus/fault
+
+bus-plan-fault:
+	@$(call require,$(BUS_DB),make final-top)
+	mkdir -p $(BUS_FAULT_DIR)
+	FAULT_DB=$(BUS_DB) FAULT_LANE=u_lane1 FAULT_PIN='bc_data[0]' FAULT_OUT=$(BUS_FAULT_DIR)/6_final.odb \
+	$(call run_check_tcl,$(SCRIPTS)/bus_plan_fault.tcl,$(BUS_FAULT_DIR)/fault.log)
+	$(call expect_failure,$(MAKE) --no-print-directory -C $(PROJECT_ROOT) bus-plan BUS_DB=$(BUS_FAULT_DIR)/6_final.odb \
+	    BUS_DIR=$(BUS_FAULT_DIR) BUS_RST=$(BUS_FAULT_DIR)/bus_plan_measured.rst BUS_PLAN_RUN=bus_plan_fault FLAT_DIR=$(BUS_FAULT_DIR)/flat,\
+	    $(BUS_FAULT_DIR)/bus_plan.log,FAIL  no bus wire over the interior of the lane u_lane1)
+
 .DEFAULT_GOAL := $(checks_default_goal)

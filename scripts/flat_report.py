@@ -55,11 +55,52 @@ def read_figures(path):
         match = re.fullmatch(r"crossing_(setup|hold)_path", words[0])
         if match:
             paths[match.group(1)].append((float(words[1]), words[2]))
+        elif words[0].startswith("bus_"):
+            continue
         else:
             figures[words[0]] = words[1:]
     for side in paths.values():
         side.sort()
     return figures, paths
+
+
+BUSES = ["broadcast", "readout", "configuration", "requests", "lane_reset"]
+BUS_GROUPS = [("broadcast", "trunk")] + [(bus, lane) for bus in BUSES for lane in LANES]
+
+
+def register_of(pin):
+    """Register of a path's start or end pin, without the cell suffix."""
+    return re.sub(r"\$[^/]*", "", pin.rsplit("/", 1)[0]) if "/" in pin else pin
+
+
+def read_bus_paths(path):
+    """Worst path of every bus, lane and leg: {(side, bus, group, leg): (slack, launch, capture) or None}."""
+    found = {}
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        match = re.fullmatch(r"bus_(setup|hold)_path", words[0]) if words else None
+        if not match:
+            continue
+        key = (match.group(1),) + tuple(words[1:4])
+        if words[4:] == ["none"]:
+            found[key] = None
+        elif len(words) == 7:
+            found[key] = (float(words[4]), register_of(words[5]), register_of(words[6]))
+        else:
+            raise ValueError(f"unreadable bus path line in {path}: {line}")
+    return found
+
+
+def worst_by_bus(paths, side):
+    """Worst path of each bus and lane over its legs, None where no leg has one."""
+    worst = {}
+    for (path_side, bus, group, _), item in paths.items():
+        if path_side != side:
+            continue
+        worst.setdefault((bus, group), None)
+        if item and (worst[(bus, group)] is None or item[0] < worst[(bus, group)][0]):
+            worst[(bus, group)] = item
+    return worst
 
 
 def sources_of(items):
@@ -86,6 +127,21 @@ def timing(args):
                 print(f"crossing {corner} {side} {slack:.3f} {endpoint}")
             if paths[side]:
                 verdict.figure(f"flat_crossing_{side}_wns_ns_{corner}", f"{min(s for s, _ in paths[side]):.3f}")
+        bus_paths = read_bus_paths(path)
+        untimed = [" ".join(key) for key, item in sorted(bus_paths.items()) if item is None]
+        verdict.require(not untimed, f"{corner}: every leg of every bus has a timed path ({', '.join(untimed) or 'none without'})")
+        for side in ("setup", "hold"):
+            worst = worst_by_bus(bus_paths, side)
+            for bus, group in BUS_GROUPS:
+                item = worst.get((bus, group))
+                verdict.require(item is not None, f"{corner}: {side} paths of the {bus} at {group} are timed")
+                if item is None:
+                    continue
+                slack, launch, capture = item
+                verdict.figure(f"flat_bus_{side}_ns_{corner}_{bus}_{group}", f"{slack:.3f}")
+                print(f"bus {corner} {side} {bus} {group} {slack:.3f} {launch} -> {capture}")
+                if (side, corner) in (("setup", "slow"), ("hold", "fast")):
+                    verdict.require(slack >= 0, f"{corner}: {side} slack of the {bus} at {group} {slack:.3f} ns")
         hold = float(figures["hold_wns_ns"][0])
         verdict.require(hold >= 0, f"{corner}: hold slack {hold:.3f} ns")
         if corner == "slow":

@@ -102,6 +102,97 @@ foreach {side name} {max setup min hold} {
 report_checks -path_delay max -through $boundary
 report_checks -path_delay min -through $boundary
 
+# Paths by bus and lane
+# A bus's paths in a lane are those into its station registers of that lane
+# and those out of them to the lane's pins of the bus, or, for the readout,
+# to the entropy unit. Scan paths out of a station end on a scan pin and are
+# left out. The trunk serves the broadcast of every lane. LANE in a pattern
+# stands for the lane's number.
+set buses {
+    broadcast     {bc_valid bc_data}           {^bc_station_(data|valid)_q\[LANE\]}
+    readout       {ro_valid ro_data0 ro_data1} {^ro_station_(valid|data0|data1)_q\[LANE\]}
+    configuration {cfg_trial0 cfg_trial1}      {^cfg_station_q\[LANE\]}
+    requests      {rq_valid}                   {^rq_station_q\[LANE\]}
+    lane_reset    {rst_n}                      {^u_lane_rst_syncLANE/}
+}
+set top_cells {}
+foreach cell [get_cells *] {
+    lappend top_cells [list [string map {\\ {}} [get_full_name $cell]] $cell]
+}
+
+proc cells_matching {pattern} {
+    set found {}
+    foreach item $::top_cells {
+        if {[regexp $pattern [lindex $item 0]]} {
+            lappend found [lindex $item 1]
+        }
+    }
+    return $found
+}
+
+proc data_pins {cells} {
+    set pins {}
+    foreach pin [get_pins -of_objects $cells -filter "direction == input"] {
+        if {[get_property $pin name] eq "D"} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+proc worst_bus_path {bus group leg args} {
+    foreach {side name} {max setup min hold} {
+        set paths [find_timing_paths -path_delay $side {*}$args -group_path_count 1 -endpoint_path_count 1]
+        set worst {}
+        foreach path $paths {
+            set slack [get_property $path slack]
+            if {![string is double -strict $slack]} {
+                continue
+            }
+            if {![llength $worst] || $slack < [lindex $worst 0]} {
+                set worst [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+            }
+        }
+        if {[llength $worst]} {
+            lassign $worst slack start end
+            puts $::figures "bus_${name}_path $bus $group $leg [format %.3f $slack] [string map {\\ {}} $start] [string map {\\ {}} $end]"
+        } else {
+            puts $::figures "bus_${name}_path $bus $group $leg none"
+        }
+    }
+}
+
+set trunk [cells_matching {^bc_trunk_(data|valid)_q}]
+set stations_everywhere {}
+foreach lane $::env(FLAT_LANES) {
+    set number [regsub {^\D+} $lane {}]
+    lappend stations_everywhere {*}[cells_matching "^bc_station_(data|valid)_q\\\[$number\\\]"]
+}
+worst_bus_path broadcast trunk in -to [data_pins $trunk]
+worst_bus_path broadcast trunk out -from $trunk -to [data_pins $stations_everywhere]
+set entropy [cells_matching {^u_entropy/}]
+foreach lane $::env(FLAT_LANES) {
+    set number [regsub {^\D+} $lane {}]
+    foreach {bus prefixes pattern} $buses {
+        set stations [cells_matching [string map [list LANE $number] $pattern]]
+        set pins {}
+        foreach pin [get_pins $lane/*] {
+            if {[regsub {\[.*$} [get_property $pin name] {}] in $prefixes} {
+                lappend pins $pin
+            }
+        }
+        if {![llength $stations] || ![llength $pins]} {
+            error "$bus of $lane: [llength $stations] station registers and [llength $pins] lane pins found"
+        }
+        worst_bus_path $bus $lane in -to [data_pins $stations]
+        if {$bus eq "readout"} {
+            worst_bus_path $bus $lane out -from $stations -to [data_pins $entropy]
+        } else {
+            worst_bus_path $bus $lane out -from $stations -through $pins
+        }
+    }
+}
+
 # Clock insertion
 # The trees' own delays: source latency and derates are taken off. Every
 # flop and every SRAM clock pin counts, in the top and in each lane.
