@@ -9,6 +9,7 @@ CHECKS_CI := lock,design,bench,coverage,mutants
 
 -include flow/flow.mk
 -include checks/checks.mk
+-include checks/views.mk
 
 .PHONY: test model-test cases cases-check bench ci-flow early-top-synth signoff release views clean
 
@@ -62,21 +63,11 @@ release:
 	exit $$status
 
 # Hand-off views of both levels
-VIEWS := $(BUILD)/views
-views: final-lane lane-views final-top
-	mkdir -p $(VIEWS)
-	for level in lane:mir_lane top:mir_engine; do \
-	  folder=$${level%%:*}; name=$${level##*:}; \
-	  cp $(BUILD)/flow/$$folder/final/$$name.gds $(BUILD)/flow/$$folder/final/$$name.v $(VIEWS)/; \
-	  for corner in slow typ fast; do \
-	    cp $(BUILD)/flow/$$folder/final/$${name}_$$corner.spef $(VIEWS)/; \
-	  done; \
-	  for mode in func shift; do \
-	    cp constraints/$${name}_$$mode.sdc $(VIEWS)/; \
-	  done; \
-	done
-	cp $(BUILD)/flow/lane/views/mir_lane.lef $(BUILD)/flow/lane/views/mir_lane_*.lib $(VIEWS)/
-	cp constraints/mir_lane.sdc constraints/mir_engine.sdc $(VIEWS)/
+# Each level's folder under build/views gets its GDS, abstract, timing views,
+# netlist, parasitics and constraints, the lane's budgets and the top's
+# integration notes. A file that is missing or empty fails the target.
+views: final-lane lane-views final-top top-views
+	$(MAKE) --no-print-directory views-collect
 
 clean:
 	rm -rf $(BUILD)/*

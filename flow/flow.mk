@@ -232,23 +232,41 @@ picture-lane picture-top: picture-%: $(FLOW_BUILD)/%/stamps/6_final
 	    || (tail -20 $(FLOW_BUILD)/$*/final/picture.log; exit 1)
 	$(CONVERT) $(PROJECT_ROOT)/doc/images/$(design_$*).png -colors 64 PNG8:$(PROJECT_ROOT)/doc/images/$(design_$*).png
 
-# Lane views for the top, one corner a session
-# They come from the routed lane and its corner parasitics.
+# Views of both levels, one corner a session
+# They come from the routed level and its corner parasitics. The lane's views
+# build the top, and the top's go to the chip. The top's stamp stays in its
+# views folder, beside what it covers.
+TOP_VIEWS = $(TOP_BUILD)/views
+VIEW_CORNERS = slow typ fast
+
 lane-views: $(LANE_BUILD)/stamps/views
+top-views: $(TOP_VIEWS)/stamp
 
 $(LANE_BUILD)/stamps/views: $(LANE_BUILD)/stamps/6_final FORCE
 	$(STAGE) $@ '$< $(PROJECT_ROOT)/flow/views.tcl $(PROJECT_ROOT)/constraints/mir_lane.sdc' '$(TOOL_VERSIONS)' \
 	    $(MAKE) -f $(PROJECT_ROOT)/flow/flow.mk lane-view-corners
 
-.PHONY: lane-view-corners lane-view-slow lane-view-fast lane-view-typ
-lane-view-corners: lane-view-slow lane-view-fast lane-view-typ
+$(TOP_VIEWS)/stamp: $(TOP_BUILD)/stamps/6_final $(LANE_BUILD)/stamps/views FORCE
+	$(STAGE) $@ '$(filter-out FORCE,$^) $(PROJECT_ROOT)/flow/views.tcl $(PROJECT_ROOT)/constraints/mir_engine.sdc' \
+	    '$(TOOL_VERSIONS)' $(MAKE) -f $(PROJECT_ROOT)/flow/flow.mk top-view-corners
+	ls -l $(TOP_VIEWS)/mir_engine.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/mir_engine_$(corner).lib)
 
-lane-view-slow lane-view-fast lane-view-typ: lane-view-%:
-	mkdir -p $(LANE_BUILD)/views
-	VIEW_CORNER=$* VIEW_LIBS='$(LANE_LIBS_$*)' VIEW_DB=$(LANE_RESULTS)/6_final.odb \
-	VIEW_SPEF=$(LANE_BUILD)/final/mir_lane_$*.spef VIEW_SDC=$(PROJECT_ROOT)/constraints/mir_lane.sdc \
-	VIEW_DIR=$(LANE_BUILD)/views \
-	$(call run_pnr_tcl,$(PROJECT_ROOT)/flow/views.tcl,$(LANE_BUILD)/views/$*.log)
+VIEW_TARGETS = $(foreach level,lane top,$(addprefix $(level)-view-,$(VIEW_CORNERS)))
+.PHONY: top-views lane-view-corners top-view-corners $(VIEW_TARGETS)
+lane-view-corners: $(addprefix lane-view-,$(VIEW_CORNERS))
+top-view-corners: $(addprefix top-view-,$(VIEW_CORNERS))
+
+# $@ is LEVEL-view-CORNER
+view_level = $(firstword $(subst -view-, ,$@))
+view_corner = $(lastword $(subst -view-, ,$@))
+
+$(VIEW_TARGETS):
+	mkdir -p $(FLOW_BUILD)/$(view_level)/views
+	VIEW_CORNER=$(view_corner) VIEW_LIBS='$($(call upper,$(view_level))_LIBS_$(view_corner))' \
+	VIEW_DB=$(call results,$(view_level))/6_final.odb \
+	VIEW_SPEF=$(FLOW_BUILD)/$(view_level)/final/$(design_$(view_level))_$(view_corner).spef \
+	VIEW_SDC=$(PROJECT_ROOT)/constraints/$(design_$(view_level)).sdc VIEW_DIR=$(FLOW_BUILD)/$(view_level)/views \
+	$(call run_pnr_tcl,$(PROJECT_ROOT)/flow/views.tcl,$(FLOW_BUILD)/$(view_level)/views/$(view_corner).log)
 
 # Checks on a placed level
 # The router's shell checks constraints, placement, macros and supplies and

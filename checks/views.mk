@@ -1,0 +1,103 @@
+# Hand-off views of both levels, the top's port timing and the check of its timing views
+# Included by the Makefile after checks/checks.mk, whose helpers it uses.
+
+views_default_goal := $(.DEFAULT_GOAL)
+
+.PHONY: views-collect views-check views-check-fault port-timing port-run-named
+
+# Views for chip integration
+# Each level gets a folder of its own. The mode files source the level's
+# flow constraints, which go beside them.
+VIEWS_DIR ?= $(PROJECT_ROOT)/build/views
+VIEW_FILES_mir_lane = $(LANE_BUILD)/final/mir_lane.gds $(LANE_BUILD)/views/mir_lane.lef \
+    $(foreach corner,$(VIEW_CORNERS),$(LANE_BUILD)/views/mir_lane_$(corner).lib $(LANE_BUILD)/final/mir_lane_$(corner).spef) \
+    $(LANE_BUILD)/final/mir_lane.v $(addprefix $(PROJECT_ROOT)/constraints/,mir_lane.sdc mir_lane_func.sdc mir_lane_shift.sdc)
+VIEW_FILES_mir_engine = $(TOP_BUILD)/final/mir_engine.gds $(TOP_VIEWS)/mir_engine.lef \
+    $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/mir_engine_$(corner).lib $(TOP_BUILD)/final/mir_engine_$(corner).spef) \
+    $(TOP_BUILD)/final/mir_engine.v $(addprefix $(PROJECT_ROOT)/constraints/,mir_engine.sdc mir_engine_func.sdc mir_engine_shift.sdc) \
+    $(addprefix $(PROJECT_ROOT)/doc/,integration.rst integration_ports.rst)
+
+views-collect:
+	rm -rf $(VIEWS_DIR)/mir_lane $(VIEWS_DIR)/mir_engine
+	mkdir -p $(VIEWS_DIR)/mir_lane $(VIEWS_DIR)/mir_engine
+	status=0; \
+	for level in mir_lane mir_engine; do \
+	    files="$(VIEW_FILES_mir_lane)"; [ $$level = mir_engine ] && files="$(VIEW_FILES_mir_engine)"; \
+	    for file in $$files; do \
+	        if [ -s $$file ]; then cp $$file $(VIEWS_DIR)/$$level/; \
+	        else echo "missing or empty: $$file"; status=1; fi; \
+	    done; \
+	done; \
+	exit $$status
+	cd $(PROJECT_ROOT) && $(PYTHON) $(SCRIPTS)/port_timing.py budgets --config signoff/mir_lane.toml --design mir_lane \
+	    --out $(VIEWS_DIR)/mir_lane/mir_lane_budgets.rst
+	test -s $(VIEWS_DIR)/mir_lane/mir_lane_budgets.rst
+	ls -l $(VIEWS_DIR)/mir_lane $(VIEWS_DIR)/mir_engine
+
+# Timing at the top's ports on the flat layout, one session a corner
+# The routed levels come from the flow's final folders, the ones that the
+# views are written from. The lane's netlist is linked into every lane.
+PORT_DIR ?= $(CHECKS_BUILD)/ports
+PORT_CORNERS = slow fast
+PORT_LIBS_slow = $(SLOW_STDCELL_LIB) $(SRAM_DIR)/lib/$(LANE_SRAM)_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib
+PORT_LIBS_fast = $(FAST_STDCELL_LIB) $(SRAM_DIR)/lib/$(LANE_SRAM)_fast_1p32V_m55C.lib $(SRAM_DIR)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib
+PORT_DATA_PORTS = sem_* ref_* res_* s_axi_*
+
+$(PORT_DIR)/slow.figures $(PORT_DIR)/fast.figures: $(PORT_DIR)/%.figures: FORCE
+	@$(foreach file,$(TOP_BUILD)/final/mir_engine.v $(LANE_BUILD)/final/mir_lane.v \
+	    $(TOP_BUILD)/final/mir_engine_$*.spef $(LANE_BUILD)/final/mir_lane_$*.spef,\
+	    $(call require,$(file),make final-lane final-top);)
+	mkdir -p $(@D)
+	PORT_CORNER=$* PORT_LIBS='$(PORT_LIBS_$*)' \
+	PORT_NETLISTS='$(TOP_BUILD)/final/mir_engine.v $(LANE_BUILD)/final/mir_lane.v' \
+	PORT_TOP_SPEF=$(TOP_BUILD)/final/mir_engine_$*.spef PORT_LANE_SPEF=$(LANE_BUILD)/final/mir_lane_$*.spef \
+	PORT_LANES='u_lane0 u_lane1 u_lane2 u_lane3' PORT_SDC=$(PROJECT_ROOT)/constraints/mir_engine.sdc \
+	PORT_DATA_PORTS='$(PORT_DATA_PORTS)' PORT_FIGURES=$@ \
+	$(call run_check_tcl,$(SCRIPTS)/port_timing.tcl,$(PORT_DIR)/$*.log)
+
+# Top views against flat timing
+# The views' arcs are read at the ports' conditions in the constraints:
+# ideal slews and 20 fF on each output. The clock-to-output delays take the
+# constraints' 5% derates at the parent, as the chip applies its own, while
+# setup and hold already hold them. 20 ps either way passes. scan_en and
+# test_mode are constants in every sign-off mode and bounded by a delay limit
+# alone, so their arcs are printed but not judged.
+VIEWS_CHECK_LIB_slow ?= $(TOP_VIEWS)/mir_engine_slow.lib
+VIEWS_CHECK_LIB_fast ?= $(TOP_VIEWS)/mir_engine_fast.lib
+VIEWS_CHECK_TOLERANCE = 0.020
+
+views-check: $(PORT_DIR)/slow.figures $(PORT_DIR)/fast.figures
+	@$(foreach corner,$(PORT_CORNERS),$(call require,$(VIEWS_CHECK_LIB_$(corner)),make top-views);)
+	@$(foreach corner,$(PORT_CORNERS),[ $(VIEWS_CHECK_LIB_$(corner)) -nt $(TOP_BUILD)/final/mir_engine_$(corner).spef ] \
+	    || { echo "$(VIEWS_CHECK_LIB_$(corner)) is older than the routed top (make top-views)"; echo FAIL; exit 1; };)
+	$(PYTHON) $(SCRIPTS)/liberty_check.py check --cell mir_engine \
+	    $(foreach corner,$(PORT_CORNERS),--liberty $(corner)=$(VIEWS_CHECK_LIB_$(corner)) --figures $(corner)=$(PORT_DIR)/$(corner).figures) \
+	    --load 0.020 --early-derate 0.95 --late-derate 1.05 --tolerance $(VIEWS_CHECK_TOLERANCE) \
+	    --static scan_en --static test_mode
+
+# The faulty copy has the hold arc of sem_valid in the fast view 50 ps short,
+# which would hide a hold miss at the chip.
+views-check-fault:
+	@$(call require,$(TOP_VIEWS)/mir_engine_fast.lib,make top-views)
+	mkdir -p $(CHECKS_BUILD)/faults
+	$(PYTHON) $(SCRIPTS)/liberty_check.py shift --liberty $(TOP_VIEWS)/mir_engine_fast.lib --pin sem_valid \
+	    --timing-type hold_rising --by -0.050 --out $(CHECKS_BUILD)/faults/mir_engine_fast.lib
+	$(call expect_failure,$(MAKE) --no-print-directory -C $(PROJECT_ROOT) views-check PORT_DIR=$(CHECKS_BUILD)/ports_fault \
+	    VIEWS_CHECK_LIB_fast=$(CHECKS_BUILD)/faults/mir_engine_fast.lib,\
+	    $(CHECKS_BUILD)/faults/views_check.log,FAIL  fast SEM stream hold)
+
+# Port timing for the integration notes
+# The fragment names its run, which must be given: make port-timing PORT_RUN=port_timing_N.
+# The build is named by the commit and the stamps of both final layouts.
+PORT_RUN ?=
+PORT_BUILD_NAME = commit $(shell git -C $(PROJECT_ROOT) describe --always --dirty), layout stamps top \
+    $(shell head -c 12 $(TOP_BUILD)/stamps/6_final 2>/dev/null) and lane $(shell head -c 12 $(LANE_BUILD)/stamps/6_final 2>/dev/null)
+
+port-run-named:
+	@test -n "$(PORT_RUN)" || { echo "name the run: make port-timing PORT_RUN=port_timing_N"; exit 1; }
+
+port-timing: port-run-named $(PORT_DIR)/slow.figures $(PORT_DIR)/fast.figures
+	$(PYTHON) $(SCRIPTS)/port_timing.py report --run $(PORT_RUN) --build '$(PORT_BUILD_NAME)' \
+	    $(foreach corner,$(PORT_CORNERS),--figures $(PORT_DIR)/$(corner).figures) --out $(PROJECT_ROOT)/doc/integration_ports.rst
+
+.DEFAULT_GOAL := $(views_default_goal)

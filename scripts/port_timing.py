@@ -1,0 +1,273 @@
+#!/usr/bin/env python3
+"""Port timing of mir_engine for chip integration, and the lane's port budgets."""
+
+import argparse
+import fnmatch
+import statistics
+import sys
+import tomllib
+from dataclasses import dataclass, field
+from pathlib import Path
+
+SKEW_ALLOWED_NS = 0.8
+CORNERS = {"slow": "slow (1.08 V, 125 C)", "fast": "fast (1.32 V, -40 C)"}
+
+# Port groups in the order of the interface document; the first match wins
+GROUPS = [
+    ("AXI write address", ["s_axi_aw*"]),
+    ("AXI write data", ["s_axi_w*"]),
+    ("AXI write response", ["s_axi_b*"]),
+    ("AXI read address", ["s_axi_ar*"]),
+    ("AXI read data", ["s_axi_r*"]),
+    ("SEM stream", ["sem_*"]),
+    ("reference stream", ["ref_*"]),
+    ("result stream", ["res_*"]),
+    ("scan chains", ["scan_in*", "scan_out*"]),
+    ("scan controls", ["scan_en", "test_mode"]),
+    ("resets", ["rst_n", "aresetn"]),
+]
+
+# Inputs without a hold check: the resets assert asynchronously and are
+# released through synchronizers, so their constraints cut hold.
+ASYNCHRONOUS = ["rst_n", "aresetn"]
+
+
+def group_of(port):
+    for name, patterns in GROUPS:
+        if any(fnmatch.fnmatchcase(port, pattern) for pattern in patterns):
+            return name
+    raise ValueError(f"port {port} belongs to no group")
+
+
+@dataclass
+class Corner:
+    name: str
+    unannotated: int = -1
+    inputs: dict = field(default_factory=dict)  # (port, clock) -> {"setup": ns, "hold": ns}
+    outputs: dict = field(default_factory=dict)  # (port, clock) -> {"earliest": ns, "latest": ns}
+    registers: dict = field(default_factory=dict)  # clock -> [arrival ns]
+    top_means: dict = field(default_factory=dict)  # clock -> (registers, mean ns) over all of the top's registers
+
+    def arrival(self, clock):
+        times = self.registers.get(clock)
+        if not times:
+            raise ValueError(f"corner {self.name}: no port register of {clock}")
+        return statistics.fmean(times), min(times), max(times)
+
+
+def read_figures(path):
+    """Reads the figures that scripts/port_timing.tcl writes for one corner."""
+    corner = None
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if not words:
+            continue
+        try:
+            if words[0] == "corner" and len(words) == 2:
+                corner = Corner(words[1])
+            elif corner is None:
+                raise ValueError("no corner line first")
+            elif words[0] == "unannotated_drivers" and len(words) == 2:
+                corner.unannotated = int(words[1])
+            elif words[0] == "input" and len(words) == 5 and words[3] in ("setup", "hold"):
+                corner.inputs.setdefault((words[1], words[2]), {})[words[3]] = float(words[4])
+            elif words[0] == "output" and len(words) == 5 and words[3] in ("earliest", "latest"):
+                corner.outputs.setdefault((words[1], words[2]), {})[words[3]] = float(words[4])
+            elif words[0] == "register" and len(words) == 6:
+                corner.registers.setdefault(words[2], []).append(float(words[3]))
+            elif words[0] == "top_registers" and len(words) == 4:
+                corner.top_means[words[1]] = (int(words[2]), float(words[3]))
+            else:
+                raise ValueError("unknown line")
+        except ValueError as error:
+            raise ValueError(f"{path}:{number}: {error}: {line}") from None
+    if corner is None or corner.unannotated < 0:
+        raise ValueError(f"{path}: no corner or annotation line")
+    return corner
+
+
+def ns(value):
+    return "" if value is None else f"{value:.2f}"
+
+
+@dataclass
+class GroupFigures:
+    setup: float = None  # latest setup need of an input, before the mean arrival
+    hold: float = None  # longest hold need of an input, after the mean arrival
+    earliest: float = None  # earliest output change after the mean arrival
+    latest: float = None  # latest output change after the mean arrival
+    clocks: set = field(default_factory=set)
+
+    def tolerance(self):
+        """Clock skew between the block and a neighbour that hold allows, either way."""
+        sides = []
+        if self.hold is not None:
+            sides.append(-self.hold)
+        if self.earliest is not None:
+            sides.append(self.earliest)
+        return min(sides) if sides else None
+
+
+def group_figures(corner):
+    groups = {name: GroupFigures() for name, _ in GROUPS}
+    for (port, clock), figures in corner.inputs.items():
+        mean = corner.arrival(clock)[0]
+        group = groups[group_of(port)]
+        group.clocks.add(clock)
+        if "setup" in figures:
+            value = figures["setup"] + mean
+            group.setup = value if group.setup is None else max(group.setup, value)
+        if "hold" in figures and port not in ASYNCHRONOUS:
+            value = figures["hold"] - mean
+            group.hold = value if group.hold is None else max(group.hold, value)
+    for (port, clock), figures in corner.outputs.items():
+        mean = corner.arrival(clock)[0]
+        group = groups[group_of(port)]
+        group.clocks.add(clock)
+        value = figures["earliest"] - mean
+        group.earliest = value if group.earliest is None else min(group.earliest, value)
+        value = figures["latest"] - mean
+        group.latest = value if group.latest is None else max(group.latest, value)
+    return groups
+
+
+def table(header, rows):
+    lines = [".. list-table::", "   :header-rows: 1", ""]
+    for row in [header] + rows:
+        for index, cell in enumerate(row):
+            lines.append(("   * - " if index == 0 else "     - ") + cell)
+    lines.append("")
+    return lines
+
+
+def report(args):
+    corners = [read_figures(path) for path in args.figures]
+    missing = [name for name in CORNERS if name not in [corner.name for corner in corners]]
+    if missing:
+        sys.exit(f"port_timing: no figures for the corners {', '.join(missing)}")
+    for corner in corners:
+        if corner.unannotated:
+            sys.exit(f"port_timing: {corner.unannotated} loaded nets without parasitics at {corner.name}")
+    corners = [corner for corner in corners if corner.name in CORNERS]
+    clocks = sorted({clock for corner in corners for clock in corner.registers})
+
+    lines = [
+        f".. Generated by 'make port-timing' from the build of {args.build}, run {args.run}. Do not edit.",
+        "",
+        f"The figures below come from the run ``{args.run}``, on the routed levels of {args.build}.",
+        "",
+    ]
+
+    header = ["Clock", "Corner", "Port registers", "Mean", "Earliest", "Latest", "Mean of all the top's registers"]
+    rows = []
+    for clock in clocks:
+        for corner in corners:
+            mean, earliest, latest = corner.arrival(clock)
+            if clock not in corner.top_means:
+                raise ValueError(f"corner {corner.name}: no mean over the top's registers of {clock}")
+            count, top_mean = corner.top_means[clock]
+            rows.append([f"``{clock}``", CORNERS[corner.name], str(len(corner.registers[clock])),
+                         f"{mean:.2f} ns", f"{earliest:.2f} ns", f"{latest:.2f} ns",
+                         f"{top_mean:.2f} ns ({count} registers)"])
+    lines += ["Clock arrival at the port registers", "^" * 35, ""] + table(header, rows)
+
+    figures = {corner.name: group_figures(corner) for corner in corners}
+    for corner in corners:
+        title = f"Ports at the {corner.name} corner"
+        header = ["Group", "Clock", "Input setup (ns)", "Input hold (ns)", "Output earliest (ns)",
+                  "Output latest (ns)", "Skew tolerated (ns)"]
+        rows = []
+        for name, _ in GROUPS:
+            group = figures[corner.name][name]
+            tolerance = group.tolerance()
+            rows.append([name, ", ".join(f"``{clock}``" for clock in sorted(group.clocks)),
+                         ns(group.setup), ns(group.hold), ns(group.earliest), ns(group.latest),
+                         "" if tolerance is None else f"{tolerance:.2f}"])
+        lines += [title, "^" * len(title), ""] + table(header, rows)
+
+    header = ["Group", "Skew tolerated", f"Against {SKEW_ALLOWED_NS} ns"]
+    rows = []
+    short = []
+    for name, _ in GROUPS:
+        values = [figures[corner.name][name].tolerance() for corner in corners]
+        values = [value for value in values if value is not None]
+        if not values:
+            rows.append([name, "no hold check", ""])
+            continue
+        worst = min(values)
+        met = worst >= SKEW_ALLOWED_NS
+        if not met:
+            short.append(name)
+        rows.append([name, f"{worst:.2f} ns", "met" if met else f"short by {SKEW_ALLOWED_NS - worst:.2f} ns"])
+    lines += ["Skew between the block and its neighbours", "^" * 41, ""] + table(header, rows)
+    lines += [f"{len(short)} of {len(rows)} groups tolerate less than {SKEW_ALLOWED_NS} ns"
+              + (f": {', '.join(short)}." if short else "."), ""]
+
+    Path(args.out).write_text("\n".join(lines))
+    for corner in corners:
+        for clock in clocks:
+            mean, earliest, latest = corner.arrival(clock)
+            print(f"{corner.name} {clock}: port registers at {mean:.3f} ns ({earliest:.3f} to {latest:.3f})")
+    print(lines[-2])
+    print(f"wrote {args.out}")
+
+
+def budgets(args):
+    config = tomllib.loads(Path(args.config).read_text())
+    entries = config.get("timing", {}).get("port", [])
+    if not entries:
+        sys.exit(f"port_timing: {args.config} has no [[timing.port]] entry")
+    lines = [
+        f".. Generated by 'make views' from {args.config}. Do not edit.",
+        "",
+        f"{args.design} port budgets",
+        "=" * (len(args.design) + 13),
+        "",
+        "Each budget is the time outside the block, counted from the mean clock",
+        "arrival at the block's registers. The first figure is the least delay",
+        "outside, the second the most. Percentages are of the clock period in",
+        "that mode.",
+        "",
+    ]
+    header = ["Ports", "Modes", "Input", "Output", "Driver", "Load"]
+    rows = []
+    for entry in entries:
+        def pair(key):
+            if f"{key}_ns" in entry:
+                low, high = entry[f"{key}_ns"]
+                return f"{low} to {high} ns"
+            if f"{key}_pct" in entry:
+                low, high = entry[f"{key}_pct"]
+                return f"{low} to {high}%"
+            return ""
+        rows.append([", ".join(f"``{name}``" for name in entry["name"]), ", ".join(entry.get("modes", ["all"])),
+                     pair("input"), pair("output"), entry.get("driver", ""),
+                     f"{entry['load_ff']} fF" if "load_ff" in entry else ""])
+    lines += table(header, rows)
+    Path(args.out).write_text("\n".join(lines))
+    print(f"wrote {args.out}: {len(rows)} budget entries")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+    command = commands.add_parser("report", help="rst fragment of the port timing")
+    command.add_argument("--figures", action="append", required=True, help="figures of one corner")
+    command.add_argument("--run", required=True)
+    command.add_argument("--build", required=True, help="what the figures were measured on")
+    command.add_argument("--out", required=True)
+    command.set_defaults(function=report)
+    command = commands.add_parser("budgets", help="port budgets of a level from its sign-off configuration")
+    command.add_argument("--config", required=True)
+    command.add_argument("--design", required=True)
+    command.add_argument("--out", required=True)
+    command.set_defaults(function=budgets)
+    args = parser.parse_args()
+    try:
+        args.function(args)
+    except ValueError as error:
+        sys.exit(f"port_timing: {error}")
+
+
+if __name__ == "__main__":
+    main()
