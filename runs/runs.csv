@@ -36,3 +36,8 @@ route_lane_5,2026-12-23,mir_lane,final,1.434,0.000,0.065,0,0,185364.5,53.8,10644
 route_top_5,2026-12-23,mir_engine,final,0.728,0.000,-0.021,0,0,380721.0,72.3,21720,on the lane of route_lane_5; hold missed at u_win_mem0 A_DIN[49] after the setup repair at global route put an inv_1 and inv_16 pair ahead of the pin (0.100 ns at global route and -0.021 ns extracted)
 route_lane_6,2026-12-23,mir_lane,final,1.435,0.000,0.113,0,0,186903.2,54.0,10831,ECO stage after detailed route: hold repaired to 0.1 ns on extracted parasitics at both corners; 252 cells new or resized and 101 nets rerouted
 route_top_6,2026-12-23,mir_engine,final,0.329,0.000,0.125,0,0,385775.9,72.4,22551,ECO stage on the lane of route_lane_6: 1121 cells new or resized and 210 nets rerouted; the top was synthesized again on the new lane views and its worst setup path is now inside u_entropy (0.33 ns with 0.25 ns of clock skew against it)
+signoff_lane_6,2026-12-23,mir_lane,sign-off,1.429,,0.118,,0,186903,54.0,10831,whole run of route_lane_6 at the new outline: SIGNOFF PASS with 30 checks; die 1006285 um2 against the goal of 1006300; power 11.31 mW
+signoff_top_3,2026-12-23,mir_engine,sign-off,0.479,,0.121,,0,385780,72.4,22551,whole run of route_top_6 (main DRC rules): SIGNOFF PASS with 31 checks; power 60.73 mW; port minimum delays still 0
+route_top_7,2026-12-23,mir_engine,final,-0.216,,-0.189,0,0,,72.7,24075,minimum delay outside of -0.8 ns at every data port: hold delay on ref_valid ahead of the loader logic and on scan_out and res_data pushed setup to -0.22 ns at slow; hold at u_loader win_addr_q missed by 0.19 ns at fast
+route_top_8,2026-12-23,mir_engine,final,0.579,0.000,0.119,0,0,396261.3,72.5,23065,minimum delay outside of -0.8 ns at the AXI ports and -0.4 ns at the streams; scan ports at 0; ECO hold repair to 0.1 ns
+flat_timing_2,2026-12-23,both,flat timing,0.580,0.000,0.082,,,,,,route_top_8 with the lane of route_lane_6 from the flow's final folders; every bus and lane timed
