@@ -58,7 +58,8 @@
       "+test=core_reset +seed=8",
       "+test=axi_reset +seed=9",
       "+test=reset_sweep +seed=10",
-      "+test=reset_points +seed=11"
+      "+test=reset_points +seed=11",
+      "+test=test_mode +seed=12"
     ],
     "defines": [
       "FUNCTIONAL"

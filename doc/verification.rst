@@ -6,8 +6,8 @@ The top-level testbench ``mir_engine_tb`` drives one ``mir_engine`` (instance
 ``+period_ns`` plusarg (8.695 ns by default) and ``aclk`` by toggling it on
 every rising ``clk`` edge, so each rising ``aclk`` edge falls on every other
 rising ``clk`` edge. Inputs change just after the falling ``clk`` edge and
-outputs are judged just before the rising edge. ``scan_en``, ``test_mode`` and
-``scan_in`` stay at 0.
+outputs are judged just before the rising edge. ``scan_en`` and ``scan_in``
+stay at 0 in every run, and ``test_mode`` is raised only in the test-mode run.
 
 Expected result words come from the reference model through the generated
 cases in ``tests/cases``. Each case folder holds the tile (512 beats), the
@@ -42,7 +42,8 @@ of a case is started 0 to 9 clk cycles after READY is seen, at random.
      - What is checked
    * - ``result_words``
      - every result word against the model, all 64 bits, in order, and no
-       word beyond the last one
+       word beyond the last one (after a clear pass in test mode, word 1 in
+       every field but the score, which must be above the clean score)
    * - ``result_protocol``
      - ``res_valid`` and ``res_data`` hold until the word is taken, no word
        outside a registration, ``res_data`` known while valid
@@ -167,6 +168,14 @@ interface document that the run holds the design to.
        before word 2 is due (search decision and result load), each followed
        by the next registration's word 1, then two full registrations
      - Resets, Readout, Search, Result timing
+   * - ``+test=test_mode +seed=12``
+     - dark window
+     - three core resets in accumulation, with ``test_mode`` high over the
+       whole clear pass, over cycles 64 to 320 of it, or only while
+       ``rst_n`` is low, each followed by a full registration, then
+       ``test_mode`` high over joint items 48 to 464 of the last readout
+       and a full registration after it
+     - Scan and clock gating, Resets, Readout
 
 The dark window is made by the testbench. Its window is all zeros, so every
 reference sample falls in bin 0 and all eight trials tie, and its tile is
@@ -176,7 +185,33 @@ computes from the tile's histogram (SHIFT 0, STEP 0x0110, ITER 2). A trial
 that loses a single count, even that of the first pixel, scores higher and
 takes the lead.
 
-The runs take about 7.5 s together in Verilator on one core.
+The test-mode run rests on the rule of the specification (Scan and clock
+gating) that ``test_mode`` holds the enable of every SRAM low. A clear pass
+made in test mode writes nothing, so the counts of the aborted accumulation
+stay in the joint histograms. With the dark window all eight trials hold the
+same counts, so word 1 of the next registration still moves east, only with a
+higher score. That score depends on the cycle of the reset and is held only to
+be above the clean one. Word 2 is exact, because readout empties every bin.
+When ``test_mode`` is lowered before the reset ends, the clear pass is whole
+and both words are exact.
+
+In the readout part, a bin read while ``test_mode`` is high returns what the
+macro still holds from its last read, which is an empty bin, and is not
+emptied. The window covers joint items 48 to 464 of every trial, so SEM bins 2
+to 14 (joint bins 64 to 448) drop out of word 2 and come back doubled in word 1
+of the next registration, and both words are checked exactly. The window is
+placed back from the cycle in which word 2 is due. Its edges lie 16 items from
+the nearest occupied bin, and the run was seen to pass with the window moved
+30 cycles either way and to fail when it was moved 40 cycles earlier or 50
+later. The score check after the clear pass was seen to fail on lane mutant 2,
+whose word 1 moves west, and the exact readout check on mutant 108, whose
+word 2 keeps the clean score. Outside the sign-off, the run also passed with
+the lane's routed netlist in place of the four lanes, from all ones and from
+one random start, and with its synthesized netlist from one random start. The
+other runs were not repeated on netlists here.
+
+The runs take about 7 s together in Verilator on one core (7.0 s in
+``build/h1/lane3``).
 
 In the sweep, a start that meets an AXI reset alone must be dropped at clk
 offset 0 and standing from offset 12 on, with no drop after a commit. A
@@ -213,6 +248,9 @@ another folder.
 Not checked
 -----------
 
+* Any run with ``scan_en`` high. The RTL has no chains, and on a netlist with
+  stitched chains every flop shifts, so no functional result could be
+  expected.
 * ``scan_out`` in functional mode. It is tied low until the scan chains are
   stitched and carries chain data after, and the specification gives it no
   value.
@@ -225,11 +263,45 @@ Not checked
 Surviving mutants
 -----------------
 
-The sign-off mutates the RTL and runs every run on each mutant. With the runs
-above it catches 26 of 30 mutants of the general draw and 16 of 20 of the
-control draw at the top, and 25 of 30 and 14 of 20 at the lane, which is
-tested as the four lanes of the top. No sequence at the ports of
-``mir_engine`` in functional mode shows the survivors below.
+The sign-off mutates the RTL and runs every run on each mutant. The lane is
+tested as the four lanes of the top, because this testbench is also the lane's
+design bench. At a release only the design's own bench counts, so the lane's
+figures below come from a copy of the lane configuration without the lane
+testbench (``build/h1/mir_lane_nolanebench.toml``), which is what a release
+judges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - General draw
+     - Control draw
+     - Lines
+     - Branches
+     - Run folder
+   * - lane
+     - 26 of 30 (bar 26)
+     - 15 of 20 (bar 14)
+     - 100% (226 of 226)
+     - 100% (63 of 63)
+     - ``build/h1/lane3``
+   * - top
+     - 26 of 30 (bar 26)
+     - 16 of 20 (bar 14)
+     - 99.7% (1,151 of 1,155)
+     - 99.5% (429 of 431)
+     - ``build/h1/top3``
+
+Before the test-mode run the lane stood at 25 of 30 and 14 of 20
+(``build/h1/base_lane``). The test-mode run catches lane mutants 2 (port B
+enable of ``u_hist0.u_ram0`` held high, so the clear pass in test mode writes)
+and 108 (``test_mode`` dropped from its port A enable, so readout in test mode
+reads). Lane mutant 1 (``u_marg1.rd_pending_q`` without reset) is caught by
+the reset-points run.
+
+The survivors are listed below with the reason each one survives. Apart from
+top mutant 94, no sequence at the ports of ``mir_engine`` with ``scan_en`` low
+shows them, as far as reading the RTL tells.
 
 .. list-table::
    :header-rows: 1
@@ -268,26 +340,27 @@ tested as the four lanes of the top. No sequence at the ports of
      - readout guard timer loaded with 1 instead of 0
      - The guard is one cycle shorter, but the entropy unit's done flag is
        already cleared at the end of the first guard cycle.
-   * - top, lane
-     - 94 (top), 108 (lane)
-     - ``test_mode`` dropped from the port A enable of a histogram macro
-     - Only test mode differs. Every functional run holds ``test_mode`` low,
-       and the specification defines no port behaviour in test mode.
+   * - top
+     - 94
+     - ``test_mode`` dropped from the port A enable of
+       ``u_lane0.u_hist1.u_ram1``
+     - The test-mode readout window covers joint items 48 to 464, which all
+       lie in ``u_ram0`` of each histogram, so no read in test mode reaches
+       ``u_ram1``. A second window over items 560 to 976 would reach it, and
+       has not been tried.
    * - lane
      - 6, 95
      - ``scan_en`` dropped from the test input of the clock gates, or the
        test input stuck at 0
-     - Only scan shift differs.
+     - Mutant 6 differs only while ``scan_en`` is high with ``test_mode``
+       low, and no run raises ``scan_en``. Mutant 95 also differs in test
+       mode, where the gate then follows its enable, and every register
+       behind it still follows its valid bits.
    * - lane
      - 11, 25, 100, 107
      - clock enable of ``u_marg0``, ``u_marg1`` or ``u_hist1`` held on, test
        input of the gate of ``u_marg0`` inverted
      - The gate stays open in functional mode, which only adds power.
-   * - lane
-     - 2
-     - port B enable of a histogram macro held high
-     - The write enable still gates every write and port B never reads, so
-       only idle pins change.
    * - lane
      - 28
      - ``u_interp1.bin`` without reset
@@ -304,18 +377,14 @@ tested as the four lanes of the top. No sequence at the ports of
      - The lane raises ``ro_valid`` for one cycle two cycles after its reset
        ends. The top's lane stations are behind a clock gate that stays
        closed until the first accumulation, so the item never reaches the
-       entropy unit. Only the lane's own ports show it, and the testbench
-       reaches the lane only through the top.
+       entropy unit. In test mode the gate of the readout is open during the
+       reset, which clears the bit. Only the lane's own ports show it.
 
-Five of the lane's general draw (2, 6, 11, 25 and 28) are in this table, so
-the top-level testbench alone catches at most 25 of 30 (83%) there, below the
-sign-off's bar of 85%. With the lane testbench below as an extra bench of the
-lane, the lane's mutant check passes (run ``mutants_lane_3`` in
-``runs/``): 26 of 30 in the general draw, 2 and 105 now
-caught, and 15 of 20 in the control draw. The survivors left are 6, 11, 25
-and 28 (general) and 95, 100, 103, 107 and 108 (control), all in the table
-above. At a release only the design's own bench counts, so the lane would be
-at 25 of 30 there.
+The lane testbench below catches 105 at the lane's ports. It was also seen to
+catch 2 before the test-mode run existed (run ``mutants_lane_3`` in
+``runs/``, 26 of 30 and 15 of 20 with both benches). As an extra bench it
+does not count at a release, and it was not run together with the test-mode
+run.
 
 Lane testbench
 --------------
