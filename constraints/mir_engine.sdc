@@ -65,12 +65,15 @@ set axi_outside [at_mean_arrival aclk]
 # clocked late or early by some skew needs that much minimum delay outside
 # the block, taken here with nothing for the neighbour's own clock-to-output.
 # The AXI ports have half their period inside and take the 0.8 ns that the
-# block's own skew may reach. The streams keep 0.4 ns, because a hold delay
+# block's own skew may reach. The streams take less, because a hold delay
 # grows about 2.3 times from the fast corner to the slow one and their
-# budgets leave 3.6 to 4.9 ns inside. The scan ports keep 0, and the
+# budgets leave 3.6 to 4.9 ns inside: 0.4 ns for the SEM and result streams,
+# and 0.3 ns for the reference stream, whose valid reaches the loader's
+# address logic before any register. The scan ports keep 0, and the
 # integration notes leave the skew of the chip's test access to the chip.
 set axi_skew 0.8
 set stream_skew 0.4
+set reference_skew 0.3
 
 proc set_port_budget {outside budget skew inputs outputs} {
     if {[llength $inputs]} {
@@ -93,7 +96,7 @@ set_port_budget $core_outside [budget 3.5] $stream_skew \
     [get_ports {sem_data[*] sem_valid}] [get_ports sem_ready]
 
 # Reference stream
-set_port_budget $core_outside [budget 4.8] $stream_skew \
+set_port_budget $core_outside [budget 4.8] $reference_skew \
     [get_ports {ref_data[*] ref_valid}] [get_ports ref_ready]
 
 # Result stream

@@ -1,11 +1,12 @@
-# ECO on the routed level: hold repair on extracted parasitics
+# ECO on the routed level: setup and hold repair on extracted parasitics
 # Runs in the stock flow's environment, with ECO_LIBS_slow, ECO_LIBS_fast,
 # ECO_DB, ECO_SPEF_DIR and ECO_OUT set by the project's flow.
 #
 # The repair at global route sees wire estimates, and a few SRAM data pins
-# came out of detailed routing with less hold than it left them. This round
-# times the routed level on its own extraction at both corners, repairs what
-# misses the margin, and reroutes only the nets whose pins changed or moved.
+# came out of detailed routing with less hold than it left them, and a few
+# port paths with less setup. This round times the routed level on its own
+# extraction at both corners, repairs what misses the margins, and reroutes
+# only the nets whose pins changed or moved.
 
 define_corners slow fast
 foreach corner {slow fast} {
@@ -53,9 +54,11 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
+# Setup first, because the hold repair keeps the setup slack that it finds.
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 
 # Placement of new and resized cells
 # Every other cell is locked, so that legalization moves only what changed.

@@ -91,7 +91,7 @@ $$($(1)_BUILD)/stamps/2_1_floorplan: $$($(1)_BUILD)/stamps/1_synth FORCE
 	    '$$(TOOL_VERSIONS)' $$(ORFS_$(1)) do-2_1_floorplan
 
 $$($(1)_BUILD)/stamps/2_2_floorplan_macro: $$($(1)_BUILD)/stamps/2_1_floorplan FORCE
-	$$(STAGE) $$@ '$$< $$(wildcard $$(addprefix $$(PROJECT_ROOT)/flow/$(2)/,macros.tcl port_registers.tcl))' \
+	$$(STAGE) $$@ '$$< $$(wildcard $$(addprefix $$(PROJECT_ROOT)/flow/$(2)/,macros.tcl port_registers.tcl stations.tcl))' \
 	    '$$(TOOL_VERSIONS)' $$(ORFS_$(1)) do-2_2_floorplan_macro
 
 $$($(1)_BUILD)/stamps/2_3_floorplan_tapcell: $$($(1)_BUILD)/stamps/2_2_floorplan_macro FORCE

@@ -41,3 +41,6 @@ signoff_top_3,2026-12-23,mir_engine,sign-off,0.479,,0.121,,0,385780,72.4,22551,w
 route_top_7,2026-12-23,mir_engine,final,-0.216,,-0.189,0,0,,72.7,24075,minimum delay outside of -0.8 ns at every data port: hold delay on ref_valid ahead of the loader logic and on scan_out and res_data pushed setup to -0.22 ns at slow; hold at u_loader win_addr_q missed by 0.19 ns at fast
 route_top_8,2026-12-23,mir_engine,final,0.579,0.000,0.119,0,0,396261.3,72.5,23065,minimum delay outside of -0.8 ns at the AXI ports and -0.4 ns at the streams; scan ports at 0; ECO hold repair to 0.1 ns
 flat_timing_2,2026-12-23,both,flat timing,0.580,0.000,0.082,,,,,,route_top_8 with the lane of route_lane_6 from the flow's final folders; every bus and lane timed
+route_top_9,2026-12-23,mir_engine,final,-0.051,,0.130,0,0,,72.6,23818,each lane's 138 station registers and reset synchronizer fenced above its port gap; the tree reached the fenced stations at 2.86 to 3.30 ns (2.42 to 2.89 before) and the loader registers on ref_valid now sat 0.28 ns before the mean arrival; hold delay on ref_valid pushed u_loader win_wdata_q to -0.05 ns
+route_top_10,2026-12-23,mir_engine,final,0.049,,0.130,0,0,,72.6,23856,ECO repairs setup before hold on the extracted parasitics
+route_top_11,2026-12-23,mir_engine,final,0.309,0.000,0.125,0,0,,72.6,23682,reference stream takes 0.3 ns of neighbour skew (SEM and result 0.4, AXI 0.8)

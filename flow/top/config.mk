@@ -45,6 +45,7 @@ export REMOVE_ABC_BUFFERS = 1
 # Macros and rows
 export MACRO_PLACEMENT_TCL = $(LEVEL_FLOW)/top/macros.tcl
 export MACRO_PLACE_HALO = $(MACRO_HALO)
+export POST_MACRO_PLACE_TCL = $(LEVEL_FLOW)/top/stations.tcl
 export TAPCELL_TCL = $(LEVEL_FLOW)/rows.tcl
 
 # Power grid

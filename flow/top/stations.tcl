@@ -1,0 +1,39 @@
+# Lane stations
+# Each lane's broadcast, configuration, request and readout stations and its
+# reset synchronizer are fenced into the band right above the lane's port
+# gap, so that the bus legs from the stations to the lane pins stay short and
+# every lane sees the same ones. Without the fence the placer pulled the
+# readout and request stations of three lanes next to the entropy unit, and
+# lane 0's readout crossed 1.5 mm in one cycle.
+source $::env(FLOW_BUILD)/floorplan/sizes.tcl
+set block [ord::get_db_block]
+
+# The fence leaves two rows above the lane for the diodes beside its inputs.
+set row 3.78
+set halo $::floorplan(top,macro_halo)
+set south [expr {$::floorplan(top,band_south) + 2 * $row}]
+set north [expr {$south + 24 * $row}]
+
+set stations {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    # The database may keep the netlist's escapes before brackets and slashes.
+    if {[regexp {^(bc_station_data_q|bc_station_valid_q|cfg_station_q|rq_station_q|ro_station_valid_q|ro_station_data0_q|ro_station_data1_q)\\?\[([0-3])\\?\]} $name -> bus lane]
+        || [regexp {^u_lane_rst_sync([0-3])\\?/} $name -> lane]} {
+        dict lappend stations $lane $inst
+    }
+}
+
+foreach lane {0 1 2 3} {
+    set lane_x [lindex [dict get $::floorplan(top,lanes) u_lane$lane] 0]
+    set fence [list [expr {$lane_x + $::floorplan(lane,gap_west) + $halo}] $south \
+                   [expr {$lane_x + $::floorplan(lane,gap_east) - $halo}] $north]
+    set region [odb::dbRegion_create $block stations_$lane]
+    odb::dbBox_create $region {*}[lmap value $fence {ord::microns_to_dbu $value}]
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region stations_$lane]
+    foreach inst [dict get $stations $lane] {
+        $group addInst $inst
+    }
+    puts "lane $lane stations: [llength [dict get $stations $lane]] registers fenced into ([join $fence {, }]) um"
+}
