@@ -10,6 +10,7 @@ CHECKS_CI := lock,design,bench,coverage,mutants
 -include flow/flow.mk
 -include checks/checks.mk
 -include checks/views.mk
+-include checks/antenna.mk
 
 .PHONY: test model-test cases cases-check bench ci-flow early-top-synth signoff release views clean
 
@@ -44,7 +45,7 @@ early-top-synth: synth-top
 # Both levels go to GDS, the lane's run comes first because the top reads its
 # verdict, and the project's own checks follow. A level whose run ends in FAIL
 # fails the target after the rest has run.
-signoff: final-lane lane-views final-top
+signoff: final-lane lane-views final-top top-views
 	status=0; \
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml -j 8 --out $(BUILD)/signoff/$$level || status=1; \
