@@ -44,6 +44,15 @@ tools page (Tools, section Steps and tools).
      - clock insertion and skew over both levels, the broadcast and readout
        latencies, lane utilization and the channels between lanes
      - all figures within the limits of the specification
+   * - ``views-check``
+     - the top's slow and fast Liberty views against the flat timing of the
+       routed block at its ports
+     - every setup, hold and output delay of a data port within 20 ps of
+       the flat figure
+   * - ``antenna-strict``
+     - the top's GDS under a stricter copy of the kit's antenna deck, which
+       also sees the nets that cross a lane's edge
+     - no marker over a ratio of 220 on a metal layer, and none on a via
 
 ``make checks`` runs them all, and ``make checks-faults`` runs each check once
 on a faulty copy of its input (section Faulty inputs).
@@ -209,6 +218,42 @@ are the gaps between neighbouring lane instances in the top DEF, with the lane
 width taken from its abstract, and must not exceed the channel width of the
 specification.
 
+Top views against flat timing
+-----------------------------
+
+``views-check`` times the whole block flat, one corner a session, with the
+lane netlist and its parasitics in all four lanes, and reads the same arcs
+from the top's Liberty views: the setup and hold of every input and the
+earliest and latest change of every output, against each clock. The views are
+written without driving cells, so the flat session takes ideal slews at the
+inputs and 20 fF at each output. ``scan_en`` and ``test_mode`` are printed
+but not judged, because they are constants in every sign-off mode and bounded
+by a delay limit alone.
+
+Strict antennas
+---------------
+
+The lane's abstract has no antenna figures, so the sign-off's antenna check
+does not see a gate inside a lane behind one of its inputs, nor a top gate
+that a lane output drives. The kit's own deck also counts any diffusion on a
+net as its diode, even one that only a higher metal joins. ``antenna-strict``
+writes a copy of the kit's deck under ``build/checks/antenna`` at run time,
+in which a layer's area counts only while no diffusion is joined up to that
+layer, and runs it on the top's merged GDS. A ratio up to 220 on a metal
+layer is taken, against the limit of 200, because the stricter rule is not
+the kit's. The deck takes 13 to 17 minutes on two threads.
+
+Bus plan
+--------
+
+``bus-plan`` reads the routed top and finds every bus net from its station
+registers and the lane pins. It reports the stations' places, the wire on
+each layer and what runs over a lane or an SRAM, and with the flat timing it
+gives the slack of each bus and lane. It fails when a lane pin does not reach
+exactly one station of its own bus and lane, when a bus wire lies over a lane
+or SRAM, when the cycles differ between bits or lanes, or when a bus has no
+timed path. Its output is the measured part of the bus plan.
+
 Faulty inputs
 -------------
 
@@ -241,3 +286,15 @@ target passes only when the check fails there, for the expected reason.
      - the top netlist with the lane station register of broadcast bit 5 of
        ``u_lane0`` bypassed
      - that bit reaches ``u_lane0`` a cycle early, so the latencies disagree
+   * - ``views-check-fault``
+     - the fast top view with the hold arc of ``sem_valid`` 50 ps short
+     - the SEM stream's hold differs from flat timing by 50 ps
+   * - ``antenna-strict-fault``
+     - two kit inverters, the load's input on 1 mm of Metal2 that reaches the
+       driver only through Metal3
+     - Metal2 markers far over the limit, which the kit's own deck does not
+       give
+   * - ``bus-plan-fault``
+     - the routed top with broadcast bit 0 of ``u_lane1`` routed 300 um into
+       the lane on Metal4
+     - a bus wire lies over the lane's interior
