@@ -43,9 +43,10 @@ early-top-synth: synth-top
 
 # Whole sign-off
 # Both levels go to GDS, the lane's run comes first because the top reads its
-# verdict, and the project's own checks follow. A level whose run ends in FAIL
-# fails the target after the rest has run.
-signoff: final-lane lane-views final-top top-views
+# verdict, and the project's own checks follow. The placed lane's check
+# leaves the netlist that the lane's equivalence check reads. A level whose
+# run ends in FAIL fails the target after the rest has run.
+signoff: place-lane final-lane lane-views final-top top-views
 	status=0; \
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml -j 8 --out $(BUILD)/signoff/$$level || status=1; \
