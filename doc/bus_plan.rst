@@ -102,48 +102,62 @@ itself is judged by the flat timing check, not here.
 Measured
 --------
 
-Every table below names the run that made it. Run ``bus_plan_1`` measured a
-top that was being rebuilt at the time, so its figures stand for that build
-only, and the first line of the generated fragment gives the flow stamp and
-the sources of the timing.
+Every table below names the run that made it. Run ``bus_plan_2`` measured
+the routed top of the clean sign-off run, with the flat timing taken from the
+sign-off runs of both levels on that build. The first line of the generated
+fragment gives the flow stamp and the sources of the timing.
 
 .. include:: bus_plan_measured.rst
+
+Stations
+~~~~~~~~
+
+Each lane's stations and its reset synchronizer are fenced into the band
+right above the lane's port gap (``flow/top/stations.tcl``), 90.7 um tall and
+as wide as the gap less the macro halo. In run ``bus_plan_2`` every station
+bit of every lane lies above its own lane. The broadcast trunk has no fence
+and spreads along the band between x = 785 and 2,215 um, west of the die
+center, next to the neighborhood unit that launches it. An earlier top
+without the fence (``bus_plan_1``) had the readout and request stations of
+lanes 0, 1 and 3 next to the entropy unit, so lane 0's items crossed 1.5 mm
+from its pins to its station in one cycle (``runs/route_top_neighbour_skew.rst``).
 
 Broadcast
 ~~~~~~~~~
 
-In run ``bus_plan_1`` the trunk's bits are spread along the band between x =
-825 and 2,395 um, around and west of the die center. Each lane's station lies
-in the band above that lane, all 81 bits for lanes 0 to 2 and 80 for lane 3,
-whose last bit the placer drew west toward the trunk. The trunk's tree to the stations takes most of the broadcast wire,
-mainly on Metal5 and Metal3, and the drops from the stations to the lane pins
-run on Metal3 and Metal5 with short Metal4 ends at the pins. The cycle count
-is 3 in every lane, as planned, against the limit of 4.
+The trunk's tree to the four lane stations takes most of the broadcast wire,
+about 269 mm, on Metal5 (57%) and Metal3 (36%) as planned. From each station
+the drops to the lane pins run on Metal3, Metal4 and Metal5 in about equal
+parts, 11 to 13 mm a lane. The cycle count is 3 in every lane against the
+limit of 4, and the worst setup slack is +4.38 ns (lane 3, the farthest from
+the trunk).
 
-Readout, configuration and requests
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Readout
+~~~~~~~
 
-In run ``bus_plan_1`` the readout stations of lanes 0, 1 and 3 were placed
-next to the entropy unit near the die center, not above their lanes, so lane
-0's items travel about 1.5 mm from its pins to its station within one cycle.
-The request stations of lanes 0, 1 and 3 and part of the configuration
-stations of lanes 0 and 1 went the same way. Only lane 2's stations of these
-buses lie wholly above their lane. The setup slack of all these paths stays
-above 2.5 ns at the slow corner in that run, so the placement can stay as it
-is, but the plan's rule of a station above each lane's pins holds for the
-broadcast and the lane reset only. The configuration and request wires from the
-stations to the lane pins, planned on Metal3, take Metal3 and Metal5 about
-equally, and the readout runs mostly on Metal5 and Metal3 as planned. The
-readout count is 4 in every lane against the limit of 5, and configuration
-and requests take 2 stages each in every lane.
+Lanes 0 and 3 have the longest legs from their stations to the entropy unit
+near the die center, about 42 to 46 mm of wire each, mostly on Metal5 and
+Metal3. The legs from the lane pins up to the stations are short. The count
+is 4 in every lane against the limit of 5, and the setup slack is at least
++5.39 ns. The worst hold of all buses, +0.138 ns at the fast corner, is lane
+3's read data into its station.
+
+Configuration and requests
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trial words run from ``u_search`` to each lane's station on Metal3 and
+Metal5, and from the station to the lane pins on Metal3 and Metal4 with some
+Metal5. Planned on Metal3, they take Metal3 and Metal5 about equally.
+Both buses take 2 register stages in every lane, and their setup slack is at
+least +5.19 ns.
 
 Lane reset
 ~~~~~~~~~~
 
-Each synchronizer is placed in the band north of its own lane, and its
-output reaches the lane's ``rst_n`` through the test-mode multiplexer. The
-release takes 2 stages in every lane. The worst hold at the fast corner in
-run ``bus_plan_1`` is between the two synchronizer stages.
+Each synchronizer sits in its lane's station fence, and its output
+reaches the lane's ``rst_n`` through the test-mode multiplexer in under
+400 um of wire. The release takes 2 stages in every lane. The worst hold at
+the fast corner, +0.162 ns, is between the two synchronizer stages.
 
 Feedthrough
 ~~~~~~~~~~~
@@ -152,10 +166,9 @@ No bus needs a feedthrough. Every bus reaches a lane only through its own
 pins, and no bus wire runs over a lane or an SRAM. The lane abstract blocks
 Metal1 to TopMetal1 over the whole outline, so no signal of the top crosses a
 lane at all, and only the top's TopMetal2 power straps run over the lanes.
-The SRAM abstracts block Metal1 to Metal4. In run ``bus_plan_1`` the router
-ran ten signal nets of the top (none of them a bus) over the three window
-memories on Metal5 and TopMetal1, and the root of the ``clk`` tree over window
-memory 0.
+The SRAM abstracts block Metal1 to Metal4. In run ``bus_plan_2`` the router
+ran a few of the top's signal and clock nets, none of them a bus, over the
+three window memories on Metal5 and TopMetal1 (table above).
 
 Limits of the measurement
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -167,10 +180,4 @@ Limits of the measurement
   start in the lane's issue logic, not at the macros, and are not counted.
 * The database is the flow's final one, and the flat timing takes each level
   from its sign-off run where one has finished, else from the flow's final
-  folder. The fragment's first line names both, and the two can differ if the
-  layout is rebuilt between the two steps of the target. Run ``bus_plan_1``
-  took the top from the flow's final folder (``TOP_SOURCE=final``), so that
-  both steps read the same build.
-* In run ``bus_plan_1`` the flat timing check failed on hold outside the
-  buses (``u_loader`` registers, -0.21 ns at the fast corner), while every
-  bus path had positive slack.
+  folder. The fragment's first line names both.

@@ -53,15 +53,15 @@ these over both levels with the project's insertion and skew script.
      - Fast (1.32 V, -40 C)
    * - largest insertion, either clock, both levels
      - 5.1 ns
-     - 3.00 ns
-     - 1.24 ns
+     - 3.15 ns
+     - 1.33 ns
    * - skew, either clock, both levels
      - 0.8 ns
-     - 0.57 ns
-     - 0.21 ns
+     - 0.61 ns
+     - 0.22 ns
 
-The insertion and skew come from the flat timing run ``flat_timing_1`` on the
-routed databases of ``route_top_4`` and ``route_lane_4`` (see ``runs/``). The
+The insertion and skew come from the flat timing of the clean sign-off run
+``signoff_clean_2`` (see ``runs/``), with both levels routed and extracted. The
 mean arrival at the port registers, which every port budget counts from, is
 given with the port timing below.
 
@@ -232,8 +232,9 @@ The figures are then moved to the block's mean clock arrival at its port
 registers (the registers next to the stream and AXI ports), so that they read
 against the edge that the chip balances its neighbours to. The constraints
 take their reference from the mean over all of the top's registers, which the
-clock table gives beside. In ``port_timing_1`` the two means are within
-0.04 ns of each other.
+clock table gives beside. In ``port_timing_2`` the two means of ``clk`` are
+0.10 ns apart at the slow corner and 0.04 ns at the fast one, and those of
+``aclk`` are equal.
 
 Here is how to read a group's row. All times are in ns from the block's mean
 clock edge of the group's clock, and the block's 5% derates are included, but
@@ -242,7 +243,7 @@ not its clock uncertainty.
 * Input setup is how long before the mean edge an input must be steady. With
   a neighbour clocked right at the mean, the time left outside the block is
   the period less this figure. At the slow corner the SEM stream needs
-  3.80 ns, which leaves 4.9 ns against its 3.5 ns budget (``port_timing_1``).
+  4.28 ns, which leaves 4.41 ns against its 3.5 ns budget (``port_timing_2``).
 * Input hold is how long after the mean edge an input must stay. A negative
   figure means the input may already change that long before the edge.
 * Output earliest and latest are when an output starts and stops changing
@@ -253,10 +254,11 @@ not its clock uncertainty.
   output can be late by the earliest output change. The group's figure is
   the smaller of the two.
 
-For example, at the fast corner the AXI read data outputs change 0.16 ns after
-the mean ``aclk`` edge at the earliest (``port_timing_1``). An AXI master whose
-capturing flop is clocked 0.8 ns after that mean edge therefore needs at least
-0.64 ns of delay between the block's pin and its flop, plus its own hold time.
+For example, at the fast corner the SEM stream inputs may change from
+0.63 ns before the mean ``clk`` edge (``port_timing_2``). An image pipe whose
+launching flop is clocked 0.8 ns before that mean edge therefore needs at
+least 0.17 ns of delay between its flop and the block's pin, beyond its own
+clock-to-output.
 
 The resets carry no hold check, because they assert asynchronously and are
 released through synchronizers. Their setup is the recovery of the registers
@@ -265,14 +267,14 @@ clock, and in functional use both are tied to 0.
 
 .. include:: integration_ports.rst
 
-In ``port_timing_1`` no group tolerates the 0.8 ns that the chip is allowed.
-The block's flops take their data close to the mean edge, so an input can
-change at most about 0.2 ns ahead of the mean edge at the fast corner, and an
-output changes from about 0.16 ns after it. The chip must therefore either
-keep each neighbour within the tolerated skew of the table, or give the path
-outside the block a minimum delay of 0.8 ns less the tolerated skew. This is
-an open point between the block and the chip, and the block's constraints do
-not cover it (their minimum delay outside is 0 ns against the mean).
+In ``port_timing_2`` the AXI groups tolerate 1.06 to 1.10 ns of skew, more
+than the 0.8 ns that the chip may allow. The streams tolerate 0.58 ns
+(reference), 0.63 ns (SEM) and 0.65 ns (result), which is more than their
+constraints cover but short of 0.8 ns by 0.15 to 0.22 ns. The scan chains
+tolerate 0.24 ns and the scan controls 0.50 ns. Where the chip places a
+neighbour further off the block's mean arrival than its group tolerates, it
+must give the path outside the block at least the difference as minimum
+delay. This is an open point between the block and the chip.
 
 Scan
 ----
@@ -334,13 +336,16 @@ between them.
      - Measured
    * - lane (``mir_lane``)
      - 1.5%
-     - 0.085% (``signoff_lane_4``)
+     - 0.102% (1.23 mV)
    * - top (``mir_engine``)
      - 1.5%
-     - not measured yet (the top's whole sign-off run has not finished)
+     - 0.113% (1.35 mV)
 
-The drop is computed at the power of the testbench's workload run, which is
-11.3 mW for one lane (``signoff_lane_4``).
+Both figures come from ``signoff_clean_2``. The sign-off feeds each grid at
+its own supply pins with ideal sources (the lane at its TopMetal1 pins, the
+top at its TopMetal2 pins), so the two drops add to about 0.22%. The drop is
+computed at the power of the testbench's workload run: 11.3 mW for one lane
+and 61.0 mW for the whole block, the four lanes included.
 
 Hand-off views
 --------------
@@ -406,5 +411,6 @@ earliest and latest change of every output. A view may differ from the flat
 figure by 20 ps either way. ``scan_en`` and ``test_mode`` are printed but not
 judged, because they are constants in every sign-off mode. Their arcs run
 through the lanes' reset inputs, where the lane's own view is pessimistic by
-up to 37 ps (``port_timing_1``). The typical views are not checked. The bus plan is a
+up to 37 ps (``port_timing_1``) and 27 ps (``signoff_clean_2``). The typical
+views are not checked. The bus plan is a
 document of its own.

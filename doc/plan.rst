@@ -486,6 +486,11 @@ Floorplan
    * - top band
      - between the lanes' north edges and the macro row, 434.7 um
      - carries the buses and the top's logic
+   * - lane stations
+     - a fence above each lane's port gap, two rows up from the lane and
+       24 rows tall, as wide as the gap less the 5 um halo
+     - holds the lane's broadcast, configuration, request and readout
+       stations and its reset synchronizer, 138 registers
 
 The first cut was 999.84 x 1,160 um for the lane and 4,159.2 x 1,663.68 um for
 the die. It assumed about 270,000 um2 of lane cells after scan, tree and

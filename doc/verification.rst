@@ -211,7 +211,7 @@ one random start, and with its synthesized netlist from one random start. The
 other runs were not repeated on netlists here.
 
 The runs take about 7 s together in Verilator on one core (7.0 s in
-``build/h1/lane3``).
+``mutants_lane_5``).
 
 In the sweep, a start that meets an AXI reset alone must be dropped at clk
 offset 0 and standing from offset 12 on, with no drop after a commit. A
@@ -267,8 +267,8 @@ The sign-off mutates the RTL and runs every run on each mutant. The lane is
 tested as the four lanes of the top, because this testbench is also the lane's
 design bench. At a release only the design's own bench counts, so the lane's
 figures below come from a copy of the lane configuration without the lane
-testbench (``build/h1/mir_lane_nolanebench.toml``), which is what a release
-judges.
+testbench, which is what a release judges. The release run ``release_1``
+gave the same figures at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -284,16 +284,16 @@ judges.
      - 15 of 20 (bar 14)
      - 100% (226 of 226)
      - 100% (63 of 63)
-     - ``build/h1/lane3``
+     - ``mutants_lane_5``
    * - top
      - 26 of 30 (bar 26)
      - 16 of 20 (bar 14)
      - 99.7% (1,151 of 1,155)
      - 99.5% (429 of 431)
-     - ``build/h1/top3``
+     - ``mutants_top_3``
 
 Before the test-mode run the lane stood at 25 of 30 and 14 of 20
-(``build/h1/base_lane``). The test-mode run catches lane mutants 2 (port B
+(``mutants_lane_4``). The test-mode run catches lane mutants 2 (port B
 enable of ``u_hist0.u_ram0`` held high, so the clear pass in test mode writes)
 and 108 (``test_mode`` dropped from its port A enable, so readout in test mode
 reads). Lane mutant 1 (``u_marg1.rd_pending_q`` without reset) is caught by

@@ -57,6 +57,13 @@ the check's own files were committed.
      - 13.2 min
      - 0
      - PASS
+   * - ``signoff_clean_2``
+     - the clean build
+     - ``08090df16807``
+     - ``46cee5c``
+     - 16.3 min
+     - 0
+     - PASS
 
 The last lines of ``antenna_strict_3``::
 

@@ -44,3 +44,13 @@ flat_timing_2,2026-12-23,both,flat timing,0.580,0.000,0.082,,,,,,route_top_8 wit
 route_top_9,2026-12-23,mir_engine,final,-0.051,,0.130,0,0,,72.6,23818,each lane's 138 station registers and reset synchronizer fenced above its port gap; the tree reached the fenced stations at 2.86 to 3.30 ns (2.42 to 2.89 before) and the loader registers on ref_valid now sat 0.28 ns before the mean arrival; hold delay on ref_valid pushed u_loader win_wdata_q to -0.05 ns
 route_top_10,2026-12-23,mir_engine,final,0.049,,0.130,0,0,,72.6,23856,ECO repairs setup before hold on the extracted parasitics
 route_top_11,2026-12-23,mir_engine,final,0.309,0.000,0.125,0,0,,72.6,23682,reference stream takes 0.3 ns of neighbour skew (SEM and result 0.4, AXI 0.8)
+mutants_lane_4,2026-12-23,mir_lane,mutants,,,,,,,,,lane configuration without its extra bench (as at a release): 25 of 30 general and 14 of 20 control caught; general short of 26
+mutants_lane_5,2026-12-23,mir_lane,mutants,,,,,,,,,top bench with the test_mode run and no extra bench: 26 of 30 and 15 of 20; lines and branches 100%
+mutants_top_3,2026-12-23,mir_engine,mutants,,,,,,,,,top bench with the test_mode run: 26 of 30 and 16 of 20; lines 99.7% and branches 99.5%
+signoff_clean_1,2026-12-23,both,clean sign-off,0.251,,0.119,,0,400848,72.6,23682,make signoff from a fresh clone of aff93db: SIGNOFF PASS at both levels and every project check passed but equiv-lane; its input the placed lane netlist was missing because make signoff did not run the placed lane's check
+signoff_clean_2,2026-12-23,both,clean sign-off,0.251,,0.119,,0,400848,72.6,23682,make signoff from a fresh clone of 46cee5c: SIGNOFF PASS for mir_lane (setup +1.429 ns; hold +0.118 ns) and mir_engine (setup +0.251 ns; hold +0.119 ns); routed DEFs equal to signoff_clean_1's; see runs/signoff_clean.rst
+bus_plan_2,2026-12-23,mir_engine,bus plan,,,,,,,,,routed top of the clean build with flat timing from the sign-off runs; every station above its lane; no bus wire over a lane or SRAM; worst bus setup +4.381 ns (broadcast) and hold +0.138 ns (readout of u_lane3)
+port_timing_2,2026-12-23,mir_engine,port timing,,,,,,,,,AXI groups tolerate 1.06 to 1.10 ns of neighbour skew at the fast corner; streams 0.58 to 0.65 ns; scan chains 0.24 ns
+checks_faults_1,2026-12-23,both,own checks on faulty inputs,,,,,,,,,make checks-faults on the development build of 46cee5c: all eight fault targets fail their check as they must
+release_1,2026-12-23,both,release,0.251,,0.119,,0,400848,72.6,23682,make release on the build of signoff_clean_2: SIGNOFF PASS at both levels with the top bench alone counting; lane mutants 87% and 75% and coverage 100% and 100%; top mutants 87% and 80% and coverage 99.7% and 99.5%; main DRC rules only
+views_1,2026-12-23,both,hand-off views,,,,,,,,,make views on the build of signoff_clean_2: GDS; abstract LEF; Liberty and SPEF per corner; netlist; SDC per mode of both levels with the lane budgets and integration notes

@@ -1,0 +1,42 @@
+The kit's extra DRC rules on the top
+====================================
+
+The top's sign-off runs the kit's main DRC rules only
+(``[decks] extra_rules = false``), which the sign-off allows over 10,000
+cells and which a release always does. The extra rules run on the top once,
+in a configuration of their own (``signoff/mir_engine_drc.toml``, equal to the
+top's but with the extra rules and a patience of 6), as
+``signoff run signoff/mir_engine_drc.toml --only drc -j 4`` on the GDS of
+``signoff_clean_1``. That GDS has the same routed DEF, byte for byte, as the
+signed-off ``signoff_clean_2``; the two GDS files differ in their time stamps.
+The run is ``drc_extra_1``, started at 05:50 beside the other runs of the
+session, with its processes set to be the first that the kernel stops if
+memory runs out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deck
+     - Ended
+     - Markers
+   * - main rules, front end and wells
+     - yes
+     - 0
+   * - main rules, back end
+     - not yet, running
+     - none reported yet
+   * - extra1, extra2, extra3
+     - yes, after 47 to 66 minutes
+     - 0
+   * - extra5 (the maximum rule set)
+     - yes, after 24 minutes
+     - 0
+   * - extra0, extra4
+     - not yet, still running after 128 minutes on one core each at 07:58
+     - none reported yet
+
+In the first session's run (``signoff_top_1``) the same two decks had not
+ended after 105 minutes on one core each, and the other four had passed.
+The two open decks are what keeps the top's DRC with the extra rules open.
+The signed-off runs checked the main rules, which found no marker in
+``signoff_clean_2`` and ``release_1``.

@@ -1,0 +1,126 @@
+Clean sign-off of both levels
+=============================
+
+The design is signed off by one ``make signoff`` from a fresh checkout with
+``build/`` empty. It synthesizes and lays out the lane and the top to GDS,
+writes the lane's and the top's views, runs the whole sign-off of the lane and
+then of the top, and then the project's own checks (``make checks``).
+
+signoff_clean_1
+---------------
+
+Commit ``aff93db``, started 05:43 and ended 06:36. Both levels passed their
+sign-off, and every project check passed but the lane's equivalence, which
+stopped before it ran:
+
+.. code-block:: text
+
+   SIGNOFF PASS mir_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS mir_engine: 31 passed; not applicable: frozen, rebuilt, faults
+   missing input /work/clean/build/flow/lane/placed/mir_lane.def (make place-lane)
+   FAIL
+
+The lane's equivalence check reads the netlist of the placed lane, which the
+placed lane's check writes. ``make signoff`` built the lane through its final
+step without that check, which only CI and ``make place-lane`` had run before
+on a build that already held it. ``make signoff`` now runs ``place-lane``
+first (commit ``46cee5c``).
+
+signoff_clean_2
+---------------
+
+Commit ``46cee5c``, from a fresh clone with ``build/`` a link to an empty
+folder, started 06:35. The routed DEFs of both levels are equal, byte for
+byte, to those of the development build and of ``signoff_clean_1``, so the
+flow repeats exactly.
+
+.. code-block:: text
+
+   SIGNOFF PASS mir_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS mir_engine: 31 passed; not applicable: frozen, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - mir_lane
+     - mir_engine
+   * - setup slack, slow corner
+     - +1.429 ns
+     - +0.251 ns
+   * - hold slack, fast corner
+     - +0.118 ns
+     - +0.119 ns
+   * - static IR drop
+     - 0.102%
+     - 0.113%
+   * - power, workload run
+     - 11.31 mW
+     - 60.97 mW (the four lanes included)
+   * - clock latency and skew at the level's own registers, slow corner
+     - 1.17 ns, 0.20 ns
+     - 2.99 ns, 0.33 ns
+   * - placed cells, cell area
+     - 10,831, 186,903 um2
+     - 23,682, 400,848 um2
+   * - utilization
+     - 54.0%
+     - 72.6% (lanes counted as macros)
+   * - die
+     - 1,000.8 x 1,005.48 um
+     - 4,163.04 x 1,663.2 um
+   * - DRC, LVS, antennas
+     - clean, with the kit's extra rules
+     - clean, main rules only (``runs/drc_extra.rst``)
+   * - mutants, general and control
+     - 87% and 80% (75% with the top bench alone)
+     - 87% and 80%
+   * - coverage, lines and branches
+     - 100% and 100%
+     - 99.7% and 99.5%
+
+The project's checks on the same build:
+
+.. code-block:: text
+
+   FIGURE flat_setup_wns_ns_slow 0.326
+   FIGURE flat_hold_wns_ns_fast 0.129
+   FIGURE insertion_clk_max_ns_slow 3.153
+   FIGURE clock_skew_ns_slow 0.613
+   FIGURE clock_skew_ns_fast 0.223
+   FIGURE broadcast_cycles_u_lane0 3
+   FIGURE readout_cycles_u_lane0 4
+   FIGURE lane_utilization_pct 54.0
+   FIGURE channel_u_lane0_u_lane1_um 39.84
+   FIGURE scan_top_chains 12
+   FIGURE xprop_netlist_unknown_samples 0
+   FIGURE equiv_lane_exit 0
+   FIGURE equiv_top_exit 0
+   FIGURE antenna_strict_markers 0
+
+Every check ended with ``PASS``, and ``make signoff`` exited 0 after 56
+minutes (11,290 s of processor time). The strict antenna deck took 979 s.
+
+release_1
+---------
+
+``make release`` then ran ``signoff run --release`` at both levels on this
+build, where an extra bench does not count, nothing may be open and the top's
+DRC keeps to the kit's main rules. It took 18 minutes.
+
+.. code-block:: text
+
+   SIGNOFF PASS mir_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS mir_engine: 31 passed; not applicable: frozen, rebuilt, faults
+
+The lane's mutants counted with the top's bench alone: 26 of 30 general
+(86.7%) and 15 of 20 control (75%), with 100% of lines and branches. The top
+stood at 87% and 80%, with 99.7% of lines and 99.5% of branches.
+``make views`` collected the hand-off views of both levels from the same
+build (``views_1``).
+
+Not run here: the kit's extra DRC rules on the top (``runs/drc_extra.rst``)
+and the typical-corner views against flat timing. The faulty inputs of the
+project's checks (``make checks-faults``) ran on the development build of the
+same commit, whose routed DEFs are the same (``checks_faults_1``): all eight
+fault targets failed their check as they must.
