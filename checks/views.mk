@@ -29,7 +29,9 @@ views-collect:
 	    done; \
 	done; \
 	exit $$status
+	$(MAKE) --no-print-directory $(FLAT_DIR)/slow.figures $(FLAT_DIR)/fast.figures
 	cd $(PROJECT_ROOT) && $(PYTHON) $(SCRIPTS)/port_timing.py budgets --config signoff/mir_lane.toml --design mir_lane \
+	    --used slow=$(FLAT_DIR)/slow.figures --used fast=$(FLAT_DIR)/fast.figures \
 	    --out $(VIEWS_DIR)/mir_lane/mir_lane_budgets.rst
 	test -s $(VIEWS_DIR)/mir_lane/mir_lane_budgets.rst
 	ls -l $(VIEWS_DIR)/mir_lane $(VIEWS_DIR)/mir_engine

@@ -285,24 +285,35 @@ Scan
    * - Chains
      - Placed in
      - Clock
+     - Flops in each chain
    * - 0 and 1
      - ``u_lane0``
      - ``clk``
+     - 796 and 797
    * - 2 and 3
      - ``u_lane1``
      - ``clk``
+     - 796 and 797
    * - 4 and 5
      - ``u_lane2``
      - ``clk``
+     - 796 and 797
    * - 6 and 7
      - ``u_lane3``
      - ``clk``
+     - 796 and 797
    * - 8 to 10
      - top
      - ``clk``
+     - 1,080, 1,080 and 1,081
    * - 11
      - top
      - ``aclk``
+     - 121
+
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, 9,734 flops in all,
+so a full load takes 1,081 shift cycles (``signoff_clean_2``, scan shift
+check).
 
 The scan ports (``scan_en``, ``test_mode``, ``scan_in[11:0]`` and
 ``scan_out[11:0]``) are on the east edge. In shift mode ``scan_en`` and
@@ -347,6 +358,21 @@ top at its TopMetal2 pins), so the two drops add to about 0.22%. The drop is
 computed at the power of the testbench's workload run: 11.3 mW for one lane
 and 61.0 mW for the whole block, the four lanes included.
 
+What was not checked
+--------------------
+
+* The kit's extra DRC rules on the whole top, of which two decks had not
+  ended when the release was made (``runs/drc_extra.rst``). The main rules
+  are clean.
+* The typical-corner Liberty views against flat timing.
+* The port timing with the chip's own neighbours, clock tree and wires, which
+  only the chip's timing can give. The figures above assume ideal slews at
+  the inputs and 20 fF at the outputs.
+* A shift of the scan chains with delays, and any test pattern beyond the
+  shift itself. The shift check runs without delays.
+* Dynamic IR drop. The static drop is computed at the workload's average
+  power.
+
 Hand-off views
 --------------
 
@@ -381,10 +407,16 @@ and collects everything into ``build/views/mir_lane/`` and
    * - budgets
      - ``mir_lane_budgets.rst``
      - the lane's port budgets, one set for all four placements, generated
-       from the lane's sign-off configuration
+       from the lane's sign-off configuration, with what each placement uses
+       of them in flat timing
    * - notes
      - ``integration.rst``, ``integration_ports.rst``
      - these notes with the port timing (top only)
+
+In place, no lane uses more than 1.41 ns of its 3.5 ns budgets at the slow
+corner (the readout outputs of ``u_lane1``), and the least delay outside is
+0.01 ns or more at the fast corner (the readout outputs of ``u_lane3``), so
+every placement keeps within the one set of budgets (``views_2``).
 
 Every view of a level comes from one routed database and its corner
 parasitics. Each Liberty view is written with only its own corner loaded,

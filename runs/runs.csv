@@ -54,3 +54,4 @@ port_timing_2,2026-12-23,mir_engine,port timing,,,,,,,,,AXI groups tolerate 1.06
 checks_faults_1,2026-12-23,both,own checks on faulty inputs,,,,,,,,,make checks-faults on the development build of 46cee5c: all eight fault targets fail their check as they must
 release_1,2026-12-23,both,release,0.251,,0.119,,0,400848,72.6,23682,make release on the build of signoff_clean_2: SIGNOFF PASS at both levels with the top bench alone counting; lane mutants 87% and 75% and coverage 100% and 100%; top mutants 87% and 80% and coverage 99.7% and 99.5%; main DRC rules only
 views_1,2026-12-23,both,hand-off views,,,,,,,,,make views on the build of signoff_clean_2: GDS; abstract LEF; Liberty and SPEF per corner; netlist; SDC per mode of both levels with the lane budgets and integration notes
+views_2,2026-12-23,both,hand-off views,,,,,,,,,make views on the development build of v1.0 (routed DEFs equal to signoff_clean_2's) with the lane budgets used in place: inputs at most 1.17 ns and outputs at most 1.41 ns of the 3.5 ns budgets at slow; least delay 0.014 ns or more at fast

@@ -193,6 +193,79 @@ foreach lane $::env(FLAT_LANES) {
     }
 }
 
+# Lane budgets in place
+# Each lane's port budgets count from its own mean clock arrival at its
+# registers. In place, an input uses the time from that mean edge to its
+# arrival at the pin, and an output the time from the pin's required time
+# to the next mean edge. The least delays use the earliest arrival and the
+# hold requirement. Every group is taken at its worst pin. The scan pins are
+# left out, because this session holds the functional mode, where scan_en is
+# 0 and no path through them is real.
+set period [get_property [get_clocks clk] period]
+foreach lane $::env(FLAT_LANES) {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock clk -clock_pins] {
+        if {[string match $lane/* [get_full_name $pin]]} {
+            set total [expr {$total + [get_property $pin arrival_max_rise]}]
+            incr count
+        }
+    }
+    if {!$count} {
+        error "no register of $lane is clocked"
+    }
+    set mean [expr {$total / $count}]
+    puts $figures "lane_mean_arrival $lane [format %.3f $mean]"
+    foreach group {rst_n bc cfg rq ro} {
+        set pattern [expr {$group eq "rst_n" ? "rst_n" : "${group}_*"}]
+        set worst [dict create input_max {} input_min {} output_max {} output_min {}]
+        foreach pin [get_pins -quiet $lane/$pattern] {
+            # A pin that no timed path reaches (tied or unread) has no figures.
+            set direction [get_property $pin direction]
+            set times [lmap property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
+                get_property $pin $property
+            }]
+            if {[lsearch -not -regexp $times {^-?[0-9.]+(e[-+]?[0-9]+)?$}] >= 0} {
+                continue
+            }
+            lassign $times max_rise max_fall min_rise min_fall
+            set late [expr {max($max_rise, $max_fall)}]
+            set early [expr {min($min_rise, $min_fall)}]
+            if {abs($late) > 1e20 || abs($early) > 1e20} {
+                continue
+            }
+            if {$direction eq "input"} {
+                set used_max [expr {$late - $mean}]
+                set used_min [expr {$early - $mean}]
+                set kinds {input_max input_min}
+            } else {
+                set slack_max [get_property $pin slack_max]
+                set slack_min [get_property $pin slack_min]
+                if {![string is double -strict $slack_max] || ![string is double -strict $slack_min]
+                    || abs($slack_max) > 1e20 || abs($slack_min) > 1e20} {
+                    continue
+                }
+                set used_max [expr {$mean + $period - ($late + $slack_max)}]
+                set used_min [expr {$mean - ($early - $slack_min)}]
+                set kinds {output_max output_min}
+            }
+            lassign $kinds max_kind min_kind
+            if {[dict get $worst $max_kind] eq {} || $used_max > [dict get $worst $max_kind]} {
+                dict set worst $max_kind $used_max
+            }
+            if {[dict get $worst $min_kind] eq {} || $used_min < [dict get $worst $min_kind]} {
+                dict set worst $min_kind $used_min
+            }
+        }
+        foreach kind {input_max input_min output_max output_min} {
+            set value [dict get $worst $kind]
+            if {$value ne {}} {
+                puts $figures "lane_budget_used $lane $group $kind [format %.3f $value]"
+            }
+        }
+    }
+}
+
 # Clock insertion
 # The trees' own delays: source latency and derates are taken off. Every
 # flop and every SRAM clock pin counts, in the top and in each lane.

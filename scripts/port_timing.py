@@ -244,8 +244,67 @@ def budgets(args):
                      pair("input"), pair("output"), entry.get("driver", ""),
                      f"{entry['load_ff']} fF" if "load_ff" in entry else ""])
     lines += table(header, rows)
+    if args.used:
+        lines += used_in_place(args.used, args.budget)
     Path(args.out).write_text("\n".join(lines))
     print(f"wrote {args.out}: {len(rows)} budget entries")
+
+
+LANE_GROUPS = [("rst_n", "``rst_n``"), ("bc", "``bc_*``"), ("cfg", "``cfg_*``"), ("rq", "``rq_*``"), ("ro", "``ro_*``")]
+
+
+def used_in_place(sources, budget):
+    """Rows of what each lane placement uses of its budgets in flat timing."""
+    used = {}
+    means = {}
+    for source in sources:
+        corner, path = source.split("=", 1)
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if words[:1] == ["lane_mean_arrival"]:
+                means[(corner, words[1])] = float(words[2])
+            elif words[:1] == ["lane_budget_used"]:
+                used[(corner, words[1], words[2], words[3])] = float(words[4])
+    if not used:
+        sys.exit("port_timing: the flat timing figures hold no lane budget figures")
+    lanes = sorted({key[1] for key in used})
+    lines = [
+        "",
+        "Used in place",
+        "-------------",
+        "",
+        "What each lane placement uses of the budgets, from the flat timing of the",
+        "routed block with extracted parasitics (``make flat-timing``). The most",
+        "delay is taken at the slow corner and the least at the fast one, and a",
+        f"budget is met when the most is within {budget} ns and the least is 0 or",
+        "more. The scan pins are not timed in the functional mode.",
+        "",
+    ]
+    header = ["Lane", "Ports", "Input, most (slow)", "Input, least (fast)", "Output, most (slow)",
+              "Output, least (fast)"]
+    rows = []
+    failures = []
+    for lane in lanes:
+        for group, label in LANE_GROUPS:
+            cells = []
+            for kind, corner in (("input_max", "slow"), ("input_min", "fast"), ("output_max", "slow"),
+                                 ("output_min", "fast")):
+                value = used.get((corner, lane, group, kind))
+                if value is None:
+                    cells.append("")
+                    continue
+                cells.append(f"{value:.2f} ns")
+                if (kind.endswith("max") and value > budget) or (kind.endswith("min") and value < 0):
+                    failures.append(f"{lane} {group} {kind} {value:.3f}")
+            if any(cells):
+                rows.append([f"``{lane}``", label] + cells)
+    lines += table(header, rows)
+    lines += ["", "The lanes' mean clock arrivals were "
+              + ", ".join(f"{means[('slow', lane)]:.2f} ns" for lane in lanes)
+              + " at the slow corner, from lane 0 to lane 3.", ""]
+    if failures:
+        sys.exit("port_timing: budgets exceeded in place: " + "; ".join(failures))
+    return lines
 
 
 def main():
@@ -261,6 +320,8 @@ def main():
     command.add_argument("--config", required=True)
     command.add_argument("--design", required=True)
     command.add_argument("--out", required=True)
+    command.add_argument("--used", action="append", default=[], help="CORNER=FILE of flat timing figures")
+    command.add_argument("--budget", type=float, default=3.5, help="the lane's budget each way, ns")
     command.set_defaults(function=budgets)
     args = parser.parse_args()
     try:
