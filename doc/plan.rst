@@ -433,7 +433,13 @@ Port budgets count from the block's mean clock arrival at its port registers
 (the ``at_mean_arrival`` convention of the sign-off constraints), not from the
 clock pin. The chip balances the image pipe, the frame-memory controller and
 the stage controller to that arrival within the skew figure below, and the
-integration notes give the arrival for each corner. Lane ports have 3.5 ns
+integration notes give the arrival for each corner. The top's data ports
+also take a neighbour's clock skew against that arrival as a negative
+minimum delay outside: 0.8 ns at the AXI ports, which have half the
+``aclk`` period inside, 0.4 ns at the SEM and result streams and 0.3 ns at
+the reference stream, whose budgets leave less room for hold delay, because
+a hold delay at the fast corner costs about 2.3 times as much at the slow
+one. The scan ports take none. Lane ports have 3.5 ns
 outside the lane each way, minimum 0, against the lane's own mean arrival, and
 one set of budgets holds at all four placements.
 
