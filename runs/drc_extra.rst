@@ -19,12 +19,9 @@ memory runs out.
    * - Deck
      - Ended
      - Markers
-   * - main rules, front end and wells
+   * - main rules (front end, back end, wells)
      - yes
      - 0
-   * - main rules, back end
-     - not yet, running
-     - none reported yet
    * - extra1, extra2, extra3
      - yes, after 47 to 66 minutes
      - 0

@@ -55,3 +55,4 @@ checks_faults_1,2026-12-23,both,own checks on faulty inputs,,,,,,,,,make checks-
 release_1,2026-12-23,both,release,0.251,,0.119,,0,400848,72.6,23682,make release on the build of signoff_clean_2: SIGNOFF PASS at both levels with the top bench alone counting; lane mutants 87% and 75% and coverage 100% and 100%; top mutants 87% and 80% and coverage 99.7% and 99.5%; main DRC rules only
 views_1,2026-12-23,both,hand-off views,,,,,,,,,make views on the build of signoff_clean_2: GDS; abstract LEF; Liberty and SPEF per corner; netlist; SDC per mode of both levels with the lane budgets and integration notes
 views_2,2026-12-23,both,hand-off views,,,,,,,,,make views on the development build of v1.0 (routed DEFs equal to signoff_clean_2's) with the lane budgets used in place: inputs at most 1.17 ns and outputs at most 1.41 ns of the 3.5 ns budgets at slow; least delay 0.014 ns or more at fast
+signoff_clean_3,2026-12-23,both,clean sign-off,0.251,,0.119,,0,400848,72.6,23682,make signoff from a fresh clone of the v1.0 commit c149781: exit 0 in 44 minutes; SIGNOFF PASS at both levels and every project check; routed DEFs equal to signoff_clean_2's

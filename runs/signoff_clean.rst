@@ -124,3 +124,20 @@ and the typical-corner views against flat timing. The faulty inputs of the
 project's checks (``make checks-faults``) ran on the development build of the
 same commit, whose routed DEFs are the same (``checks_faults_1``): all eight
 fault targets failed their check as they must.
+
+signoff_clean_3
+---------------
+
+The same ``make signoff`` ran again from a fresh clone of the commit tagged
+``v1.0`` (``c149781``), which differs from ``46cee5c`` only in documents and
+run records. It started at 08:03 and exited 0 at 08:47, with the same
+verdicts and figures, and routed DEFs equal to those of ``signoff_clean_2``:
+
+.. code-block:: text
+
+   SIGNOFF PASS mir_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS mir_engine: 31 passed; not applicable: frozen, rebuilt, faults
+   FIGURE flat_setup_wns_ns_slow 0.326
+   FIGURE flat_hold_wns_ns_fast 0.129
+   FIGURE clock_skew_ns_slow 0.613
+   FIGURE antenna_strict_markers 0
