@@ -29,11 +29,13 @@ memory runs out.
      - yes, after 24 minutes
      - 0
    * - extra0, extra4
-     - not yet, still running after 128 minutes on one core each at 07:58
+     - not yet: still running after 183 minutes on one core each at 08:53,
+       when this record was last written
      - none reported yet
 
 In the first session's run (``signoff_top_1``) the same two decks had not
 ended after 105 minutes on one core each, and the other four had passed.
 The two open decks are what keeps the top's DRC with the extra rules open.
+They could not finish in this session, and their run ends with it.
 The signed-off runs checked the main rules, which found no marker in
 ``signoff_clean_2`` and ``release_1``.
