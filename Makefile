@@ -11,6 +11,7 @@ CHECKS_CI := lock,design,bench,coverage,mutants
 -include checks/checks.mk
 -include checks/views.mk
 -include checks/antenna.mk
+-include eco/eco.mk
 
 .PHONY: test model-test cases cases-check bench ci-flow early-top-synth signoff release views clean
 
