@@ -380,6 +380,22 @@ shows them, as far as reading the RTL tells.
        entropy unit. In test mode the gate of the readout is open during the
        reset, which clears the bit. Only the lane's own ports show it.
 
+Most lane survivors do break a rule of the specification, but only on nets
+inside the lane. The clock gates of ``u_marg0``, ``u_marg1`` and ``u_hist1``
+stay open outside their phases (11, 25, 100 and 107). The gate of
+``u_interp0`` follows its enable in test mode, although test mode must force
+every gate open (95). ``u_interp1.bin``, ``u_hist1.capture_valid_q`` and
+``u_readout0.capture_valid_q`` keep their values through a core reset,
+although every flop must clear when its reset falls (28, 103 and 105). As far
+as reading the RTL tells, a monitor on the gated clocks or on these registers
+would show each of them. None was tried. No such monitor is in the testbench,
+because the sign-off refuses a bench that refers to signals inside the design,
+and it judges the mutants on a flattened lane in which these names are gone.
+Mutant 6 breaks no stated rule, because the specification raises ``scan_en``
+only together with ``test_mode``, and no run raises ``scan_en`` (see Not
+checked). The bench also already has the twelve runs that the sign-off allows,
+so a further test would have to go into one of the existing runs.
+
 The lane testbench below catches 105 at the lane's ports. It was also seen to
 catch 2 before the test-mode run existed (run ``mutants_lane_3`` in
 ``runs/``, 26 of 30 and 15 of 20 with both benches). As an extra bench it

@@ -68,14 +68,18 @@ eco-difference:
 	    $(addprefix --replace ,$(ECO_REPLACED)) --inserted 'scan_out*' \
 	    --edits $(ECO_BUILD)/diff/edits.tcl --report $(ECO_BUILD)/diff/report.txt
 
+# Delay cells in the port registers' clock branches, which set their latency
+# against the core clock's mean (flow/port_eco/import.tcl)
+ECO_CLOCK_DELAYS = 2
+
 $(ECO_BUILD)/stamps/1_import: $(ECO_BUILD)/stamps/diff FORCE
-	$(STAGE) $@ '$< $(ECO_BUILD)/diff/edits.tcl $(PROJECT_ROOT)/flow/port_eco/import.tcl $(ECO_SDC)' '$(TOOL_VERSIONS)' \
+	$(STAGE) $@ '$< $(ECO_BUILD)/diff/edits.tcl $(PROJECT_ROOT)/flow/port_eco/import.tcl $(ECO_SDC)' '$(TOOL_VERSIONS) $(ECO_CLOCK_DELAYS)' \
 	    $(MAKE) -f $(PROJECT_ROOT)/flow/flow.mk -f $(PROJECT_ROOT)/eco/eco.mk eco-import-stage
 
 eco-import-stage:
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	rm -f $(ECO_RESULTS)/1_import.odb
-	ECO_START=$(ECO_START) ECO_SDC=$(ECO_SDC) ECO_EDITS=$(ECO_BUILD)/diff/edits.tcl ECO_LIBS='$(TOP_LIBS_slow)' \
+	ECO_START=$(ECO_START) ECO_SDC=$(ECO_SDC) ECO_CLOCK_DELAYS=$(ECO_CLOCK_DELAYS) ECO_EDITS=$(ECO_BUILD)/diff/edits.tcl ECO_LIBS='$(TOP_LIBS_slow)' \
 	ECO_REPORT=$(ECO_BUILD)/diff/import.txt ECO_START_CELLS=$(ECO_BUILD)/diff/start_cells.txt \
 	ECO_OUT=$(ECO_RESULTS)/1_import.odb \
 	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/port_eco/import.tcl RUN_LOG_NAME_STEM=1_import
@@ -102,7 +106,11 @@ eco-route-stage:
 # every other cell locked, and rerouting of the nets that changed. The first
 # round's hold repair overshoots on the port paths, whose placed delay cells
 # end up slower than it estimated, and the later rounds take that back as
-# setup.
+# setup. The hold margin is half the release flow's: the reference stream's
+# ports leave about 0.5 ns at the slow corner between the hold delay that
+# 0.8 ns of skew needs and its setup budget, and 0.1 ns of margin at the fast
+# corner costs 0.28 ns of it.
+ECO_HOLD_MARGIN = 0.05
 .PHONY: eco-repair eco-repair-stage
 eco-repair: $(ECO_BUILD)/stamps/5_repair
 
@@ -123,12 +131,28 @@ eco-repair-stage:
 	ECO_LIBS_slow='$(TOP_LIBS_slow)' ECO_LIBS_fast='$(TOP_LIBS_fast)' \
 	ECO_DB=$(ECO_RESULTS)/$(ECO_ROUND_IN).odb ECO_SPEF_DIR=$(ECO_RESULTS)/$(ECO_ROUND_OUT) \
 	ECO_OUT=$(ECO_RESULTS)/$(ECO_ROUND_OUT).odb \
-	$(ORFS_ECO) LEVEL_SDC=$(ECO_SDC) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=$(ECO_ROUND_OUT)
+	$(ORFS_ECO) LEVEL_SDC=$(ECO_SDC) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=$(ECO_ROUND_OUT)
 	test -s $(ECO_RESULTS)/$(ECO_ROUND_OUT).odb
 	grep "^before:\|^after:\|^ECO" $(ECO_LOGS)/$(ECO_ROUND_OUT).log
 
+# Trim of hold delays on the paths that still miss setup
+.PHONY: eco-trim eco-trim-stage
+eco-trim: $(ECO_BUILD)/stamps/6_trim
+
+$(ECO_BUILD)/stamps/6_trim: $(ECO_BUILD)/stamps/5_repair FORCE
+	$(STAGE) $@ '$< $(PROJECT_ROOT)/flow/port_eco/trim.tcl $(ECO_SDC)' '$(TOOL_VERSIONS) $(ECO_HOLD_MARGIN)' \
+	    $(MAKE) -f $(PROJECT_ROOT)/flow/flow.mk -f $(PROJECT_ROOT)/eco/eco.mk eco-trim-stage
+
+eco-trim-stage:
+	rm -f $(ECO_RESULTS)/6_trim.odb
+	ECO_LIBS_slow='$(TOP_LIBS_slow)' ECO_LIBS_fast='$(TOP_LIBS_fast)' ECO_SDC=$(ECO_SDC) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_IN=$(ECO_RESULTS)/5_repair.odb ECO_SPEF_DIR=$(ECO_RESULTS)/6_trim ECO_OUT=$(ECO_RESULTS)/6_trim.odb \
+	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/port_eco/trim.tcl RUN_LOG_NAME_STEM=6_trim
+	test -s $(ECO_RESULTS)/6_trim.odb
+	grep "^before:\|^after:\|^ECO" $(ECO_LOGS)/6_trim.log
+
 # Final layout
-# The last repair round's database, with the new cells named, goes through the
+# The trimmed database, with the new cells named, goes through the
 # stock flow's final steps. The DEF, GDS, netlist and corner parasitics then
 # go to build/eco/final, where sign-off reads them.
 ECO_FINAL = $(ECO_BUILD)/final
@@ -136,13 +160,13 @@ ECO_FINAL = $(ECO_BUILD)/final
 .PHONY: eco-final eco-final-stage
 eco-final: $(ECO_BUILD)/stamps/6_final
 
-$(ECO_BUILD)/stamps/6_final: $(ECO_BUILD)/stamps/5_repair FORCE
+$(ECO_BUILD)/stamps/6_final: $(ECO_BUILD)/stamps/6_trim FORCE
 	$(STAGE) $@ '$< $(PROJECT_ROOT)/flow/port_eco/finish.tcl $(PROJECT_ROOT)/flow/figures.tcl' '$(TOOL_VERSIONS)' \
 	    $(MAKE) -f $(PROJECT_ROOT)/flow/flow.mk -f $(PROJECT_ROOT)/eco/eco.mk eco-final-stage
 
 eco-final-stage:
-	rm -f $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/6_*
-	ECO_IN=$(ECO_RESULTS)/5_repair.odb ECO_START_CELLS=$(ECO_BUILD)/diff/start_cells.txt \
+	rm -f $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/6_1_* $(ECO_RESULTS)/6_final.*
+	ECO_IN=$(ECO_RESULTS)/6_trim.odb ECO_START_CELLS=$(ECO_BUILD)/diff/start_cells.txt \
 	ECO_LIBS='$(TOP_LIBS_slow)' ECO_SDC=$(ECO_SDC) ECO_OUT=$(ECO_RESULTS)/5_route.odb ECO_OUT_SDC=$(ECO_RESULTS)/5_route.sdc \
 	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/port_eco/finish.tcl RUN_LOG_NAME_STEM=5_finish
 	test -s $(ECO_RESULTS)/5_route.odb

@@ -36,9 +36,9 @@ diff -ruN a/rtl/mir_engine.sv b/rtl/mir_engine.sv
  
 +  // Stream port registers
 +  // They run on the core clock, with their ready low outside the load phase.
-+  // The loader's gated clock would have reached them through its gate, whose
-+  // arrival moves between corners unlike the rest of the tree, and left no
-+  // hold window at the reference port.
++  // Behind the loader's clock gate they would arrive late at the fast corner
++  // and early at the slow one against the mean of the core clock, which left
++  // no hold window at the reference port.
 +  mir_stream_port #(
 +    .BEATS (10'd512)
 +  ) u_sem_port (
@@ -188,7 +188,7 @@ diff -ruN a/rtl/mir_result.sv b/rtl/mir_result.sv
 diff -ruN a/rtl/mir_stream_port.sv b/rtl/mir_stream_port.sv
 --- a/rtl/mir_stream_port.sv
 +++ b/rtl/mir_stream_port.sv
-@@ -0,0 +1,89 @@
+@@ -0,0 +1,96 @@
 +// Input stream port register
 +//
 +// A beat is registered at the port before the loader sees it, and the port's
@@ -253,11 +253,18 @@ diff -ruN a/rtl/mir_stream_port.sv b/rtl/mir_stream_port.sv
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      ready_q <= 1'b0;
-+      valid_q <= 1'b0;
 +    end else if (start) begin
 +      ready_q <= 1'b1;
 +    end else begin
 +      ready_q <= loading & ~all_beats & ~(last_beat & accept);
++    end
++  end
++
++  // Ready is low in the cycle of a start, so no beat is taken then.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      valid_q <= 1'b0;
++    end else begin
 +      valid_q <= accept;
 +    end
 +  end

@@ -281,12 +281,9 @@ def main():
     def old_net_of(leaf):
         kind = leaf[0]
         if kind == "port":
-            net = old.flat.port_net(leaf[1])
-            loads = old.flat.loads(net)
-            # behind the port's input buffer
-            if len(loads) == 1 and old.flat.cells[loads[0][0]][0].startswith("sg13g2_buf_"):
-                return old.flat.cells[loads[0][0]][1]["X"]
-            return net
+            # on the port itself, so that the repair can buffer and delay the
+            # new loads apart from release 1.0's
+            return old.flat.port_net(leaf[1])
         if kind == "cell":
             name, pin = leaf[1], leaf[2]
             if name in added:

@@ -26,7 +26,6 @@ extra_rules = false
 start = "build/flow/top/final/mir_engine.def"
 keep = ["outline", "pins", "pin_order", "placement"]
 except = [
-    "eco_*", "u_sem_port*", "u_ref_port*", "u_result/taken_q*", "FILLER*",
     "_12883_", "_12884_", "_12885_", "_14014_", "_15369_", "_20796_",
     "_23626_", "_24154_", "_24155_", "_24162_", "_24163_", "_24164_",
     "_24165_", "_24166_", "_24167_", "_24168_", "_24169_", "_24170_",
@@ -55,13 +54,31 @@ except = [
     "hold7739", "hold7771", "hold7795", "hold7835", "hold7841", "hold7868",
     "hold7922", "hold8138", "hold8145", "hold8163", "hold8196", "hold8201",
     "hold8213", "hold8268", "hold8302", "hold8375", "hold8383", "hold8384",
-    "hold8404", "hold8458", "hold8466", "hold8506", "input1009", "input1011",
-    "input1014", "input1016", "input1018", "input1022", "input1026", "input861",
-    "input866", "input876", "input883", "input899", "input913", "input914",
-    "input965", "input967", "input974", "input976", "input982", "input986",
-    "input987", "input991", "output1031", "output1146",
+    "hold8404", "hold8458", "hold8466", "hold8506", "input1000", "input1001",
+    "input1002", "input1003", "input1004", "input1005", "input1006", "input1007",
+    "input1008", "input1009", "input1010", "input1011", "input1012", "input1013",
+    "input1014", "input1015", "input1016", "input1017", "input1018", "input1019",
+    "input1020", "input1021", "input1022", "input1023", "input1024", "input1025",
+    "input1026", "input1027", "input1028", "input1029", "input854", "input855",
+    "input856", "input857", "input858", "input859", "input860", "input861",
+    "input862", "input863", "input864", "input865", "input866", "input867",
+    "input868", "input869", "input870", "input871", "input872", "input873",
+    "input874", "input875", "input876", "input877", "input878", "input879",
+    "input880", "input881", "input882", "input883", "input884", "input885",
+    "input886", "input887", "input888", "input889", "input890", "input891",
+    "input892", "input893", "input894", "input895", "input896", "input897",
+    "input898", "input899", "input900", "input901", "input902", "input903",
+    "input904", "input905", "input906", "input907", "input908", "input909",
+    "input910", "input911", "input912", "input913", "input914", "input915",
+    "input916", "input917", "input918", "input965", "input966", "input967",
+    "input968", "input969", "input970", "input971", "input972", "input973",
+    "input974", "input975", "input976", "input977", "input978", "input979",
+    "input980", "input981", "input982", "input983", "input984", "input985",
+    "input986", "input987", "input988", "input989", "input990", "input991",
+    "input992", "input993", "input994", "input995", "input996", "input997",
+    "input998", "input999", "output1031", "output1146",
 ]
-reason = "eco_* are the cells that the ECO added: the copied logic, the port registers' clock branches and the repair's buffers. u_sem_port, u_ref_port and u_result/taken_q are the new registers under their RTL names. Fill is placed again around the new cells. The other names are release 1.0's cells that the import stage found driving nothing once their loads had moved, and removed: the old port paths' hold delays and buffers and the logic of the replaced sequencer and ready cones."
+reason = "release 1.0 cells that the import stage found driving nothing once their loads had moved to the new port registers and cones, and removed: the old port paths' hold delays and buffers and the logic of the replaced sequencer and ready cones (build/eco/diff/import.txt lists them)"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -2,7 +2,8 @@
 # stock flow's final steps read
 # Runs with ECO_IN, ECO_START_CELLS, ECO_LIBS, ECO_SDC, ECO_OUT and ECO_OUT_SDC
 # set by eco/eco.mk. Every cell that the ECO added, registers aside, takes the
-# prefix eco_, so that the frozen comparison with release 1.0 can name them.
+# prefix eco_, so that the frozen comparison with release 1.0 can name them,
+# and release 1.0's cells are free again for the views and later ECOs.
 
 foreach lib $::env(ECO_LIBS) {
     read_liberty $lib
@@ -19,6 +20,7 @@ close $names
 
 set renamed 0
 foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
     set name [$inst getName]
     if {[dict exists $start $name] || [string match eco_* $name] || [[$inst getMaster] isFiller]} {
         continue

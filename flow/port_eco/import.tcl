@@ -284,11 +284,6 @@ proc distance {a b} {
     expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
-# Places of new cells
-# A new register that samples a port goes beside that port. Each other new
-# cell goes to the mean of the cells and ports on its nets, nets of more than
-# 16 pins aside, repeated so that chains of new cells settle between their
-# fixed ends.
 proc pin_place {iterm} {
     inst_place [$iterm getInst]
 }
@@ -298,17 +293,182 @@ proc inst_place {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Nets of a clock's tree with the stages and inversions from its root
+proc tree_levels {root} {
+    set inst [$::block findInst $root]
+    if {$inst ne "NULL"} {
+        set start [[$inst findITerm GCLK] getNet]
+    } else {
+        set start [[$::block findBTerm $root] getNet]
+    }
+    set levels [dict create [$start getName] [list 0 0 $start]]
+    set nets [list $start]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        lassign [dict get $levels [$net getName]] stages inversions
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[regexp {^sg13g2_(buf|clkbuf)_} $master]} {
+                set next [list [expr {$stages + 2}] $inversions]
+            } elseif {[regexp {^sg13g2_(inv|clkinv)_} $master]} {
+                set next [list [expr {$stages + 1}] [expr {$inversions + 1}]]
+            } else {
+                continue
+            }
+            set out [output_net [$iterm getInst]]
+            if {![dict exists $levels [$out getName]]} {
+                dict set levels [$out getName] [list {*}$next $out]
+                lappend nets $out
+            }
+        }
+    }
+    return $levels
+}
+
+# Clock and places of the new registers
+# The port registers sit at their ports, up to 2 mm from the nearest leaf of
+# the core clock's tree that could take them. The reference stream's 4.8 ns
+# budget leaves about 0.5 ns at the slow corner between the hold delay that
+# 0.8 ns of neighbour skew needs and setup, if the registers are clocked at
+# the tree's mean at both corners. Leaves of the load clock's tree arrive
+# 0.16 ns late at the fast corner and 0.22 ns early at the slow one, because
+# much of their delay is wire before the gate, whose delay grows less from fast
+# to slow than that of cells, and they left no window. So each unit's new
+# registers get a branch of their own from the top of the tree: a trunk of
+# buffers every 300 um from there to them, ECO_CLOCK_DELAYS delay cells of
+# the kind the hold repair uses, a driver for every six groups and a buffer for
+# each group of up to eight registers. Its delay is nearly all cells, which
+# scale across corners as the port paths' hold delays and the tree do.
+proc new_buffer {master net_in at} {
+    set name "eco_clock_[incr ::clock_copies]"
+    set buffer [odb::dbInst_create $::block [$::db findMaster $master] $name]
+    set net [odb::dbNet_create $::block "${name}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $net_in
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isOutputSignal]} {
+            $iterm connect $net
+        }
+    }
+    $buffer setLocation {*}$at
+    $buffer setPlacementStatus PLACED
+    touch $net_in
+    touch $net
+    return $net
+}
+
+proc port_place {port} {
+    set box [[$::block findBTerm $port] getBBox]
+    set x [expr {max([$::core xMin] + 5000, min([$::core xMax] - 15000, ([$box xMin] + [$box xMax]) / 2))}]
+    set y [expr {max([$::core yMin] + 5000, min([$::core yMax] - 8000, ([$box yMin] + [$box yMax]) / 2))}]
+    list $x $y
+}
+
+proc mean_of {points} {
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+        incr sum_x [expr {int([lindex $point 0])}]
+        incr sum_y [expr {int([lindex $point 1])}]
+    }
+    list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
+}
+
+set clock_copies 0
 set place [dict create]
+set unit_flops [dict create]
+foreach flop $new_registers {
+    dict lappend unit_flops [lindex [split [$flop getName] /] 0] $flop
+}
+dict for {unit flops} $unit_flops {
+    # port registers along their ports, the others after them
+    set sampled {}
+    set others {}
+    foreach flop $flops {
+        if {[dict exists $anchors [$flop getName]]} {
+            lappend sampled [list $flop [port_place [dict get $anchors [$flop getName]]]]
+        } else {
+            lappend others $flop
+        }
+    }
+    set sampled [lsort -command {apply {{a b} {
+        lassign [lindex $a 1] ax ay
+        lassign [lindex $b 1] bx by
+        expr {$ay == $by ? ($ax < $bx ? -1 : ($ax > $bx)) : ($ay < $by ? -1 : 1)}
+    }}} $sampled]
+    set ordered [lmap item $sampled {lindex $item 0}]
+    set places [lmap item $sampled {lindex $item 1}]
+    foreach flop $others {
+        lappend ordered $flop
+        lappend places [lindex $places end]
+    }
+    foreach flop $ordered point $places {
+        dict set place [$flop getName] $point
+        dict set anchors [$flop getName] $point
+    }
+    set centre [mean_of $places]
+
+    # tap: the first net of the tree with room
+    set root [dict get $clock_roots [[lindex $ordered 0] getName]]
+    set tap ""
+    dict for {name level} [tree_levels $root] {
+        lassign $level stages inversions net
+        if {$stages >= 1 && $inversions % 2 == 0 && [sink_count $net] < 8 && ($tap eq "" || $stages < $tap_level)} {
+            set tap $net
+            set tap_level $stages
+        }
+    }
+    if {$tap eq ""} {
+        error "ECO: no net of the tree of $root has room for a branch"
+    }
+
+    # trunk and delay cells
+    lassign [inst_place [net_driver $tap]] from_x from_y
+    lassign $centre to_x to_y
+    set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    set trunk [expr {max(1, int(ceil($length / 300000.0)))}]
+    set net $tap
+    for {set stage 1} {$stage <= $trunk} {incr stage} {
+        set share [expr {$stage / double($trunk)}]
+        set net [new_buffer sg13g2_buf_8 $net [list [expr {int($from_x + ($to_x - $from_x) * $share)}] \
+            [expr {int($from_y + ($to_y - $from_y) * $share)}]]]
+    }
+    for {set delay 0} {$delay < $::env(ECO_CLOCK_DELAYS)} {incr delay} {
+        set net [new_buffer sg13g2_dlygate4sd3_1 $net $centre]
+    }
+
+    # drivers of up to six groups, and a buffer a group
+    set trunk_end $net
+    set groups {}
+    for {set first 0} {$first < [llength $ordered]} {incr first 8} {
+        lappend groups [lrange $ordered $first [expr {$first + 7}]]
+    }
+    for {set first 0} {$first < [llength $groups]} {incr first 6} {
+        set batch [lrange $groups $first [expr {$first + 5}]]
+        set members [concat {*}$batch]
+        set feed [new_buffer sg13g2_buf_8 $trunk_end [mean_of [lmap flop $members {dict get $place [$flop getName]}]]]
+        foreach group $batch {
+            set leaf [new_buffer sg13g2_buf_4 $feed [mean_of [lmap flop $group {dict get $place [$flop getName]}]]]
+            foreach flop $group {
+                [$flop findITerm CLK] connect $leaf
+            }
+        }
+    }
+    puts $report "clock: [llength $ordered] registers of $unit on a branch from [$tap getName] (stage $tap_level), a trunk of $trunk buffers over [format %.0f [expr {$length / 1000.0}]] um and $::env(ECO_CLOCK_DELAYS) delay cells"
+}
+puts "ECO: $clock_copies clock cells added"
+
+# Places of the other new cells
+# Each goes to the mean of the cells and ports on its nets, nets of more than
+# 16 pins aside, repeated so that chains of new cells settle between their
+# fixed ends.
 set centre [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
 foreach inst $new_cells {
-    set name [$inst getName]
-    if {[dict exists $anchors $name]} {
-        set box [[$block findBTerm [dict get $anchors $name]] getBBox]
-        set x [expr {max([$core xMin] + 5000, min([$core xMax] - 15000, [$box xMin]))}]
-        set y [expr {max([$core yMin] + 5000, min([$core yMax] - 8000, [$box yMin]))}]
-        dict set anchors $name [list $x $y]
-        dict set place $name [list $x $y]
-    } else {
+    if {![dict exists $place [$inst getName]]} {
         dict set place [$inst getName] $centre
     }
 }
@@ -366,204 +526,27 @@ foreach inst $new_cells {
     $inst setPlacementStatus PLACED
 }
 
-# Clock of the new registers
-# The port registers sit up to 650 um from the nearest leaf of the core clock's
-# tree, whose leaves are full. Copies of that leaf, or a trunk of buffers from
-# the load clock's gate, clocked them late at the fast corner and early at the
-# slow one, because the top of the tree is mostly wire, whose delay grows less
-# from fast to slow than that of cells, and no hold delay then fitted the
-# reference port's window of about 0.5 ns. So each unit's port registers get
-# a branch of their own from the second stage of the tree: a chain of inverters
-# along the way to them, an inverter for every six groups and one for each
-# group of up to eight registers. The branch is half as deep as the tree,
-# so these registers are clocked early. The hold delay that the neighbour skew
-# needs then moves from the port paths, whose setup budgets leave little room,
-# to the paths from these registers into the loader and the sequencer, which
-# have a whole cycle.
-proc tree_levels {root} {
-    # net name -> stages and inversions from the root, and the net
-    set inst [$::block findInst $root]
-    if {$inst ne "NULL"} {
-        set start [[$inst findITerm GCLK] getNet]
-    } else {
-        set start [[$::block findBTerm $root] getNet]
-    }
-    set levels [dict create [$start getName] [list 0 0 $start]]
-    set nets [list $start]
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        lassign [dict get $levels [$net getName]] stages inversions
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set master [[[$iterm getInst] getMaster] getName]
-            if {[regexp {^sg13g2_(buf|clkbuf)_} $master]} {
-                set next [list [expr {$stages + 2}] $inversions]
-            } elseif {[regexp {^sg13g2_(inv|clkinv)_} $master]} {
-                set next [list [expr {$stages + 1}] [expr {$inversions + 1}]]
-            } else {
-                continue
-            }
-            set out [output_net [$iterm getInst]]
-            if {![dict exists $levels [$out getName]]} {
-                dict set levels [$out getName] [list {*}$next $out]
-                lappend nets $out
-            }
-        }
-    }
-    return $levels
-}
-
-proc new_buffer {master net_in at} {
-    set name "eco_clock_[incr ::clock_copies]"
-    set buffer [odb::dbInst_create $::block [$::db findMaster $master] $name]
-    set net [odb::dbNet_create $::block "${name}_net"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $net_in
-    foreach iterm [$buffer getITerms] {
-        if {[$iterm isOutputSignal]} {
-            $iterm connect $net
-        }
-    }
-    $buffer setLocation {*}$at
-    $buffer setPlacementStatus PLACED
-    touch $net_in
-    return $net
-}
-
-proc mean_place {flops} {
-    set sum_x 0
-    set sum_y 0
-    foreach flop $flops {
-        lassign [dict get $::place [$flop getName]] x y
-        incr sum_x [expr {int($x)}]
-        incr sum_y [expr {int($y)}]
-    }
-    list [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]
-}
-
-# Registers that sample no port join the nearest leaf with room.
-set unit_root [dict create]
-set unit_flops [dict create]
-foreach flop $new_registers {
-    if {![dict exists $anchors [$flop getName]]} {
-        set root [dict get $clock_roots [$flop getName]]
-        lassign [inst_place $flop] x y
-        set best ""
-        foreach leaf [clock_tree $root] {
-            if {[sink_count $leaf] >= 8} {
-                continue
-            }
-            set gap [distance [inst_place [net_driver $leaf]] [list $x $y]]
-            if {$best eq "" || $gap < $best_gap} {
-                set best $leaf
-                set best_gap $gap
-            }
-        }
-        if {$best eq ""} {
-            error "ECO: no leaf of $root has room for [$flop getName]"
-        }
-        [$flop findITerm CLK] connect $best
-        touch $best
-        puts $report "clock: [$flop getName] on the leaf [$best getName], [format %.0f [expr {$best_gap / 1000.0}]] um away"
-        continue
-    }
-    set unit [lindex [split [$flop getName] /] 0]
-    dict set unit_root $unit [dict get $clock_roots [$flop getName]]
-    dict lappend unit_flops $unit $flop
-}
-dict for {unit flops} $unit_flops {
-    set root [dict get $unit_root $unit]
-    set levels [tree_levels $root]
-    set leaves [clock_tree $root]
-
-    # groups of eight along the edge
-    set flops [lsort -command {apply {{a b} {
-        lassign [dict get $::place [$a getName]] ax ay
-        lassign [dict get $::place [$b getName]] bx by
-        expr {$ay == $by ? ($ax < $bx ? -1 : ($ax > $bx)) : ($ay < $by ? -1 : 1)}
-    }}} $flops]
-    set groups {}
-    for {set first 0} {$first < [llength $flops]} {incr first 8} {
-        lappend groups [lrange $flops $first [expr {$first + 7}]]
-    }
-    set centre [mean_place $flops]
-
-    # leaf of the tree nearest the registers: its depth and polarity
-    set nearest ""
-    foreach leaf $leaves {
-        set gap [distance [inst_place [net_driver $leaf]] $centre]
-        if {$nearest eq "" || $gap < $nearest_gap} {
-            set nearest $leaf
-            set nearest_gap $gap
-        }
-    }
-    lassign [dict get $levels [$nearest getName]] leaf_stages leaf_inversions
-    set depths [lsort -integer [lmap leaf $leaves {lindex [dict get $levels [$leaf getName]] 0}]]
-    set median_stages [lindex $depths [expr {[llength $depths] / 2}]]
-
-    # tap: the net after the first stage of the tree
-    set tap ""
-    dict for {name level} $levels {
-        lassign $level stages inversions net
-        if {$stages >= 1 && [sink_count $net] < 8 && ($tap eq "" || $stages < $tap_level)} {
-            set tap $net
-            set tap_level $stages
-            set tap_inversions $inversions
-        }
-    }
-    if {$tap eq ""} {
-        error "ECO: no net of the tree of $root has room for a branch"
-    }
-
-    # chain half as deep as the tree's median leaf, with the polarity of
-    # the leaf nearest the registers
-    set driver_levels [expr {[llength $groups] > 1 ? 1 : 0}]
-    set chain [expr {max(2, $median_stages / 2 - $tap_level - $driver_levels - 1)}]
-    if {($tap_inversions + $chain + $driver_levels + 1 - $leaf_inversions) % 2} {
-        incr chain
-    }
-    set net $tap
-    lassign [inst_place [net_driver $tap]] from_x from_y
-    lassign $centre to_x to_y
-    for {set stage 0} {$stage < $chain} {incr stage} {
-        set share [expr {$stage / double($chain - 1)}]
-        set at [list [expr {int($from_x + ($to_x - $from_x) * $share)}] [expr {int($from_y + ($to_y - $from_y) * $share)}]]
-        set net [new_buffer sg13g2_inv_8 $net $at]
-    }
-
-    # drivers of up to six groups, then one inverter a group
-    set chain_end $net
-    for {set first 0} {$first < [llength $groups]} {incr first 6} {
-        set batch [lrange $groups $first [expr {$first + 5}]]
-        set feed $chain_end
-        if {$driver_levels} {
-            set members {}
-            foreach group $batch {
-                lappend members {*}$group
-            }
-            set feed [new_buffer sg13g2_inv_8 $chain_end [mean_place $members]]
-        }
-        foreach group $batch {
-            set leaf [new_buffer sg13g2_inv_4 $feed [mean_place $group]]
-            foreach flop $group {
-                [$flop findITerm CLK] connect $leaf
-            }
-            touch $leaf
-        }
-    }
-    puts $report "clock: [llength $flops] registers of $unit on a branch from [$tap getName] (stage $tap_level), a chain of $chain inverters, [format %.0f [expr {$nearest_gap / 1000.0}]] um from the nearest leaf (median leaf stage $median_stages)"
-}
-puts "ECO: $clock_copies clock buffers added"
-
 # Scan
 # The new registers of each unit join the end of the core clock's chain
 # (8 to 10) whose last flop is nearest, in nearest-neighbour order from there.
+
+# Last flop of a chain, and the input pin where its way to scan_out begins:
+# that of the first cell from which every cell up to the port serves scan_out
+# alone. Functional loads on the way stay on the last flop.
+proc real_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
 proc chain_end {index} {
     set net [[$::block findBTerm "scan_out\[$index\]"] getNet]
-    set last_load ""
+    set exit_pin ""
+    set exclusive 1
     for {set depth 0} {$depth < 64} {incr depth} {
         set driver ""
         foreach iterm [$net getITerms] {
@@ -572,13 +555,21 @@ proc chain_end {index} {
             }
         }
         if {$driver eq ""} {
-            error "ECO: scan_out\[$index\] reaches no flop"
+            break
         }
         if {[regexp {^sg13g2_sdf} [[$driver getMaster] getName]]} {
-            return [list $driver $last_load]
+            if {$exit_pin eq ""} {
+                error "ECO: scan_out\[$index\] has no cell of its own after its last flop"
+            }
+            return [list $driver $exit_pin]
         }
-        set last_load [$driver findITerm A]
-        set net [$last_load getNet]
+        set loads [real_loads $net]
+        if {$exclusive && [llength $loads] <= 1 && [llength [$net getBTerms]] + [llength $loads] == 1} {
+            set exit_pin [$driver findITerm A]
+        } else {
+            set exclusive 0
+        }
+        set net [[$driver findITerm A] getNet]
     }
     error "ECO: scan_out\[$index\] reaches no flop"
 }
@@ -643,6 +634,42 @@ foreach unit [lsort [dict keys $groups]] {
     $exit_pin connect $previous
     touch $previous
     puts $report "scan: [llength $order] flops of $unit end chain $chain, from [$last getName]"
+}
+
+# Port buffers
+# The new cells that read an input port join it behind a buffer of their own
+# at the pin, as every port of release 1.0 is buffered.
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set logic {}
+    foreach iterm [real_loads $net] {
+        if {![dict exists $start_cells [[$iterm getInst] getName]]} {
+            lappend logic $iterm
+        }
+    }
+    if {![llength $logic]} {
+        continue
+    }
+    set name "eco_[regsub -all {[][]} [$bterm getName] _]_buffer"
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] $name]
+    set inside [odb::dbNet_create $block "${name}_net"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inside
+    foreach iterm $logic {
+        $iterm disconnect
+        $iterm connect $inside
+    }
+    $buffer setLocation {*}[port_place [$bterm getName]]
+    $buffer setPlacementStatus PLACED
+    touch $net
+    touch $inside
+    puts $report "port buffer: [$bterm getName], [llength $logic] loads"
 }
 
 # Fanout, slew and capacitance of the new and moved loads
@@ -712,6 +739,15 @@ dict for {name net} $touched {
 puts $report "nets touched: [dict size $touched], wires removed: $cleared"
 close $report
 puts "ECO: wires of $cleared nets removed"
+
+# Release 1.0's cells
+# The repair rounds that follow may buffer their nets but neither resize nor
+# move them, so that the layout keeps release 1.0's placement.
+foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 
 global_connect
 check_placement

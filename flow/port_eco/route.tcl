@@ -1,7 +1,8 @@
 # Port ECO, stage 2: routing of the nets that the import left without wires
 # Runs in the stock flow's environment with ECO_IN and ECO_OUT set by
 # eco/eco.mk. The router's incremental mode routes only nets that change
-# while it is open, so each net without wires is reconnected there.
+# while it is open, so each net without wires is reconnected there, its cell
+# freed for that moment if the import held it.
 
 read_db $::env(ECO_IN)
 set block [ord::get_db_block]
@@ -17,8 +18,12 @@ foreach net [$block getNets] {
         continue
     }
     set iterm [lindex $iterms 0]
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     $iterm disconnect
     $iterm connect $net
+    $inst setDoNotTouch $held
     incr open
 }
 puts "ECO: $open nets to route"

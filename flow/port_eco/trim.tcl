@@ -1,0 +1,111 @@
+# Port ECO, stage 6: hold delays trimmed on port paths that miss setup
+# Runs in the stock flow's environment with ECO_LIBS_slow, ECO_LIBS_fast,
+# ECO_IN, ECO_SPEF_DIR, ECO_SDC, ECO_HOLD_MARGIN and ECO_OUT set by eco/eco.mk,
+# and the flow's SETUP_SLACK_MARGIN.
+#
+# The hold repair places its delay cells by estimate, and on the reference
+# stream's port paths the routed cells came out a few tens of picoseconds
+# slower than it planned, which is more than the window between hold and
+# setup there has to spare. On each path under the setup margin at the slow
+# corner, delay cells are swapped one at a time for the next shorter one of
+# the same width, while the endpoint keeps its hold margin at the fast
+# corner. Only the nets of swapped cells are routed again.
+
+define_corners slow fast
+foreach corner {slow fast} {
+    foreach lib $::env(ECO_LIBS_$corner) {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db $::env(ECO_IN)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+
+# Extraction, with the corners' capacitance scaled as sign-off does
+proc read_corner_parasitics {} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set nominal [file join $::env(ECO_SPEF_DIR) nominal.spef]
+    write_spef $nominal
+    set in [open $nominal]
+    set text [read $in]
+    close $in
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set scaled [file join $::env(ECO_SPEF_DIR) $corner.spef]
+        set out [open $scaled w]
+        puts -nonewline $out [regsub -line {^\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+        close $out
+        read_spef -corner $corner $scaled
+    }
+}
+file mkdir $::env(ECO_SPEF_DIR)
+read_corner_parasitics
+puts "before: setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
+
+# Shorter delay cells of the same footprint
+set shorter {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
+set margin $::env(ECO_HOLD_MARGIN)
+
+set swapped {}
+set target $::env(SETUP_SLACK_MARGIN)
+set paths [find_timing_paths -path_delay max -corner slow -slack_max $target -group_path_count 100 -endpoint_path_count 1]
+foreach path $paths {
+    set endpoint [get_property $path endpoint]
+    foreach point [get_property $path points] {
+        set iterm [sta::sta_to_db_pin [get_property $point pin]]
+        if {$iterm eq "NULL"} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] ni [lrange $shorter 0 end-1]} {
+            continue
+        }
+        if {[get_property $endpoint slack_max] >= $target} {
+            break
+        }
+        set from [[$inst getMaster] getName]
+        set to [lindex $shorter [expr {[lsearch $shorter $from] + 1}]]
+        $inst swapMaster [$db findMaster $to]
+        if {[get_property $endpoint slack_min] < $margin} {
+            $inst swapMaster [$db findMaster $from]
+            continue
+        }
+        lappend swapped $inst
+        puts "ECO: [$inst getName] $from to $to for [get_full_name $endpoint]"
+    }
+}
+puts "ECO: [llength $swapped] delay cells swapped"
+
+# Rerouting of the swapped cells' nets
+global_route -start_incremental
+set rerouted 0
+foreach inst $swapped {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+puts "ECO: $rerouted wires removed"
+global_route -end_incremental
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -verbose 1
+check_antennas
+global_connect
+
+read_corner_parasitics
+puts "after: setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+write_db $::env(ECO_OUT)
