@@ -223,6 +223,87 @@ below.
      - bench runs back_to_back (beats offered before the start and beyond a
        full tile and window) and core_reset
 
+Third review: port registers
+----------------------------
+
+Release 1.1 registers the SEM and reference streams at their ports and
+registers the result handshake, so that every data port holds with 0.8 ns of
+neighbour skew (plan, section Port registers). That changes the top at its
+ports, so the change got the same review: the requirements, the
+specification of release 1.0 and the RTL change, worked through cycle by
+cycle in simulation and by reading. The review ran on the change as first
+written, with the port registers on the loader's clock and a load enable on
+their data. Both were changed afterwards for timing (plan, section Port
+registers), and the bench runs below cover the change as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 31 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - P1
+     - Result words come 6,957 cycles apart at TERMS = 3, one more than the
+       interface gave as exact. The registered ``taken`` reaches the
+       sequencer one cycle after the word moves, so each iteration starts a
+       cycle later, and 11 of the 12 bench runs failed on the spacing.
+     - serious
+     - Kept, and the documents give the new figure: 4,141 cycles plus
+       readout, against the limit of 4,250 (interface, section Result
+       timing). The bench checks the new figure.
+     - every bench run, through its exact spacing check on the patched
+       bench
+   * - P2
+     - Logic that no port sequence can observe: the loader's own ready flops
+       and the terms that they add to its accepts, the clear of the port
+       register's valid at a start, the load enable of its data, and the
+       reset values of the data and of ``taken``. A mutant of each survives
+       all 12 bench runs.
+     - minor
+     - The valid clear at a start and the data's load enable are gone. The
+       loader is kept as it was, so that its layout stays, and its ready
+       flops are kept with it. They and the reset values are listed as
+       survivors where a mutant lands on them (verification plan).
+     - sign-off mutants on the ECO's configuration
+   * - P3
+     - The design file of the sign-off lists the RTL by name and did not
+       name the new module, so a sign-off run of the change would not find
+       it.
+     - minor
+     - The ECO has its own design file (eco/design.json), which reads the
+       patched copy and names ``mir_stream_port``.
+     - sign-off design and bench on the ECO's configuration
+   * - P4
+     - A comment said that the load clock stops at the end of the load
+       phase. It stops four cycles after ``load_done``.
+     - minor
+     - The port registers now run on the core clock, and the comment says
+       so.
+     - none needed
+   * - P5
+     - AXI inputs reach selects and wide enables before a register
+       (``write_fire`` enables 34 configuration bits, and the read address
+       selects the read data).
+     - minor
+     - Kept. The AXI ports have half the ``aclk`` period inside and hold
+       with the full 0.8 ns of skew as built. The interface states the
+       exception.
+     - ``make eco-port-timing`` (tolerance of every port group at the fast
+       corner)
+
+These cases held: back-pressure on each stream (valid always high,
+alternating, random at 5 to 100%, over 302 loads in a unit bench), a beat
+offered in the cycle of a start, held from before it, and in the first cycle
+after each reset, exactly 512 and 648 beats taken and never a 513th or
+649th, one stream complete before the other, a core reset in mid-load and
+while a result word waits, a start after a previous registration, result
+words with ``res_ready`` held high and low, the iteration budget, the reset of
+every new flop, and test mode. Timing, scan and the layout were outside this
+review and are covered by the ECO's own sign-off and checks.
+
 Cases that held
 ---------------
 

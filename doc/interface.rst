@@ -11,6 +11,11 @@ Top ports
 All signals are active high unless the name ends in ``_n`` or is ``aresetn``.
 Every stream uses the usual valid/ready rule: a beat moves on a rising ``clk``
 edge where both are high, and a source keeps valid and data steady until then.
+Every ``ready`` and every output of the streams comes from a flop, and every
+stream input goes to a flop through at most one level of logic. A beat taken
+on the SEM or reference stream is written to its memory two cycles later.
+The AXI slave's inputs reach its write enables and read select before a
+register, which its half-period budget allows.
 
 .. list-table::
    :header-rows: 1
@@ -83,8 +88,8 @@ Result timing
 -------------
 
 With ``res_ready`` held high, successive result words of one registration
-are exactly 4,140 + ceil(8,448 / TERMS) cycles of ``clk`` apart (6,956 at
-TERMS = 3). An iteration does not begin while its predecessor's word waits,
+are exactly 4,141 + ceil(8,448 / TERMS) cycles of ``clk`` apart (6,957 at
+TERMS = 3; release 1.0 took one cycle less). An iteration does not begin while its predecessor's word waits,
 so with ``res_ready`` low the next word comes that many cycles after the
 waiting word is taken.
 

@@ -158,6 +158,39 @@ its memory still needs beats. The iterations begin when both are complete. No
 stream is ready outside the load phase, so nothing is loaded during the clear
 pass or before a start, and every registration loads its own tile and window.
 
+Port registers
+~~~~~~~~~~~~~~
+
+Release 1.1 registers both input streams at their ports (``mir_stream_port``,
+one per stream). A beat taken at the port goes into a 64-bit data register and
+a valid flop, and the loader takes it from there in the next cycle, as it took
+it from the port in release 1.0. The port's ``ready`` is a flop of the port
+register. Because the loader counts beats one cycle behind the port, that
+flop looks one beat ahead: three registered comparisons of the count with
+512 (or 648) less 0, 1 and 2, advanced by the beat in the register, tell it
+whether the port has taken the last beat or all of them, so that its next
+state reads only flops and the port's valid. The data register loads in every
+cycle, so the port reaches its flops through no gate, and the loader reads it
+only with its valid. A core reset clears all of it at once, and a beat in the
+register is dropped with the registration.
+
+The result handshake is registered too: ``taken`` pulses in the cycle after a
+word moves, so ``res_ready`` reaches only the result's valid flop and that
+register. Together these keep every port signal of the streams away from any
+select or wide enable before a register, and every stream ``ready`` comes
+from a flop. The AXI slave keeps its release 1.0 logic, whose address and
+valid inputs reach its write enables and read select, because its ports have
+half the ``aclk`` period inside and hold with the full neighbour skew as they
+are.
+
+Compared with release 1.0, a load ends one cycle later (the last write comes
+two cycles after the last beat at the port, not one) and each iteration is
+one cycle longer (Iteration budget). The port registers run on the core
+clock rather than the loader's gated clock, with their ``ready`` low outside
+the load phase, because the gated clock's leaves arrive late at the fast
+corner and early at the slow one against the core clock's mean, which left
+no room for the hold delay at the reference port (Timing budgets).
+
 A tile is 64 x 64 pixels of 8 bits, sent in raster order, eight pixels a beat
 with the leftmost pixel in bits 7:0. Tile pixel (x, y) is in word 8y + x div 8
 of the tile memory. A window is 72 x 72 pixels sent the same way, nine beats a
@@ -383,10 +416,12 @@ An iteration takes, from the start of its broadcast to the result word: the
 lane configuration and neighborhood prefetch (about 8 cycles), 4,096 broadcast
 cycles plus at most one bubble per tile row (64), the lane drain before
 readout (12), the readout (2,816 at TERMS = 3), the request path and entropy
-drain (about 15), and the search and result (about 24). That is at most about
-4,219 cycles plus readout, against the specification's limit of 4,250 cycles
-plus readout. The neighborhood as built has no bubbles. The testbench measures it as the cycles between successive result
-words with ``res_ready`` high.
+drain (about 15), and the search and result (about 25, one more than in
+release 1.0 for the registered handshake). That is at most about 4,220
+cycles plus readout, against the specification's limit of 4,250 cycles plus
+readout. The neighborhood as built has no bubbles, and an iteration takes
+exactly 4,141 cycles plus readout. The testbench measures it as the cycles
+between successive result words with ``res_ready`` high.
 
 Fixed latencies
 ---------------
@@ -433,13 +468,25 @@ Port budgets count from the block's mean clock arrival at its port registers
 (the ``at_mean_arrival`` convention of the sign-off constraints), not from the
 clock pin. The chip balances the image pipe, the frame-memory controller and
 the stage controller to that arrival within the skew figure below, and the
-integration notes give the arrival for each corner. The top's data ports
-also take a neighbour's clock skew against that arrival as a negative
-minimum delay outside: 0.8 ns at the AXI ports, which have half the
-``aclk`` period inside, 0.4 ns at the SEM and result streams and 0.3 ns at
-the reference stream, whose budgets leave less room for hold delay, because
-a hold delay at the fast corner costs about 2.3 times as much at the slow
-one. The scan ports take none. Lane ports have 3.5 ns
+integration notes give the arrival for each corner. Every data port of the
+top (the streams, AXI4-Lite and the scan chains' ends) also takes a
+neighbour's clock skew against that arrival, 0.8 ns, as a negative minimum
+delay outside, in both modes. The resets and the case-analysed ``scan_en``
+and ``test_mode`` have no hold check. Release 1.0 took 0.8 ns only at the AXI
+ports, 0.4 ns at the SEM and result streams, 0.3 ns at the reference stream
+and none at the scan ports, because its stream valids reached wide logic
+before any register.
+
+The reference stream binds. Its 4.8 ns outside leaves 3.3 ns at the slow
+corner for the path from the pin to its port register (8.695 ns less 0.26 ns
+of uncertainty and about 0.3 ns of setup), and 0.8 ns of skew asks for about
+0.95 ns of delay at the fast corner (with 0.05 ns of uncertainty and 0.1 ns
+of hold), which delay cells stretch to about 2.65 ns at the slow one. That
+leaves about 0.6 ns, if the port registers are clocked at the mean at both
+corners. The load clock's leaves arrive 0.16 ns late at the fast corner and
+0.22 ns early at the slow one, which takes all of it, so the port registers
+run on the core clock and get their own branch of the tree, built of cells
+from near its root (layout, ECO). Lane ports have 3.5 ns
 outside the lane each way, minimum 0, against the lane's own mean arrival, and
 one set of budgets holds at all four placements.
 
@@ -570,3 +617,51 @@ synchronizer's first stage, and the chain ports are declared in the RTL. Clock
 gates (``sg13g2_slgcp_1`` behind ``mir_clock_gate``) enable each lane's
 histogram, marginal and readout logic, and the top's loader, neighborhood,
 entropy, search and station registers, only in their phases.
+
+Release 1.1: the port ECO
+-------------------------
+
+The port registers came after release 1.0 was signed off, so they went into
+its routed top as a functional ECO, and the lanes and the rest of the top's
+layout stayed as they were. The RTL of release 1.0 and its scripts are
+unchanged, and ``make`` still rebuilds its database. The change is a patch
+(``eco/rtl.patch``, with ``eco/tb.patch`` for the bench) that the build applies
+to a copy of the sources. The copy is synthesized as release 1.0's top was,
+and the ECO is a sequence of stages on release 1.0's final database, each
+saving its own:
+
+#. The difference (``scripts/eco_diff.py``). Registers, macros, clock gates
+   and ports keep their names through synthesis, so both netlists are cut
+   there, and every input of a register, macro or gate and every output port
+   of the new netlist is compared with the routed one by its leaves and by
+   random simulation. Each stream port that a port register replaces is read
+   as that register. New registers, and endpoints whose function changed
+   (the sequencer's states that read ``taken``, and the ready outputs), get
+   the new netlist's cone. Cells that read a replaced port move onto its
+   register.
+#. Import (``flow/port_eco/import.tcl``). The edits go into the database, and
+   cells that drive nothing any more are removed, with their antenna diodes.
+   The new registers become scan flops and join the end of the chain whose
+   last flop is nearest, from the first cell on the way to ``scan_out`` that
+   serves no functional load. They sit at their ports, behind port buffers of
+   their own, and their clock comes from a branch of the core clock's tree
+   of its own: a trunk of buffers every 300 um from the tree's second stage,
+   two delay cells and a buffer for each group of up to eight registers, so
+   that they arrive near the tree's mean at both corners. Fanout and slew of
+   the touched nets are repaired, and the new cells are legalized with every
+   other cell locked. Release 1.0's cells are then held, so that the later
+   stages neither move nor resize them.
+#. Routing of the nets without wires, then three rounds of release 1.0's ECO
+   round (``flow/eco.tcl``) on the ECO's constraints, with half its hold
+   margin, and a trim that swaps hold delay cells on the reference stream's
+   paths for shorter ones of the same footprint while their hold margin
+   holds.
+#. Names and final steps. Every added cell but the registers takes the
+   prefix ``eco_``, and the stock flow's final steps write the DEF, GDS,
+   netlist and parasitics.
+
+The ECO's sign-off configuration (``signoff/mir_engine_eco.toml``) has the
+same limits as the top's, its own constraints for both modes and a
+``[frozen]`` table: against release 1.0's final DEF it keeps the outline,
+pins, pin order and placement, with the removed cells of release 1.0 listed
+by name. The lanes are the release 1.0 lanes.
