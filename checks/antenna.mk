@@ -1,6 +1,8 @@
 # Antennas of the top's GDS under a stricter copy of the kit's deck
 # Included by the Makefile after checks/checks.mk, whose folders and helpers it uses.
 
+antenna_default_goal := $(.DEFAULT_GOAL)
+
 .PHONY: antenna-strict antenna-strict-fault
 
 KLAYOUT ?= klayout
@@ -50,3 +52,5 @@ antenna-strict-fault:
 	$(call expect_failure,$(MAKE) --no-print-directory -C $(PROJECT_ROOT) antenna-strict \
 	    ANTENNA_GDS=$(CHECKS_BUILD)/faults/antenna_fault.gds ANTENNA_TOP=antenna_fault ANTENNA_DIR=$(CHECKS_BUILD)/antenna_fault,\
 	    $(CHECKS_BUILD)/faults/antenna.log,^Ant.b_Metal2 .*FAIL$$)
+
+.DEFAULT_GOAL := $(antenna_default_goal)

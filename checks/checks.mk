@@ -63,13 +63,15 @@ LANE_EQUIV_NETLIST = $(LANE_PLACED_NETLIST)
 LANE_EQUIV_DIR = $(CHECKS_BUILD)/equiv_lane
 TOP_EQUIV_NETLIST = $(TOP_BUILD)/synth/mir_engine.v
 TOP_EQUIV_DIR = $(CHECKS_BUILD)/equiv_top
+TOP_EQUIV_REMOVED =
+TOP_EQUIV_HELD =
 
 equiv-lane: $(LANE_EQUIV_NETLIST)
 	$(call equivalence,mir_lane,$(LANE_RTL_FILES),$(LANE_EQUIV_NETLIST),$(LANE_EQUIV_DIR),clk,$(LANE_LIBS_slow),,scan_out,scan_en=0,1800,equiv_lane)
 
 equiv-top:
 	@$(call require,$(TOP_EQUIV_NETLIST),make synth-top)
-	$(call equivalence,mir_engine,$(TOP_RTL_FILES),$(TOP_EQUIV_NETLIST),$(TOP_EQUIV_DIR),clk aclk,$(SLOW_STDCELL_LIB) $(SRAM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib,mir_lane,,,3600,equiv_top)
+	$(call equivalence,mir_engine,$(TOP_RTL_FILES),$(TOP_EQUIV_NETLIST),$(TOP_EQUIV_DIR),clk aclk,$(SLOW_STDCELL_LIB) $(SRAM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib,mir_lane,$(TOP_EQUIV_REMOVED),$(TOP_EQUIV_HELD),3600,equiv_top)
 
 equiv-lane-fault: $(LANE_PLACED_NETLIST)
 	$(PYTHON) $(SCRIPTS)/netlist_edit.py change-gate $< $(CHECKS_BUILD)/faults/mir_lane_gate.v
@@ -186,6 +188,8 @@ FLAT_TOP_SPEF_slow = $(call level_spef,mir_engine,top,$(TOP_SOURCE),slow)
 FLAT_TOP_SPEF_fast = $(call level_spef,mir_engine,top,$(TOP_SOURCE),fast)
 FLAT_LANE_SPEF_slow = $(call level_spef,mir_lane,lane,$(LANE_SOURCE),slow)
 FLAT_LANE_SPEF_fast = $(call level_spef,mir_lane,lane,$(LANE_SOURCE),fast)
+FLAT_TOP_DEF = $(call level_def,mir_engine,top,$(TOP_SOURCE))
+FLAT_SDC = $(PROJECT_ROOT)/constraints/mir_engine_func.sdc
 FLAT_ESTIMATES = $(if $(filter placed,$(LANE_SOURCE)),$(LANE_PLACED_NETLIST) $(FLAT_DIR)/mir_lane_estimate.spef) \
     $(if $(filter placed,$(TOP_SOURCE)),$(TOP_PLACED_NETLIST) $(FLAT_DIR)/mir_engine_estimate.spef)
 FLAT_SOURCES = --source lane=$(LANE_SOURCE) --source top=$(TOP_SOURCE)
@@ -213,7 +217,7 @@ $(FLAT_DIR)/slow.figures $(FLAT_DIR)/fast.figures: $(FLAT_DIR)/%.figures: $(FLAT
 	mkdir -p $(@D)
 	FLAT_CORNER=$* FLAT_LIBS='$(FLAT_LIBS_$*)' FLAT_NETLISTS='$(FLAT_TOP_NETLIST) $(FLAT_LANE_NETLIST)' \
 	FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$*) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF_$*) \
-	FLAT_LANES='u_lane0 u_lane1 u_lane2 u_lane3' FLAT_SDC=$(PROJECT_ROOT)/constraints/mir_engine_func.sdc \
+	FLAT_LANES='u_lane0 u_lane1 u_lane2 u_lane3' FLAT_SDC=$(FLAT_SDC) \
 	FLAT_CLOCK_TREE=$(if $(filter placed,$(TOP_SOURCE)),0,1) FLAT_FIGURES=$@ \
 	$(call run_check_tcl,$(SCRIPTS)/flat_timing.tcl,$(FLAT_DIR)/$*.log)
 
@@ -228,7 +232,7 @@ clock-report: $(FLAT_DIR)/slow.figures $(FLAT_DIR)/fast.figures
 	$(PYTHON) $(SCRIPTS)/flat_report.py clocks --slow $(FLAT_DIR)/slow_arrivals.txt --fast $(FLAT_DIR)/fast_arrivals.txt \
 	    $(FLAT_SOURCES) --netlist $(FLAT_TOP_NETLIST) --netlist $(FLAT_LANE_NETLIST) \
 	    $(addprefix --lef ,$(STDCELL_LEF) $(SRAM_DIR)/lef/$(LANE_SRAM).lef $(SRAM_DIR)/lef/$(TOP_SRAM).lef $(LANE_BUILD)/views/mir_lane.lef) \
-	    --lane-def $(call level_def,mir_lane,lane,$(LANE_SOURCE)) --top-def $(call level_def,mir_engine,top,$(TOP_SOURCE)) \
+	    --lane-def $(call level_def,mir_lane,lane,$(LANE_SOURCE)) --top-def $(FLAT_TOP_DEF) \
 	    --sizes $(FLOW_BUILD)/floorplan/sizes.json
 
 # Faulty copies for the flat checks: the lane's parasitics with one loaded

@@ -44,16 +44,21 @@ PORT_CORNERS = slow fast
 PORT_LIBS_slow = $(SLOW_STDCELL_LIB) $(SRAM_DIR)/lib/$(LANE_SRAM)_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib
 PORT_LIBS_fast = $(FAST_STDCELL_LIB) $(SRAM_DIR)/lib/$(LANE_SRAM)_fast_1p32V_m55C.lib $(SRAM_DIR)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib
 PORT_DATA_PORTS = sem_* ref_* res_* s_axi_*
+PORT_TOP_NETLIST = $(TOP_BUILD)/final/mir_engine.v
+PORT_LANE_NETLIST = $(LANE_BUILD)/final/mir_lane.v
+PORT_TOP_SPEF_slow = $(TOP_BUILD)/final/mir_engine_slow.spef
+PORT_TOP_SPEF_fast = $(TOP_BUILD)/final/mir_engine_fast.spef
+PORT_LANE_SPEF_slow = $(LANE_BUILD)/final/mir_lane_slow.spef
+PORT_LANE_SPEF_fast = $(LANE_BUILD)/final/mir_lane_fast.spef
+PORT_SDC = $(PROJECT_ROOT)/constraints/mir_engine.sdc
 
 $(PORT_DIR)/slow.figures $(PORT_DIR)/fast.figures: $(PORT_DIR)/%.figures: FORCE
-	@$(foreach file,$(TOP_BUILD)/final/mir_engine.v $(LANE_BUILD)/final/mir_lane.v \
-	    $(TOP_BUILD)/final/mir_engine_$*.spef $(LANE_BUILD)/final/mir_lane_$*.spef,\
+	@$(foreach file,$(PORT_TOP_NETLIST) $(PORT_LANE_NETLIST) $(PORT_TOP_SPEF_$*) $(PORT_LANE_SPEF_$*),\
 	    $(call require,$(file),make final-lane final-top);)
 	mkdir -p $(@D)
-	PORT_CORNER=$* PORT_LIBS='$(PORT_LIBS_$*)' \
-	PORT_NETLISTS='$(TOP_BUILD)/final/mir_engine.v $(LANE_BUILD)/final/mir_lane.v' \
-	PORT_TOP_SPEF=$(TOP_BUILD)/final/mir_engine_$*.spef PORT_LANE_SPEF=$(LANE_BUILD)/final/mir_lane_$*.spef \
-	PORT_LANES='u_lane0 u_lane1 u_lane2 u_lane3' PORT_SDC=$(PROJECT_ROOT)/constraints/mir_engine.sdc \
+	PORT_CORNER=$* PORT_LIBS='$(PORT_LIBS_$*)' PORT_NETLISTS='$(PORT_TOP_NETLIST) $(PORT_LANE_NETLIST)' \
+	PORT_TOP_SPEF=$(PORT_TOP_SPEF_$*) PORT_LANE_SPEF=$(PORT_LANE_SPEF_$*) \
+	PORT_LANES='u_lane0 u_lane1 u_lane2 u_lane3' PORT_SDC=$(PORT_SDC) \
 	PORT_DATA_PORTS='$(PORT_DATA_PORTS)' PORT_FIGURES=$@ \
 	$(call run_check_tcl,$(SCRIPTS)/port_timing.tcl,$(PORT_DIR)/$*.log)
 
@@ -66,11 +71,13 @@ $(PORT_DIR)/slow.figures $(PORT_DIR)/fast.figures: $(PORT_DIR)/%.figures: FORCE
 # alone, so their arcs are printed but not judged.
 VIEWS_CHECK_LIB_slow ?= $(TOP_VIEWS)/mir_engine_slow.lib
 VIEWS_CHECK_LIB_fast ?= $(TOP_VIEWS)/mir_engine_fast.lib
+VIEWS_CHECK_SPEF_slow = $(TOP_BUILD)/final/mir_engine_slow.spef
+VIEWS_CHECK_SPEF_fast = $(TOP_BUILD)/final/mir_engine_fast.spef
 VIEWS_CHECK_TOLERANCE = 0.020
 
 views-check: $(PORT_DIR)/slow.figures $(PORT_DIR)/fast.figures
 	@$(foreach corner,$(PORT_CORNERS),$(call require,$(VIEWS_CHECK_LIB_$(corner)),make top-views);)
-	@$(foreach corner,$(PORT_CORNERS),[ $(VIEWS_CHECK_LIB_$(corner)) -nt $(TOP_BUILD)/final/mir_engine_$(corner).spef ] \
+	@$(foreach corner,$(PORT_CORNERS),[ $(VIEWS_CHECK_LIB_$(corner)) -nt $(VIEWS_CHECK_SPEF_$(corner)) ] \
 	    || { echo "$(VIEWS_CHECK_LIB_$(corner)) is older than the routed top (make top-views)"; echo FAIL; exit 1; };)
 	$(PYTHON) $(SCRIPTS)/liberty_check.py check --cell mir_engine \
 	    $(foreach corner,$(PORT_CORNERS),--liberty $(corner)=$(VIEWS_CHECK_LIB_$(corner)) --figures $(corner)=$(PORT_DIR)/$(corner).figures) \
@@ -94,12 +101,13 @@ views-check-fault:
 PORT_RUN ?=
 PORT_BUILD_NAME = commit $(shell git -C $(PROJECT_ROOT) describe --always --dirty), layout stamps top \
     $(shell head -c 12 $(TOP_BUILD)/stamps/6_final 2>/dev/null) and lane $(shell head -c 12 $(LANE_BUILD)/stamps/6_final 2>/dev/null)
+PORT_GENERATOR = make port-timing
 
 port-run-named:
 	@test -n "$(PORT_RUN)" || { echo "name the run: make port-timing PORT_RUN=port_timing_N"; exit 1; }
 
 port-timing: port-run-named $(PORT_DIR)/slow.figures $(PORT_DIR)/fast.figures
-	$(PYTHON) $(SCRIPTS)/port_timing.py report --run $(PORT_RUN) --build '$(PORT_BUILD_NAME)' \
+	$(PYTHON) $(SCRIPTS)/port_timing.py report --run $(PORT_RUN) --build '$(PORT_BUILD_NAME)' --generator '$(PORT_GENERATOR)' \
 	    $(foreach corner,$(PORT_CORNERS),--figures $(PORT_DIR)/$(corner).figures) --out $(PROJECT_ROOT)/doc/integration_ports.rst
 
 .DEFAULT_GOAL := $(views_default_goal)

@@ -3,6 +3,8 @@
 # copy of rtl/ and tb/ under build/eco/src, which is synthesized, and the
 # difference is brought into the routed top stage by stage.
 
+eco_default_goal := $(.DEFAULT_GOAL)
+
 ECO_BUILD = $(PROJECT_ROOT)/build/eco
 ECO_SRC = $(ECO_BUILD)/src
 ECO_PATCHES = $(sort $(wildcard $(PROJECT_ROOT)/eco/*.patch))
@@ -70,7 +72,7 @@ eco-difference:
 
 # Delay cells in the port registers' clock branches, which set their latency
 # against the core clock's mean (flow/port_eco/import.tcl)
-ECO_CLOCK_DELAYS = 2
+ECO_CLOCK_DELAYS = 0
 
 $(ECO_BUILD)/stamps/1_import: $(ECO_BUILD)/stamps/diff FORCE
 	$(STAGE) $@ '$< $(ECO_BUILD)/diff/edits.tcl $(PROJECT_ROOT)/flow/port_eco/import.tcl $(ECO_SDC)' '$(TOOL_VERSIONS) $(ECO_CLOCK_DELAYS)' \
@@ -136,16 +138,20 @@ eco-repair-stage:
 	grep "^before:\|^after:\|^ECO" $(ECO_LOGS)/$(ECO_ROUND_OUT).log
 
 # Trim of hold delays on the paths that still miss setup
+# The target covers the 0.14 ns by which flat timing, with the lanes' own
+# netlists, read a lane's scan output worse than the lane's views.
+ECO_SETUP_TARGET = 0.15
 .PHONY: eco-trim eco-trim-stage
 eco-trim: $(ECO_BUILD)/stamps/6_trim
 
 $(ECO_BUILD)/stamps/6_trim: $(ECO_BUILD)/stamps/5_repair FORCE
-	$(STAGE) $@ '$< $(PROJECT_ROOT)/flow/port_eco/trim.tcl $(ECO_SDC)' '$(TOOL_VERSIONS) $(ECO_HOLD_MARGIN)' \
+	$(STAGE) $@ '$< $(PROJECT_ROOT)/flow/port_eco/trim.tcl $(ECO_SDC)' '$(TOOL_VERSIONS) $(ECO_HOLD_MARGIN) $(ECO_SETUP_TARGET)' \
 	    $(MAKE) -f $(PROJECT_ROOT)/flow/flow.mk -f $(PROJECT_ROOT)/eco/eco.mk eco-trim-stage
 
 eco-trim-stage:
 	rm -f $(ECO_RESULTS)/6_trim.odb
 	ECO_LIBS_slow='$(TOP_LIBS_slow)' ECO_LIBS_fast='$(TOP_LIBS_fast)' ECO_SDC=$(ECO_SDC) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) \
 	ECO_IN=$(ECO_RESULTS)/5_repair.odb ECO_SPEF_DIR=$(ECO_RESULTS)/6_trim ECO_OUT=$(ECO_RESULTS)/6_trim.odb \
 	$(ORFS_ECO) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/port_eco/trim.tcl RUN_LOG_NAME_STEM=6_trim
 	test -s $(ECO_RESULTS)/6_trim.odb
@@ -187,3 +193,6 @@ eco-final-stage:
 
 eco-final-stage: export FIGURES_LIBS_slow = $(TOP_LIBS_slow)
 eco-final-stage: export FIGURES_LIBS_fast = $(TOP_LIBS_fast)
+
+# The including Makefile keeps its own default goal.
+.DEFAULT_GOAL := $(eco_default_goal)

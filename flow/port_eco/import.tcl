@@ -339,10 +339,13 @@ proc tree_levels {root} {
 # much of their delay is wire before the gate, whose delay grows less from fast
 # to slow than that of cells, and they left no window. So each unit's new
 # registers get a branch of their own from the top of the tree: a trunk of
-# buffers every 300 um from there to them, ECO_CLOCK_DELAYS delay cells of
+# inverters every 75 um from there to them, ECO_CLOCK_DELAYS delay cells of
 # the kind the hold repair uses, a driver for every six groups and a buffer for
 # each group of up to eight registers. Its delay is nearly all cells, which
-# scale across corners as the port paths' hold delays and the tree do.
+# scale across corners as the port paths' hold delays and the tree do. A
+# trunk of buffers every 150 um left the registers 0.15 ns late at the fast
+# corner and 0.29 ns early at the slow one: the kit's buffers slow down less
+# from fast to slow than its inverters, of which the tree is built.
 proc new_buffer {master net_in at} {
     set name "eco_clock_[incr ::clock_copies]"
     set buffer [odb::dbInst_create $::block [$::db findMaster $master] $name]
@@ -430,11 +433,11 @@ dict for {unit flops} $unit_flops {
     lassign [inst_place [net_driver $tap]] from_x from_y
     lassign $centre to_x to_y
     set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
-    set trunk [expr {max(1, int(ceil($length / 300000.0)))}]
+    set trunk [expr {2 * max(1, int(ceil($length / 150000.0)))}]
     set net $tap
     for {set stage 1} {$stage <= $trunk} {incr stage} {
         set share [expr {$stage / double($trunk)}]
-        set net [new_buffer sg13g2_buf_8 $net [list [expr {int($from_x + ($to_x - $from_x) * $share)}] \
+        set net [new_buffer sg13g2_inv_8 $net [list [expr {int($from_x + ($to_x - $from_x) * $share)}] \
             [expr {int($from_y + ($to_y - $from_y) * $share)}]]]
     }
     for {set delay 0} {$delay < $::env(ECO_CLOCK_DELAYS)} {incr delay} {
@@ -458,7 +461,7 @@ dict for {unit flops} $unit_flops {
             }
         }
     }
-    puts $report "clock: [llength $ordered] registers of $unit on a branch from [$tap getName] (stage $tap_level), a trunk of $trunk buffers over [format %.0f [expr {$length / 1000.0}]] um and $::env(ECO_CLOCK_DELAYS) delay cells"
+    puts $report "clock: [llength $ordered] registers of $unit on a branch from [$tap getName] (stage $tap_level), a trunk of $trunk inverters over [format %.0f [expr {$length / 1000.0}]] um and $::env(ECO_CLOCK_DELAYS) delay cells"
 }
 puts "ECO: $clock_copies clock cells added"
 

@@ -1,15 +1,17 @@
 # Port ECO, stage 6: hold delays trimmed on port paths that miss setup
 # Runs in the stock flow's environment with ECO_LIBS_slow, ECO_LIBS_fast,
-# ECO_IN, ECO_SPEF_DIR, ECO_SDC, ECO_HOLD_MARGIN and ECO_OUT set by eco/eco.mk,
-# and the flow's SETUP_SLACK_MARGIN.
+# ECO_IN, ECO_SPEF_DIR, ECO_SDC, ECO_HOLD_MARGIN, ECO_SETUP_TARGET and ECO_OUT
+# set by eco/eco.mk, and the flow's SETUP_SLACK_MARGIN.
 #
 # The hold repair places its delay cells by estimate, and on the reference
 # stream's port paths the routed cells came out a few tens of picoseconds
 # slower than it planned, which is more than the window between hold and
-# setup there has to spare. On each path under the setup margin at the slow
-# corner, delay cells are swapped one at a time for the next shorter one of
-# the same width, while the endpoint keeps its hold margin at the fast
-# corner. Only the nets of swapped cells are routed again.
+# setup there has to spare. On each path under ECO_SETUP_TARGET at the slow
+# corner, the ECO's delay cells are swapped one at a time for the next
+# shorter one, no wider, while the endpoint keeps its hold margin at
+# the fast corner. Paths under the hold margin get longer ones in the same
+# way while their setup keeps the flow's setup margin. Release 1.0's cells stay as they
+# are. Only the nets of swapped cells are routed again.
 
 define_corners slow fast
 foreach corner {slow fast} {
@@ -45,12 +47,16 @@ file mkdir $::env(ECO_SPEF_DIR)
 read_corner_parasitics
 puts "before: setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
 
-# Shorter delay cells of the same footprint
-set shorter {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
+# Shorter delay cells, each as wide as the one before or narrower, so that
+# a swap needs no room. A swap keeps 0.02 ns of hold beyond the margin,
+# which the reroute took from the first trims.
+set shorter {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
 set margin $::env(ECO_HOLD_MARGIN)
+set guard [expr {$margin + 0.02}]
+remove_fillers
 
 set swapped {}
-set target $::env(SETUP_SLACK_MARGIN)
+set target $::env(ECO_SETUP_TARGET)
 set paths [find_timing_paths -path_delay max -corner slow -slack_max $target -group_path_count 100 -endpoint_path_count 1]
 foreach path $paths {
     set endpoint [get_property $path endpoint]
@@ -60,7 +66,7 @@ foreach path $paths {
             continue
         }
         set inst [$iterm getInst]
-        if {[[$inst getMaster] getName] ni [lrange $shorter 0 end-1]} {
+        if {[$inst isDoNotTouch] || [[$inst getMaster] getName] ni [lrange $shorter 0 end-1]} {
             continue
         }
         if {[get_property $endpoint slack_max] >= $target} {
@@ -69,7 +75,37 @@ foreach path $paths {
         set from [[$inst getMaster] getName]
         set to [lindex $shorter [expr {[lsearch $shorter $from] + 1}]]
         $inst swapMaster [$db findMaster $to]
-        if {[get_property $endpoint slack_min] < $margin} {
+        if {[get_property $endpoint slack_min] < $guard} {
+            $inst swapMaster [$db findMaster $from]
+            continue
+        }
+        lappend swapped $inst
+        puts "ECO: [$inst getName] $from to $to for [get_full_name $endpoint]"
+    }
+}
+
+# Paths under the hold margin at the fast corner get the next longer delay
+# cell of the same width, where their setup keeps the flow's setup margin.
+set longer {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
+set paths [find_timing_paths -path_delay min -corner fast -slack_max $margin -group_path_count 100 -endpoint_path_count 1]
+foreach path $paths {
+    set endpoint [get_property $path endpoint]
+    foreach point [get_property $path points] {
+        set iterm [sta::sta_to_db_pin [get_property $point pin]]
+        if {$iterm eq "NULL"} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[$inst isDoNotTouch] || [[$inst getMaster] getName] ni [lrange $longer 0 end-1]} {
+            continue
+        }
+        if {[get_property $endpoint slack_min] >= $margin} {
+            break
+        }
+        set from [[$inst getMaster] getName]
+        set to [lindex $longer [expr {[lsearch $longer $from] + 1}]]
+        $inst swapMaster [$db findMaster $to]
+        if {[get_property $endpoint slack_max] < $::env(SETUP_SLACK_MARGIN)} {
             $inst swapMaster [$db findMaster $from]
             continue
         }
@@ -102,7 +138,9 @@ global_route -end_incremental
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -verbose 1
 check_antennas
+filler_placement $::env(FILL_CELLS)
 global_connect
+check_placement
 
 read_corner_parasitics
 puts "after: setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"

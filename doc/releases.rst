@@ -1,0 +1,48 @@
+Whiting-MIR engine: releases
+============================
+
+Each release is one commit of this repository, built from a fresh checkout
+with ``build/`` empty. Git tags do not travel with every copy of the
+repository, so this list names the commits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 40 38
+
+   * - Release
+     - Commit
+     - What changed
+     - Clean run behind it
+   * - 1.0
+     - ``c149781``
+     - First sign-off: the lane and the top, with the streams' ports taking
+       0.3 to 0.4 ns and the scan ports none of a neighbour's clock skew.
+     - ``signoff_clean_2`` (of ``46cee5c``, whose design and layout are the
+       same) and ``signoff_clean_3`` (of ``c149781``): ``SIGNOFF PASS`` for
+       ``mir_lane`` and ``mir_engine`` and every project check, and
+       ``release_1`` for the release bars (``runs/signoff_clean.rst``).
+   * - 1.1
+     - see the README
+     - Port ECO on the routed top of 1.0: the SEM and reference streams are
+       registered at their ports and the result handshake is registered, so
+       every data port holds with 0.8 ns of neighbour skew. Result words
+       come one cycle further apart (4,141 cycles plus readout). The lanes
+       and the rest of the top's layout are those of 1.0.
+     - see the README (``runs/signoff_clean.rst``)
+
+Building a release
+------------------
+
+Check out the release's commit, link or create an empty ``build/``, and run::
+
+    make signoff    # both levels of 1.0 to GDS, the ECO for 1.1, sign-off and every project check
+    make release    # the release bars
+    make views      # the hand-off views
+
+For 1.0, ``make signoff`` builds and signs off ``mir_lane`` and
+``mir_engine``, and ``make views`` collects their views. From 1.1 on, the same
+commands also apply the ECO to the routed 1.0 top, sign off the ECO's
+configuration (``signoff/mir_engine_eco.toml``), run the release bars on the
+lane and the ECO's top, and hand off the ECO's top in ``build/views``. The
+1.0 top is rebuilt and signed off in every run, because the ECO starts from
+its database.
