@@ -72,7 +72,7 @@ eco-difference:
 
 # Delay cells in the port registers' clock branches, which set their latency
 # against the core clock's mean (flow/port_eco/import.tcl)
-ECO_CLOCK_DELAYS = 0
+ECO_CLOCK_DELAYS = 1
 
 $(ECO_BUILD)/stamps/1_import: $(ECO_BUILD)/stamps/diff FORCE
 	$(STAGE) $@ '$< $(ECO_BUILD)/diff/edits.tcl $(PROJECT_ROOT)/flow/port_eco/import.tcl $(ECO_SDC)' '$(TOOL_VERSIONS) $(ECO_CLOCK_DELAYS)' \

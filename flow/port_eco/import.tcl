@@ -466,13 +466,29 @@ dict for {unit flops} $unit_flops {
 puts "ECO: $clock_copies clock cells added"
 
 # Places of the other new cells
-# Each goes to the mean of the cells and ports on its nets, nets of more than
-# 16 pins aside, repeated so that chains of new cells settle between their
-# fixed ends.
+# A cell that drives a new register's D goes beside that register, so that
+# the register sees a sharp edge and its setup time stays short. Each other
+# new cell goes to the mean of the cells and ports on its nets, nets of more
+# than 16 pins aside, repeated so that chains of new cells settle between
+# their fixed ends.
 set centre [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
 foreach inst $new_cells {
-    if {![dict exists $place [$inst getName]]} {
-        dict set place [$inst getName] $centre
+    set name [$inst getName]
+    if {[dict exists $place $name]} {
+        continue
+    }
+    dict set place $name $centre
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            set register [[$load getInst] getName]
+            if {[[$load getMTerm] getName] eq "D" && [dict exists $anchors $register]} {
+                dict set place $name [dict get $anchors $register]
+                dict set anchors $name [dict get $anchors $register]
+            }
+        }
     }
 }
 for {set round 0} {$round < 30} {incr round} {
