@@ -178,35 +178,16 @@ distance as its data and has the same budget. The AXI ports are timed against
 ``aclk``, not ``clk``.
 
 The block's constraints also give every data port a negative minimum delay
-outside, so that its hold holds against a neighbour whose clock is off the
+outside of 0.8 ns, the whole skew that the block's own registers may have, so
+that its hold holds against a neighbour whose clock is that far off the
 block's mean arrival, with no delay at all between the neighbour's flop and
-the block's pin:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Interface
-     - Neighbour skew covered
-     - Reason for the figure
-   * - AXI4-Lite
-     - 0.8 ns
-     - the whole skew that the block's own registers may have, because half
-       the ``aclk`` period lies inside the block
-   * - SEM stream, result stream
-     - 0.4 ns
-     - a hold delay grows about 2.3 times from the fast corner to the slow
-       one, and these budgets leave 4.5 to 4.9 ns inside the block
-   * - reference stream
-     - 0.3 ns
-     - 3.6 ns inside the block, and ``ref_valid`` reaches the loader's
-       address logic before any register
-   * - scan ports
-     - 0 ns
-     - the chip's test access is the neighbour, and its skew is the chip's
-
-Where a neighbour may be clocked further off the mean than the table allows,
-the chip must give the path outside the block at least the difference as
-minimum delay.
+the block's pin. This covers the SEM, reference and result streams, AXI4-Lite
+and the scan chains' ends (``scan_in``, ``scan_out``), in functional and
+shift mode. The resets carry no hold check, and ``scan_en`` and
+``test_mode`` are held constant in every mode. Release 1.0 covered 0.8 ns
+only at the AXI ports, 0.3 to 0.4 ns at the streams and nothing at the scan
+ports, and asked the chip for the difference. Release 1.1 asks nothing of
+the chip here.
 
 Budgets count from the block's mean clock arrival at its port registers, not
 from the clock pin. The chip must balance the flops that drive or capture
@@ -267,14 +248,13 @@ clock, and in functional use both are tied to 0.
 
 .. include:: integration_ports.rst
 
-In ``port_timing_2`` the AXI groups tolerate 1.06 to 1.10 ns of skew, more
-than the 0.8 ns that the chip may allow. The streams tolerate 0.58 ns
-(reference), 0.63 ns (SEM) and 0.65 ns (result), which is more than their
-constraints cover but short of 0.8 ns by 0.15 to 0.22 ns. The scan chains
-tolerate 0.24 ns and the scan controls 0.50 ns. Where the chip places a
-neighbour further off the block's mean arrival than its group tolerates, it
-must give the path outside the block at least the difference as minimum
-delay. This is an open point between the block and the chip.
+In ``port_timing_3`` every group with a hold check tolerates more than the
+0.8 ns that the chip may allow at the fast corner: the AXI groups 1.06 to
+1.10 ns, the SEM stream 0.99 ns, the reference stream 0.88 ns, the result
+stream 0.97 ns and the scan chains 0.91 ns. ``make eco-port-timing`` fails
+if any of them falls below 0.8 ns. The scan controls tolerate 0.23 ns, which
+matters only if the tester changes them within a clock edge of the block,
+since they are constant in every mode.
 
 Scan
 ----
