@@ -56,6 +56,57 @@ set guard [expr {$margin + 0.02}]
 remove_fillers
 
 set swapped {}
+
+# Lone registers on a branch
+# A branch leaf that clocks a single register drives so little that the
+# register, the result handshake's, came out 0.55 ns early at the slow corner
+# against the tree's mean, over the 0.5 ns that sign-off allows a port
+# register. A delay cell before its clock pin brings it within.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+foreach net [$block getNets] {
+    if {![string match eco_clock_*_net [$net getName]]} {
+        continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    if {[llength $sinks] != 1 || [[[lindex $sinks 0] getMTerm] getName] ne "CLK"} {
+        continue
+    }
+    set pin [lindex $sinks 0]
+    set flop [$pin getInst]
+    set name "eco_clock_delay_[llength $swapped]"
+    set delay [odb::dbInst_create $block [$db findMaster sg13g2_dlygate4sd1_1] $name]
+    set delayed [odb::dbNet_create $block "${name}_net"]
+    $delayed setSigType CLOCK
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    $pin disconnect
+    [$delay findITerm A] connect $net
+    [$delay findITerm X] connect $delayed
+    $pin connect $delayed
+    $delay setLocation {*}[$flop getLocation]
+    $delay setPlacementStatus PLACED
+    lappend swapped $delay
+    puts "ECO: $name before the clock of [$flop getName]"
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+estimate_parasitics -placement
+
 set target $::env(ECO_SETUP_TARGET)
 set paths [find_timing_paths -path_delay max -corner slow -slack_max $target -group_path_count 100 -endpoint_path_count 1]
 foreach path $paths {
