@@ -1,4 +1,4 @@
-Port ECO of the top (eco_1 to eco_12, signoff_eco_1 to signoff_eco_4)
+Port ECO of the top (eco_1 to eco_15, signoff_eco_1 to signoff_eco_6)
 =======================================================================
 
 Release 1.1 registers the SEM and reference streams at their ports and
@@ -85,6 +85,37 @@ they are marked as sign-off's.
      - +0.012 / +0.005
      - ``signoff_eco_3``: setup, hold, clocks, electrical, frozen and
        equivalence pass; the whole run ``signoff_eco_4`` passes every check
+       but the record. The project's flat timing, with the lanes' own
+       netlists, missed by 0.020 ns of setup at ``scan_out[5]`` and 0.010 ns
+       of hold at ``u_ref_port/ready_q``
+   * - eco_13
+     - the trunk of 30 inverters every 75 um, no delay cell; the trim swaps
+       both ways against a setup target of 0.15 ns
+     - +0.087 / +0.086
+     - flat timing passes (+0.071 / +0.097), but the registers were 1 ns
+       early at the slow corner and ``port_timing_3`` found the reference,
+       result and scan groups at 0.73, 0.77 and 0.69 ns. The kit's buffers
+       slow down less from fast to slow than its inverters: the buffer trunk
+       of eco_11 had left ``ready_q`` 0.15 ns late at fast and 0.29 ns early
+       at slow
+   * - eco_14
+     - eco_13 with one delay cell, and the cells that drive a new register's
+       D placed beside it (``ready_q`` had seen a 0.52 ns edge over a long
+       wire and 0.47 ns of setup)
+     - +0.074 / +0.069
+     - flat timing +0.061 / +0.051, every group at 0.88 ns or more;
+       ``signoff_eco_5`` failed only the port skew of
+       ``u_result/taken_q``, alone on its branch, 0.551 ns early at slow
+       against 0.5 ns. Two tries to rebuild its branch (a copy of a tree
+       leaf; a second delay cell) each moved enough routing to leave
+       ``ready_q`` 0.03 to 0.10 ns short of hold in flat timing
+   * - eco_15
+     - eco_14 with a delay cell before the clock pin of a register that is
+       alone on its branch leaf, added in the trim stage, which reroutes
+       only its two nets
+     - +0.074 / +0.069
+     - flat timing +0.061 / +0.051 and every group at 0.88 ns or more, as
+       eco_14; ``signoff_eco_6`` below
 
 The other faults and their fixes
 --------------------------------
