@@ -67,8 +67,8 @@ of a case is started 0 to 9 clk cycles after READY is seen, at random.
    * - ``timing``
      - word 1 of a registration comes 4,096 plus readout to 4,250 plus readout
        cycles after both loads are complete, and every later word exactly
-       4,140 plus readout cycles after the previous word was taken, whether
-       ``res_ready`` was high or low
+       4,141 plus readout cycles after the previous word was taken, whether
+       ``res_ready`` was high or low (4,140 on release 1.0's RTL)
    * - ``reset``
      - ready and valid outputs low while a reset is low, READY after the
        clear pass, the outcome of each reset in the sweep
@@ -236,7 +236,8 @@ The workload run prints the figures that the sign-off reads:
      - ``ID[7:0]``
 
 It also states whether N - 8,448 / P meets the limit of 4,250 cycles. With
-TERMS = 3 the workload gives 6,956 cycles, which is 4,140 beside readout.
+TERMS = 3 the workload gives 6,957 cycles on release 1.1's RTL, which is
+4,141 beside readout (6,956 and 4,140 on release 1.0's).
 
 Each run ends with one ``CHECK`` line per group, a ``SUMMARY`` line, and
 ``BENCH PASS`` only when every check passed. A failure prints ``BENCH FAIL``
@@ -244,6 +245,23 @@ with the expected and the seen value, and the tenth failure ends the run
 (``+max_errors`` changes that). A watchdog ends each run with ``BENCH FAIL``
 after a cycle count that suits its length. ``+cases=DIR`` reads the cases from
 another folder.
+
+Release 1.1
+-----------
+
+The bench of release 1.1 is the same file with one change, applied by
+``eco/tb.patch`` to the copy under ``build/eco/src``: the iteration overhead
+of 4,141 cycles. The ECO's sign-off configuration runs all twelve runs on the
+patched RTL and its netlists, and its mutants and coverage are drawn on the
+patched RTL. In ``signoff_eco_6`` they caught 27 of 30 general mutants (90%,
+bar 85%) and 16 of 20 control mutants (80%, bar 70%), with 99.7% of lines
+and 99.5% of branches covered. The port registers' own cases (beats
+offered before a start and in its cycle, back-pressure, exactly 512 and 648
+beats, a reset in mid-load and while a word waits) are those of the existing
+runs back_to_back, backpressure, core_reset and reset_points, which pass on
+the change as built. The design review worked the same cases through the
+first version of the change (design review, section Third review). The lane's RTL did not change, so its mutants and
+the survivors below are those of release 1.0.
 
 Not checked
 -----------

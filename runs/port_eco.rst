@@ -139,9 +139,8 @@ The other faults and their fixes
 Result
 ------
 
-``signoff_eco_4``, the ECO's configuration on the layout of commit
-``a50f7cf``, passes every check but the record, which needed its first
-``--record`` run::
+``signoff_eco_6``, the ECO's configuration on the layout of commit
+``41b1262``, is the run that wrote the ECO's row of ``runs/signoff.csv``::
 
     PASS  slack        45 of 45 items passed
     PASS  clocks       16 of 16 items passed
@@ -152,8 +151,14 @@ Result
     PASS  mutants      2 of 2 items passed
     PASS  drc          3 of 3 items passed
     PASS  lvs          11 of 11 items passed
-    figures: setup_slack_ns=0.019722 hold_slack_ns=0.019049 power_mw=62.307
+    figures: power_mw=62.649 setup_slack_ns=0.13451 hold_slack_ns=0.037768
     iteration_cycles_less_readout=4141
+    SIGNOFF PASS mir_engine_eco: 31 passed; not applicable: rebuilt, faults, record
+
+Port registers sit at most 0.437 ns from the mean arrival of ``clk`` at the
+slow corner (limit 0.5 ns). The project's flat timing on the same layout
+gives +0.061 ns of setup and +0.051 ns of hold, and ``port_timing_3`` gives
+0.88 ns or more of tolerated skew for every group with a hold check.
 
 .. list-table::
    :header-rows: 1
@@ -161,17 +166,17 @@ Result
    * - Frozen figure
      - Release 1.0 to 1.1
    * - cells added
-     - 1,676 (139 registers, 166 cells of their cones, 134 port buffers,
-       54 clock cells, and the repair rounds' buffers and hold delays)
+     - 1,791 (139 registers, 166 cells of their cones, 134 port buffers,
+       the clock branches, and the repair rounds' buffers and hold delays)
    * - cells removed
      - 304 (release 1.0's port hold delays and input buffers, and the
        replaced sequencer and ready logic)
    * - cells resized, cells moved
      - 0, 0
    * - nets rerouted
-     - 2,380
+     - 2,506
 
-The margins are thin: 0.020 ns of setup at the reference stream's port
-registers and 0.019 ns of hold. Both are sign-off's own figures on the ECO's
-extraction. The trim stage exists because the hold repair's delay cells came
-out a few tens of picoseconds slower once routed than it planned.
+The margins that bind are the reference stream's: ``ready_q`` has 0.051 ns
+of hold in flat timing, and two rebuilds of a clock branch that moved more
+routing took it below zero (eco_14). A change near those ports needs flat
+timing before it is trusted.

@@ -56,3 +56,13 @@ release_1,2026-12-23,both,release,0.251,,0.119,,0,400848,72.6,23682,make release
 views_1,2026-12-23,both,hand-off views,,,,,,,,,make views on the build of signoff_clean_2: GDS; abstract LEF; Liberty and SPEF per corner; netlist; SDC per mode of both levels with the lane budgets and integration notes
 views_2,2026-12-23,both,hand-off views,,,,,,,,,make views on the development build of v1.0 (routed DEFs equal to signoff_clean_2's) with the lane budgets used in place: inputs at most 1.17 ns and outputs at most 1.41 ns of the 3.5 ns budgets at slow; least delay 0.014 ns or more at fast
 signoff_clean_3,2026-12-23,both,clean sign-off,0.251,,0.119,,0,400848,72.6,23682,make signoff from a fresh clone of the v1.0 commit c149781: exit 0 in 44 minutes; SIGNOFF PASS at both levels and every project check; routed DEFs equal to signoff_clean_2's
+eco_1,2026-12-23,mir_engine_eco,ECO layout,-0.058,,0.020,,,,,,port registers at the pins on copies of load-clock leaves; 0.17 ns late at fast and 0.19 ns early at slow (runs/port_eco.rst)
+eco_6,2026-12-23,mir_engine_eco,ECO layout,0.060,,0.143,,,,,,early core-clock branch; timed in the flow but 1.69 ns off the mean in signoff_eco_1
+signoff_eco_1,2026-12-23,mir_engine_eco,sign-off,,,,,0,,,,FAIL: port skew 1.69 ns (limit 0.5); equivalence 58 registers and gate simulation (scan stitch moved a shared buffer); frozen 67 moved cells
+eco_11,2026-12-23,mir_engine_eco,ECO layout,-0.023,,0.023,,,,,,core-clock branch with a buffer trunk and two delay cells; sign-off -0.013 ns on ref_data[5] (signoff_eco_2)
+eco_12,2026-12-23,mir_engine_eco,ECO layout,0.012,,0.005,,,,,,port buffers and the trim stage; signoff_eco_3 timing passes; signoff_eco_4 passes every check but the record; flat timing -0.020 / -0.010
+eco_13,2026-12-23,mir_engine_eco,ECO layout,0.087,,0.086,,,,,,inverter trunk without delay cell; flat timing passes but registers 1 ns early at slow and three port groups under 0.8 ns
+eco_14,2026-12-23,mir_engine_eco,ECO layout,0.074,,0.069,,,,,,one delay cell and D drivers beside their registers; flat +0.061 / +0.051; signoff_eco_5 failed only the port skew of u_result/taken_q (0.551 ns)
+eco_15,2026-12-23,mir_engine_eco,ECO layout,0.074,,0.069,,0,428090,,,delay cell before the clock of the lone register; flat timing +0.061 / +0.051; commit 41b1262
+signoff_eco_6,2026-12-23,mir_engine_eco,sign-off,0.135,,0.038,,0,428090,,,SIGNOFF PASS of the ECO top of 41b1262 with --record; 1791 cells added and 304 removed; mutants 90% and 80%; coverage 99.7% and 99.5%; 62.6 mW
+port_timing_3,2026-12-23,mir_engine_eco,port timing,,,,,,,,,every port group with a hold check tolerates 0.88 ns or more of neighbour skew at fast on the ECO top of 41b1262
