@@ -194,5 +194,16 @@ eco-final-stage:
 eco-final-stage: export FIGURES_LIBS_slow = $(TOP_LIBS_slow)
 eco-final-stage: export FIGURES_LIBS_fast = $(TOP_LIBS_fast)
 
+
+# Picture of the ECO top, drawn as release 1.0's is
+.PHONY: picture-eco
+picture-eco: $(ECO_BUILD)/stamps/6_final
+	mkdir -p $(PROJECT_ROOT)/doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(TOP_LEFS)' \
+	PICTURE_DEF=$(ECO_FINAL)/mir_engine.def PICTURE_PNG=$(PROJECT_ROOT)/doc/images/mir_engine_eco.png \
+	$(OPENROAD) -no_init -threads $(THREADS) -exit $(PROJECT_ROOT)/flow/picture.tcl > $(ECO_FINAL)/picture.log 2>&1 \
+	    || (tail -20 $(ECO_FINAL)/picture.log; exit 1)
+	$(CONVERT) $(PROJECT_ROOT)/doc/images/mir_engine_eco.png -colors 64 PNG8:$(PROJECT_ROOT)/doc/images/mir_engine_eco.png
+
 # The including Makefile keeps its own default goal.
 .DEFAULT_GOAL := $(eco_default_goal)
