@@ -39,3 +39,37 @@ The two open decks are what keeps the top's DRC with the extra rules open.
 They could not finish in this session, and their run ends with it.
 The signed-off runs checked the main rules, which found no marker in
 ``signoff_clean_2`` and ``release_1``.
+
+The ECO top of release 1.1 (drc_extra_2)
+----------------------------------------
+
+The extra rules ran on the ECO top's GDS in a configuration of their own
+(``signoff/mir_engine_eco_drc.toml``, equal to ``mir_engine_eco.toml`` but
+with the extra rules and a patience of 12, about six hours a deck), as
+``signoff run signoff/mir_engine_eco_drc.toml --only drc -j 4``. The run is
+``drc_extra_2``, started at 14:45 UTC on the GDS of commit ``41b1262``
+(``eco_15``, whose routed layout the clean run of ``884f918`` rebuilds),
+beside the other runs of the session, with its processes first in line if
+memory runs out. Three earlier starts on older ECO layouts were stopped when
+the layout changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deck
+     - Ended
+     - Markers
+   * - front end, wells
+     - yes
+     - 0
+   * - back end
+     - yes
+     - 6 (M2.a and M2.b, on the lanes' north edge at y = 1,008.1 um), the
+       same six that the main rules' run of ``signoff_eco_6`` wrote and
+       judged as passing
+   * - extra1, extra2, extra3, extra5
+     - yes, within 32 minutes
+     - 0
+   * - extra0, extra4
+     - see below
+     -
