@@ -486,7 +486,7 @@ leaves about 0.6 ns, if the port registers are clocked at the mean at both
 corners. The load clock's leaves arrive 0.16 ns late at the fast corner and
 0.22 ns early at the slow one, which takes all of it, so the port registers
 run on the core clock and get their own branch of the tree, built of cells
-from near its root (layout, ECO). Lane ports have 3.5 ns
+from near its root (section Release 1.1: the port ECO). Lane ports have 3.5 ns
 outside the lane each way, minimum 0, against the lane's own mean arrival, and
 one set of budgets holds at all four placements.
 
@@ -644,18 +644,25 @@ saving its own:
    The new registers become scan flops and join the end of the chain whose
    last flop is nearest, from the first cell on the way to ``scan_out`` that
    serves no functional load. They sit at their ports, behind port buffers of
-   their own, and their clock comes from a branch of the core clock's tree
-   of its own: a trunk of buffers every 300 um from the tree's second stage,
-   two delay cells and a buffer for each group of up to eight registers, so
-   that they arrive near the tree's mean at both corners. Fanout and slew of
-   the touched nets are repaired, and the new cells are legalized with every
-   other cell locked. Release 1.0's cells are then held, so that the later
-   stages neither move nor resize them.
+   their own, with the cells that drive their D beside them, and the stream
+   port registers get a branch of the core clock's tree of their own: a
+   trunk of inverters every 75 um from the tree's second stage, one delay
+   cell, a driver for every six groups and a buffer for each group of up to
+   eight registers. Its delay is nearly all inverters and delay cells, so
+   it follows the tree and the port paths' hold delays from corner to
+   corner, and the registers arrive within 0.44 ns of the tree's mean at
+   the slow corner. Fanout and slew of the touched nets are repaired, and
+   the new cells are legalized with every other cell locked. Release 1.0's
+   cells are then held, so that the later stages neither move nor resize
+   them.
 #. Routing of the nets without wires, then three rounds of release 1.0's ECO
    round (``flow/eco.tcl``) on the ECO's constraints, with half its hold
-   margin, and a trim that swaps hold delay cells on the reference stream's
-   paths for shorter ones of the same footprint while their hold margin
-   holds.
+   margin, and a trim. The trim puts a delay cell before the clock pin of a
+   register that is alone on its branch leaf (the result handshake's), and
+   swaps the ECO's hold delay cells for shorter ones, no wider, on paths
+   under 0.15 ns of setup while their hold keeps its margin, and for longer
+   ones of the same width on paths under the hold margin while their setup
+   keeps the flow's. Only the nets of changed cells are routed again.
 #. Names and final steps. Every added cell but the registers takes the
    prefix ``eco_``, and the stock flow's final steps write the DEF, GDS,
    netlist and parasitics.
