@@ -22,13 +22,15 @@ repository, so this list names the commits.
        ``mir_lane`` and ``mir_engine`` and every project check, and
        ``release_1`` for the release bars (``runs/signoff_clean.rst``).
    * - 1.1
-     - see the README
+     - ``884f918``
      - Port ECO on the routed top of 1.0: the SEM and reference streams are
        registered at their ports and the result handshake is registered, so
        every data port holds with 0.8 ns of neighbour skew. Result words
        come one cycle further apart (4,141 cycles plus readout). The lanes
        and the rest of the top's layout are those of 1.0.
-     - see the README (``runs/signoff_clean.rst``)
+     - ``signoff_clean_4`` (of ``884f918``): ``SIGNOFF PASS`` for
+       ``mir_lane``, the 1.0 ``mir_engine`` and ``mir_engine_eco``
+       (``runs/signoff_clean.rst``)
 
 Building a release
 ------------------

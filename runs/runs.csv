@@ -66,3 +66,4 @@ eco_14,2026-12-23,mir_engine_eco,ECO layout,0.074,,0.069,,,,,,one delay cell and
 eco_15,2026-12-23,mir_engine_eco,ECO layout,0.074,,0.069,,0,428090,,,delay cell before the clock of the lone register; flat timing +0.061 / +0.051; commit 41b1262
 signoff_eco_6,2026-12-23,mir_engine_eco,sign-off,0.135,,0.038,,0,428090,,,SIGNOFF PASS of the ECO top of 41b1262 with --record; 1791 cells added and 304 removed; mutants 90% and 80%; coverage 99.7% and 99.5%; 62.6 mW
 port_timing_3,2026-12-23,mir_engine_eco,port timing,,,,,,,,,every port group with a hold check tolerates 0.88 ns or more of neighbour skew at fast on the ECO top of 41b1262
+signoff_clean_4,2026-12-23,all,clean sign-off,0.135,,0.038,,0,428090,,,make signoff from a fresh clone of 884f918: SIGNOFF PASS for mir_lane and mir_engine and mir_engine_eco (record compared); layouts equal to the development build's

@@ -141,3 +141,27 @@ verdicts and figures, and routed DEFs equal to those of ``signoff_clean_2``:
    FIGURE flat_hold_wns_ns_fast 0.129
    FIGURE clock_skew_ns_slow 0.613
    FIGURE antenna_strict_markers 0
+
+signoff_clean_4 (release 1.1)
+-----------------------------
+
+``make signoff`` from a fresh clone of ``884f918`` with ``build/`` empty,
+started at 15:02 UTC. It rebuilt the lane and release 1.0's top to GDS,
+applied the port ECO to that top, and ran the three sign-off configurations.
+All three passed, the ECO's with its record compared against
+``runs/signoff.csv`` (written by ``signoff_eco_6`` on the same layout):
+
+.. code-block:: text
+
+   SIGNOFF PASS mir_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS mir_engine: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS mir_engine_eco: 32 passed; not applicable: rebuilt, faults
+   figures (mir_engine_eco): setup_slack_ns=0.13451 hold_slack_ns=0.037768
+   power_mw=62.649 iteration_cycles_less_readout=4141
+
+The routed DEFs of the lane, of release 1.0's top and of the ECO top are
+equal, byte for byte, to those of the development build that
+``signoff_eco_6``, ``port_timing_3`` and the flat timing of ``eco_15`` were
+measured on. The project's checks on release 1.0's top repeated
+``signoff_clean_3`` (flat timing +0.326 / +0.129 ns, skew 0.613 / 0.223 ns,
+equivalence, scan through 12 chains, no unknowns).
