@@ -165,3 +165,28 @@ equal, byte for byte, to those of the development build that
 measured on. The project's checks on release 1.0's top repeated
 ``signoff_clean_3`` (flat timing +0.326 / +0.129 ns, skew 0.613 / 0.223 ns,
 equivalence, scan through 12 chains, no unknowns).
+
+The project's checks on the ECO top (``make eco-checks``) followed in the
+same run, on the ECO top's sign-off layout and parasitics:
+
+.. code-block:: text
+
+   FIGURE equiv_top_exit 0                 (final netlist against the patched RTL)
+   FIGURE scan_top_flops 9873              (12 chains, every chain shifts)
+   FIGURE xprop_rtl_unknown_samples 0
+   FIGURE xprop_netlist_unknown_samples 0
+   FIGURE flat_setup_wns_ns_slow 0.055
+   FIGURE flat_hold_wns_ns_fast 0.013
+   FIGURE clock_skew_ns_slow 0.663
+   FIGURE clock_skew_ns_fast 0.223
+   pass  fast reference stream: tolerates 0.88 ns of neighbour skew, at least 0.8 ns
+   pass  fast result stream: tolerates 0.88 ns of neighbour skew, at least 0.8 ns
+   pass  fast scan chains: tolerates 0.91 ns of neighbour skew, at least 0.8 ns
+   FIGURE antenna_strict_markers 0         (863 s)
+
+Every check printed PASS. The flat timing reads the sign-off's own
+extraction here, which leaves 0.013 ns of hold at ``u_ref_port/ready_q``
+against 0.051 ns on the flow's extraction (``eco_15``). The run's exit status
+was not captured: the shell that ran it was stopped after the checks had
+ended, to start the release bars at once.
+
