@@ -71,5 +71,11 @@ the layout changed.
      - yes, within 32 minutes
      - 0
    * - extra0, extra4
-     - see below
-     -
+     - not yet: still running after 2 hours 16 minutes on one core each at
+       17:01 UTC, when this record was last written
+     - none reported yet
+
+As on release 1.0's top, extra0 and extra4 are the decks that do not end
+within a session's remainder. This run started late in the session, because
+the ECO layout was final only then, and it ends with the session. It should
+be started again at the beginning of a session and given the six hours.

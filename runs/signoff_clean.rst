@@ -190,3 +190,17 @@ against 0.051 ns on the flow's extraction (``eco_15``). The run's exit status
 was not captured: the shell that ran it was stopped after the checks had
 ended, to start the release bars at once.
 
+``make release`` on the same build then ran ``signoff run --release`` for the
+lane and the ECO top, and passed in 19 minutes (``release_2``):
+
+.. code-block:: text
+
+   SIGNOFF PASS mir_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS mir_engine_eco: 32 passed; not applicable: rebuilt, faults
+
+With the top's bench alone the lane's mutants stood at 26 of 30 and 15 of 20,
+and the ECO top's at 27 of 30 and 16 of 20, with 99.7% of lines and 99.5% of
+branches. ``make views`` (``views_3``) then collected the lane's views and
+the ECO top's GDS, abstract LEF, Liberty and SPEF at slow, typ and fast,
+netlist, constraints and integration notes in ``build/views``.
+
