@@ -11,8 +11,6 @@ CHECKS_CI := lock,design,bench,coverage,mutants
 -include checks/checks.mk
 -include checks/views.mk
 -include checks/antenna.mk
--include eco/eco.mk
--include eco/checks.mk
 
 .PHONY: test model-test cases cases-check bench ci-flow early-top-synth signoff release views clean
 
@@ -30,8 +28,8 @@ cases-check:
 	$(PYTHON) scripts/gen_cases.py --out tests/cases --check
 
 # Function checks of both levels on the RTL
-bench: eco-sources
-	for config in $(LEVELS) mir_engine_eco; do \
+bench:
+	for config in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$config.toml --only $(CHECKS_CI) --out $(BUILD)/signoff/$$config.bench || exit 1; \
 	done
 
@@ -44,40 +42,34 @@ early-top-synth: synth-top
 	$(SIGNOFF) run signoff/mir_engine.toml --early $(BUILD)/flow/top/synth/mir_engine.v --out $(BUILD)/signoff/mir_engine.early
 
 # Whole sign-off
-# Both levels of release 1.0 go to GDS, then the port ECO on its top. The
-# lane's run comes first because the tops read its verdict, and the project's
-# own checks follow, on release 1.0's top and on the ECO's. The placed lane's
-# check leaves the netlist that the lane's equivalence check reads. A run
-# that ends in FAIL fails the target after the rest has run.
-SIGNOFF_CONFIGS = $(LEVELS) mir_engine_eco
-
-signoff: place-lane final-lane lane-views final-top top-views eco-final eco-views
+# The lane's run comes first because the top reads its verdict, and the
+# project's own checks follow. The placed lane's check leaves the netlist that
+# the lane's equivalence check reads. A run that ends in FAIL fails the target
+# after the rest has run.
+signoff: place-lane final-lane lane-views final-top top-views
 	status=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
+	for config in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$config.toml -j 8 --out $(BUILD)/signoff/$$config || status=1; \
 	done; \
-	$(MAKE) -k checks eco-checks || status=1; \
+	$(MAKE) -k checks || status=1; \
 	exit $$status
 
 # Release bars
-# Run on the build that `make signoff` left, for the lane and the top that is
-# handed off (the ECO's), each into its own folder. Extra benches do not
-# count here, and the top's DRC keeps to the main rules.
-RELEASE_CONFIGS = mir_lane mir_engine_eco
-
+# Run on the build that `make signoff` left, each level into its own folder.
+# Extra benches do not count here, and the top's DRC keeps to the main rules.
 release:
 	status=0; \
-	for config in $(RELEASE_CONFIGS); do \
+	for config in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$config.toml --release -j 8 --out $(BUILD)/signoff/$$config.release || status=1; \
 	done; \
 	exit $$status
 
-# Hand-off views of the lane and of the ECO's top
+# Hand-off views of both levels
 # Each level's folder under build/views gets its GDS, abstract, timing views,
 # netlist, parasitics and constraints, the lane's budgets and the top's
 # integration notes. A file that is missing or empty fails the target.
-views: final-lane lane-views eco-final eco-views
-	$(MAKE) --no-print-directory eco-views-collect
+views: final-lane lane-views final-top top-views
+	$(MAKE) --no-print-directory views-collect
 
 clean:
 	rm -rf $(BUILD)/*

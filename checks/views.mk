@@ -3,7 +3,7 @@
 
 views_default_goal := $(.DEFAULT_GOAL)
 
-.PHONY: views-collect views-check views-check-fault port-timing port-run-named
+.PHONY: views-collect views-check views-check-fault port-timing port-run-named port-skew port-timing-fault
 
 # Views for chip integration
 # Each level gets a folder of its own. The mode files source the level's
@@ -95,6 +95,27 @@ views-check-fault:
 	    VIEWS_CHECK_LIB_fast=$(CHECKS_BUILD)/faults/mir_engine_fast.lib,\
 	    $(CHECKS_BUILD)/faults/views_check.log,FAIL  fast SEM stream hold)
 
+# Neighbour skew at the ports
+# The chip may skew every neighbour by 0.8 ns against the mean arrival, and
+# every port group with a hold check must tolerate that at the fast corner.
+PORT_MIN_SKEW = 0.8
+PORT_SKEW_FIGURES = $(PORT_DIR)/fast.figures
+
+port-skew: $(PORT_SKEW_FIGURES)
+	$(PYTHON) $(SCRIPTS)/port_timing.py judge --figures $(PORT_SKEW_FIGURES) --corner fast --min-skew $(PORT_MIN_SKEW)
+
+# The faulty copy has the hold time of s_axi_wvalid 0.5 ns longer at the fast
+# corner, as a missing hold buffer before its register would leave it. Its
+# group passes on the good figures, so its failure here is the fault's.
+port-timing-fault:
+	@$(call require,$(PORT_DIR)/fast.figures,make port-skew)
+	mkdir -p $(CHECKS_BUILD)/faults
+	awk '$$1 == "input" && $$2 == "s_axi_wvalid" && $$4 == "hold" { $$5 = sprintf("%.4f", $$5 + 0.5) } 1' \
+	    $(PORT_DIR)/fast.figures > $(CHECKS_BUILD)/faults/fast.figures
+	! cmp -s $(PORT_DIR)/fast.figures $(CHECKS_BUILD)/faults/fast.figures
+	$(call expect_failure,$(MAKE) --no-print-directory -C $(PROJECT_ROOT) port-skew PORT_SKEW_FIGURES=$(CHECKS_BUILD)/faults/fast.figures,\
+	    $(CHECKS_BUILD)/faults/port_skew.log,FAIL  fast AXI write data)
+
 # Port timing for the integration notes
 # The fragment names its run, which must be given: make port-timing PORT_RUN=port_timing_N.
 # The build is named by the commit and the stamps of both final layouts.
@@ -106,7 +127,7 @@ PORT_GENERATOR = make port-timing
 port-run-named:
 	@test -n "$(PORT_RUN)" || { echo "name the run: make port-timing PORT_RUN=port_timing_N"; exit 1; }
 
-port-timing: port-run-named $(PORT_DIR)/slow.figures $(PORT_DIR)/fast.figures
+port-timing: port-run-named port-skew $(PORT_DIR)/slow.figures $(PORT_DIR)/fast.figures
 	$(PYTHON) $(SCRIPTS)/port_timing.py report --run $(PORT_RUN) --build '$(PORT_BUILD_NAME)' --generator '$(PORT_GENERATOR)' \
 	    $(foreach corner,$(PORT_CORNERS),--figures $(PORT_DIR)/$(corner).figures) --out $(PROJECT_ROOT)/doc/integration_ports.rst
 

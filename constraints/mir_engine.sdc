@@ -64,16 +64,10 @@ set axi_outside [at_mean_arrival aclk]
 # The chip balances its neighbours to that mean arrival, and a neighbour
 # clocked late or early by some skew needs that much minimum delay outside
 # the block, taken here with nothing for the neighbour's own clock-to-output.
-# The AXI ports have half their period inside and take the 0.8 ns that the
-# block's own skew may reach. The streams take less, because a hold delay
-# grows about 2.3 times from the fast corner to the slow one and their
-# budgets leave 3.6 to 4.9 ns inside: 0.4 ns for the SEM and result streams,
-# and 0.3 ns for the reference stream, whose valid reaches the loader's
-# address logic before any register. The scan ports keep 0, and the
-# integration notes leave the skew of the chip's test access to the chip.
-set axi_skew 0.8
-set stream_skew 0.4
-set reference_skew 0.3
+# Every data port takes the 0.8 ns that a neighbour's registers may spread.
+# The streams are registered at their ports, so a hold delay at an input
+# delays one register and takes nothing from the stream's setup budget.
+set neighbour_skew 0.8
 
 proc set_port_budget {outside budget skew inputs outputs} {
     if {[llength $inputs]} {
@@ -92,28 +86,32 @@ proc budget {functional} {
 }
 
 # SEM stream
-set_port_budget $core_outside [budget 3.5] $stream_skew \
+set_port_budget $core_outside [budget 3.5] $neighbour_skew \
     [get_ports {sem_data[*] sem_valid}] [get_ports sem_ready]
 
 # Reference stream
-set_port_budget $core_outside [budget 4.8] $reference_skew \
+set_port_budget $core_outside [budget 4.8] $neighbour_skew \
     [get_ports {ref_data[*] ref_valid}] [get_ports ref_ready]
 
 # Result stream
-set_port_budget $core_outside [budget 3.9] $stream_skew \
+set_port_budget $core_outside [budget 3.9] $neighbour_skew \
     [get_ports res_ready] [get_ports {res_data[*] res_valid}]
 
 # AXI4-Lite
-set_port_budget $axi_outside [budget [expr {0.5 * $axi_period}]] $axi_skew \
+set_port_budget $axi_outside [budget [expr {0.5 * $axi_period}]] $neighbour_skew \
     [get_ports s_axi_* -filter "direction == input"] \
     [get_ports s_axi_* -filter "direction == output"]
 
 # Scan
 # Chains 0 to 10 run on clk (0 to 7 through the lanes), chain 11 on aclk.
+# scan_en and test_mode keep no minimum delay, because case analysis leaves
+# them without a hold check in both modes.
 set_port_budget $core_outside [budget [expr {0.5 * $core_period}]] 0.0 \
-    [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}] \
+    [get_ports {scan_en test_mode}] {}
+set_port_budget $core_outside [budget [expr {0.5 * $core_period}]] $neighbour_skew \
+    [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}] \
     [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
-set_port_budget $axi_outside [budget [expr {0.5 * $axi_period}]] 0.0 \
+set_port_budget $axi_outside [budget [expr {0.5 * $axi_period}]] $neighbour_skew \
     [get_ports {scan_in[11]}] [get_ports {scan_out[11]}]
 
 # Asynchronous resets
