@@ -65,8 +65,8 @@ the layout changed.
    * - back end
      - yes
      - 6 (M2.a and M2.b, on the lanes' north edge at y = 1,008.1 um), the
-       same six that the main rules' run of ``signoff_eco_6`` wrote and
-       judged as passing
+       same six that the main rules' run of ``signoff_eco_6`` wrote, made by
+       sign-off's black-box copy of the lanes (below)
    * - extra1, extra2, extra3, extra5
      - yes, within 32 minutes
      - 0
@@ -74,6 +74,31 @@ the layout changed.
      - not yet: still running after 2 hours 16 minutes on one core each at
        17:01 UTC, when this record was last written
      - none reported yet
+
+The six markers lie in ``u_lane0``, ``u_lane2`` and ``u_lane3`` at lane x =
+529.815 to 529.82 um and y = 989.245 to 989.375 um, a Metal2 jut 5 nm wide and
+0.13 um tall (M2.a) with a 45 nm notch above it (M2.b). ``u_lane1`` has none.
+The jut is the router's patch on the Metal2 wire of the lane net
+``cfg_trial1[7]`` (lane DEF, ``RECT ( -105 145 -100 275 )`` at ``( 529920
+989100 )``), which fills the gap between the pads of the via cells
+``VIA_Via2_YX`` below and ``VIA_Via1_YY`` above. With both pads in place the
+wire's edge is continuous, so the lane and its own sign-off copy are clean
+there. The top's sign-off copy in ``signoff_clean_4`` (``drc/checked.gds``)
+keeps of each lane only the metal within 3 um of a top shape on the same
+layer. It judges the lane's own wires and patches as merged polygons and each
+via pad on its own, and against the lane's GDS this rule gives the copy
+exactly on Metal2 to Metal5 of all four lanes. A top Metal2 wire just north of
+the lane's edge (``cfg_station_q[0][12]``, ``bc_station_data_q[2][70]``,
+``cfg_station_q[3][16]``) comes within 2.4, 1.5 and 2.0 um of the wire's north
+end, so the copy keeps the wire with its patch 16 um further south but drops
+the two via pads there. In ``u_lane1`` the nearest top Metal2 is 4.8 um away
+and the wire is not kept. A width and space query on the lane's Metal2 without
+its via cells gives exactly these two markers, and on the whole lane none. The
+markers are therefore a tool item, made by the sign-off command's own
+black-box copy, and the layout needs no change. Sign-off does not count them
+(``drc_violations`` 0) and passes, so no pending row is written. Because a
+marker inside a lane's outline goes uncounted, a real one there would show
+only in the report, which must be read.
 
 As on release 1.0's top, extra0 and extra4 are the decks that do not end
 within a session's remainder. This run started late in the session, because

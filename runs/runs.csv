@@ -69,5 +69,5 @@ port_timing_3,2026-12-23,mir_engine_eco,port timing,,,,,,,,,every port group wit
 signoff_clean_4,2026-12-23,all,clean sign-off,0.135,,0.038,,0,428090,,,make signoff from a fresh clone of 884f918: SIGNOFF PASS for mir_lane and mir_engine and mir_engine_eco (record compared); layouts equal to the development build's
 release_2,2026-12-23,both,release,0.135,,0.038,,0,428090,,,make release on the build of signoff_clean_4: SIGNOFF PASS for mir_lane and mir_engine_eco; lane mutants 87% and 75%; ECO top mutants 90% and 80% and coverage 99.7% and 99.5%
 views_3,2026-12-23,both,hand-off views,,,,,,,,,make views on the build of signoff_clean_4: lane views and the ECO top's GDS; LEF; Liberty and SPEF per corner; netlist; SDC per mode; integration notes
-drc_extra_2,2026-12-23,mir_engine_eco,extra DRC,,,,,,,,,extra rules on the ECO top of 41b1262: front; wells; extra1; extra2; extra3; extra5 no marker; back 6 (as judged passing in sign-off); extra0 and extra4 still running after 2 h 16 min when the session ended
+drc_extra_2,2026-12-23,mir_engine_eco,extra DRC,,,,,,,,,extra rules on the ECO top of 41b1262: front; wells; extra1; extra2; extra3; extra5 no marker; back 6 (made by sign-off's black-box copy of the lanes); extra0 and extra4 still running after 2 h 16 min when the session ended
 bench_2_0,2026-12-23,mir_engine,bench,,,,,,,,,signoff --only lock design bench on the 2.0 RTL (port registers folded in): 16 of 16 items; bench_iteration_cycles 6957 at TERMS 3
