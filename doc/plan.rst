@@ -495,9 +495,85 @@ Clock tree
 
 Clock insertion from either clock pin to every flop and SRAM clock pin,
 through both levels, is at most 5.1 ns, with at most 0.8 ns of skew across all
-of them. We aim at 2.0 ns inside the lane and about 3.5 ns overall, which
-leaves the chip room to balance its neighbours. ``aclk`` is balanced against
-``clk`` because every path between them is timed as a synchronous path.
+of them. ``aclk`` is balanced against ``clk`` because every path between them
+is timed as a synchronous path. The lane's own tree is built by the tree
+builder from its clock pin (about 360 cells for 1,600 flops, 10 to 14 levels,
+0.92 to 1.26 ns at the slow corner by its timing view). The top's tree is
+built to the plan below. Its first part stands before placement and the
+tree builder grows only the leaves, so the trunk and the balance delay are
+where we put them.
+
+.. list-table:: Top clock tree (``clk``)
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Place
+   * - root
+     - one ``sg13g2_buf_16`` (``clk_root``)
+     - 12 um below the memory row, under the ``clk`` pin
+   * - trunk to the lanes
+     - ``sg13g2_buf_16`` in an H: ``clk_trunk``, then per side a middle and
+       an end buffer, then a drop buffer per lane (``clk_lane0`` to
+       ``clk_lane3``)
+     - along the band 40 um above the lanes, the ends midway between the two
+       lane clock pins of their side, each drop 12 um above its lane pin
+   * - head of the register tree
+     - one ``sg13g2_buf_8`` (``clk_core``) beside the root
+     - under the root
+   * - branches
+     - the five clock gates and one ``sg13g2_buf_8`` (``clk_free``) for the
+       registers and memory clock pins that no gate covers
+     - beside the head
+   * - leaves
+     - grown by the tree builder on each branch net and on ``aclk``, leaf
+       clusters of at most 8 pins
+     - over the band and the memory row
+   * - balance delay
+     - a few delay cells or buffers at the head of an early branch, of the
+       register tree or of the trunk, and at the ``aclk`` pin
+     - beside the head they delay
+
+Every lane clock pin is five cells from the ``clk`` pin (root, trunk,
+middle, end, drop), and the H gives each the same cells and nearly the same
+wire (1,029 um to the west end and 1,053 um to the east one, then 520 um to
+each pin). That puts the lane pins at about 0.85 ns at the slow corner and
+0.42 ns at the fast one, and the lanes' flops at about 1.9 ns and 0.9 ns.
+
+The top's registers sit behind the root, the head, their branch, and the
+builder's leaves. A gate's registers span the band, so its branch starts at
+the band's centre: the gates stand beside the head, fixed before placement.
+The memories' clock pins are leaves of the free branch, behind the same head
+and balance delay as the registers that drive their address and capture
+their data, so a memory is never clocked ahead of its flops. The balance step
+(``flow/top/clock_balance.tcl``) then works from the leaves up, at the slow
+corner:
+
+#. Each branch whose registers' mean arrival is more than 0.05 ns ahead of
+   the latest branch gets delay stages at its head, the largest first
+   (``sg13g2_dlygate4sd3_1`` of about 0.6 ns, ``sd2`` 0.37 ns, ``sd1``
+   0.29 ns, ``sg13g2_buf_2`` 0.12 ns), each taken only where it overshoots
+   by under 0.05 ns.
+#. The top's registers and the lanes' (lane pin arrival plus the mean of
+   the lane view's shortest and longest clock tree path) are brought
+   together by stages at ``clk_core`` or at ``clk_trunk``, whichever leads
+   the early half.
+#. ``aclk``'s registers are brought to ``clk``'s by stages at the ``aclk``
+   pin.
+
+Every stage is shared by all the registers behind it, and the tree keeps no
+chain of small buffers at a leaf for balance. Delay cells and buffers track
+each other within about 10% from the slow to the fast corner (0.54 against
+0.24 ns for ``sd3``, 0.084 against 0.041 ns for ``sg13g2_buf_2`` at a light
+load), so a balance set at the slow corner holds to a few tens of ps at the
+fast one. The port registers are ordinary registers of the free branch and
+land near the mean, within sign-off's 0.5 ns. The figures of the built tree,
+beside release 1.1's, are in the run record of release 2.0.
+
+The resets follow the same plan. ``rst_n`` and ``aresetn`` reach their
+synchronizers at the pins, and each synchronized reset fans out through a
+buffer tree that repair builds for fanout and slew, with one synchronizer per
+lane above its port gap, so the reset to a lane is a short local net.
 
 Floorplan
 ---------

@@ -102,8 +102,8 @@ $$($(1)_BUILD)/stamps/2_4_floorplan_pdn: $$($(1)_BUILD)/stamps/2_3_floorplan_tap
 	    $$(ORFS_$(1)) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 $$($(1)_BUILD)/stamps/3_3_place_gp: $$($(1)_BUILD)/stamps/2_4_floorplan_pdn FORCE
-	$$(STAGE) $$@ '$$< $$(PROJECT_ROOT)/flow/scan_stitch.tcl' '$$(TOOL_VERSIONS)' \
-	    $$(ORFS_$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$$(STAGE) $$@ '$$< $$(PROJECT_ROOT)/flow/scan_stitch.tcl $$(wildcard $$(PROJECT_ROOT)/flow/$(2)/clock_trunk.tcl)' \
+	    '$$(TOOL_VERSIONS)' $$(ORFS_$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $$($(1)_BUILD)/stamps/3_5_place_dp: $$($(1)_BUILD)/stamps/3_3_place_gp FORCE
 	$$(STAGE) $$@ '$$<' '$$(TOOL_VERSIONS)' $$(ORFS_$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
@@ -149,7 +149,7 @@ CAPACITANCE_fast = 0.88
 define route_steps
 $$($(1)_BUILD)/stamps/4_cts: $$($(1)_BUILD)/stamps/3_5_place_dp FORCE
 	$$(STAGE) $$@ '$$< $$(addprefix $$(PROJECT_ROOT)/flow/,$(2)/cts.mk cts_repair.tcl) $$(TOOLS_DIR)/layout.mk \
-	    $$(wildcard $$(PROJECT_ROOT)/flow/$(2)/clock_balance.tcl)' \
+	    $$(wildcard $$(addprefix $$(PROJECT_ROOT)/flow/$(2)/,clock_tree.tcl clock_balance.tcl))' \
 	    '$$(TOOL_VERSIONS)' $$(ORFS_$(1)) do-cts
 
 $$($(1)_BUILD)/stamps/5_1_grt: $$($(1)_BUILD)/stamps/4_cts FORCE

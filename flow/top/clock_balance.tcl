@@ -1,21 +1,123 @@
-# aclk against clk
-# The tree builder balances each clock alone. The AXI registers lie near the
-# aclk pin, so their tree arrives about 2.9 ns ahead of clk's, which waits for
-# the lanes' own latency, and every path between the two clocks is timed as
-# synchronous. Buffers ahead of the aclk tree delay it to clk's mean arrival
-# at the slow corner.
+# Balance of the top's clock halves
+# The lanes' registers sit behind the trunk and each lane's own tree, the
+# top's behind the register tree that the builder grew from clk_core. Delay
+# stages go in at the head of whichever half is early, so every register of
+# that half shares them. aclk gets the same treatment against clk. Means are
+# taken at the slow corner, where the spread is widest, and the fast corner's
+# are printed beside them.
 source /opt/signoff/sdc.tcl
-set box [[[ord::get_db_block] findBTerm aclk] getBBox]
-set location [list [ord::dbu_to_microns [$box xMin]] [expr {[ord::dbu_to_microns [$box yMin]] - 10.0}]]
-set target [mean_clock_arrival clk slow]
-set added 0
-while {[mean_clock_arrival aclk slow] < $target - 0.05} {
-    if {$added == 64} {
-        error "aclk still arrives [format %.3f [expr {$target - [mean_clock_arrival aclk slow]}]] ns ahead of clk after $added buffers"
-    }
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [get_ports aclk]] -location $location \
-        -buffer_name aclk_delay -net_name aclk_delay
-    estimate_parasitics -placement
-    incr added
+set block [ord::get_db_block]
+set ::tolerance 0.05
+
+# Stages from the largest, with their delay at the slow corner under a light
+# load; a stage goes in only where it overshoots by under the tolerance.
+set ::stages {
+    sg13g2_dlygate4sd3_1 0.60
+    sg13g2_dlygate4sd2_1 0.37
+    sg13g2_dlygate4sd1_1 0.29
+    sg13g2_buf_2 0.12
 }
-puts "clock balance: $added buffers ahead of the aclk tree, mean arrival [format %.3f [mean_clock_arrival aclk slow]] ns against [format %.3f $target] ns of clk"
+
+# Lane latency from the lane's timing view: the mean of its shortest and
+# longest clock tree path, for a sharp edge at the pin
+proc lane_latency {corner} {
+    set view [open $::env(LANE_VIEWS)/mir_lane_$corner.lib]
+    set text [read $view]
+    close $view
+    set values {}
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+        if {![regexp "timing_type : $type;.*?values\\(\"(\[^\",\]+)," $text -> value]} {
+            error "clock balance: no $type in the lane's $corner view"
+        }
+        lappend values $value
+    }
+    expr {([lindex $values 0] + [lindex $values 1]) / 2}
+}
+
+# Arrival of the rising clock edge at a pin, midway between early and late
+proc pin_arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "clock balance: no arrival of clk at $pin"
+    }
+    expr {($early + $late) / 2}
+}
+
+proc lane_mean {corner} {
+    set arrivals {}
+    foreach index {0 1 2 3} {
+        lappend arrivals [pin_arrival u_lane$index/clk $corner]
+    }
+    expr {[tcl::mathop::+ {*}$arrivals] / 4.0 + [lane_latency $corner]}
+}
+
+proc pick_stage {gap} {
+    foreach {cell delay} $::stages {
+        if {$delay <= $gap + $::tolerance} {
+            return $cell
+        }
+    }
+    return {}
+}
+
+# Stages are inserted at the pin named by head, closest to it, until the
+# half it leads is late enough. early is a command giving how far that half
+# is ahead of the other at a corner.
+proc add_stages {head name location early} {
+    set added {}
+    while {[set gap [{*}$early slow]] > $::tolerance} {
+        set cell [pick_stage $gap]
+        if {$cell eq "" || [llength $added] == 12} {
+            break
+        }
+        set index [expr {[llength $added] + 1}]
+        set inst [insert_buffer -buffer_cell $cell -load_pins [get_pins $head] -location $location \
+            -buffer_name ${name}_$index -net_name ${name}_$index]
+        $inst rename ${name}_$index
+        [[$inst findITerm X] getNet] rename ${name}_$index
+        set head ${name}_$index/A
+        lappend added $cell
+        estimate_parasitics -placement
+    }
+    return $added
+}
+
+proc location_of {inst} {
+    lmap value [$inst getLocation] { ord::dbu_to_microns $value }
+}
+
+proc lanes_ahead {corner} {
+    expr {[mean_clock_arrival clk $corner] - [lane_mean $corner]}
+}
+
+proc registers_ahead {corner} {
+    expr {[lane_mean $corner] - [mean_clock_arrival clk $corner]}
+}
+
+proc axi_ahead {corner} {
+    expr {[mean_clock_arrival clk $corner] - [mean_clock_arrival aclk $corner]}
+}
+
+proc report_balance {label} {
+    foreach corner {slow fast} {
+        puts [format "clock balance %s %s: lanes %.3f ns, clk registers %.3f ns, aclk registers %.3f ns" \
+            $label $corner [lane_mean $corner] [mean_clock_arrival clk $corner] [mean_clock_arrival aclk $corner]]
+    }
+}
+
+report_balance before
+
+# Registers against lanes
+set core [location_of [$block findInst clk_core]]
+set trunk [location_of [$block findInst clk_trunk]]
+set register_stages [add_stages clk_core/A clk_core_delay $core registers_ahead]
+set lane_stages [add_stages clk_trunk/A clk_trunk_delay $trunk lanes_ahead]
+
+# aclk against clk, at the aclk pin
+set box [[$block findBTerm aclk] getBBox]
+set axi_location [list [ord::dbu_to_microns [$box xMin]] [expr {[ord::dbu_to_microns [$box yMin]] - 10.0}]]
+set axi_root [lindex [get_pins -of_objects [get_nets -of_objects [get_ports aclk]] -filter "direction == input"] 0]
+set axi_stages [add_stages [get_full_name $axi_root] aclk_delay $axi_location axi_ahead]
+
+puts "clock balance: register tree stages {$register_stages}, trunk stages {$lane_stages}, aclk stages {$axi_stages}"
+report_balance after

@@ -55,6 +55,7 @@ export PDN_TCL = $(LEVEL_FLOW)/top/pdn.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_FLOW)/top/clock_trunk.tcl
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_FLOW)/scan_stitch.tcl
 export SCAN_CHAINS = clk:8 clk:9 clk:10 aclk:11
 

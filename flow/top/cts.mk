@@ -1,13 +1,18 @@
 # mir_engine: settings of the clock tree and the repair after it
 
 # Clock tree
-# The kit's fanout limit of 8 holds on clock nets too, so no leaf cluster
-# may be larger. The lanes' views give their own clock latency, and the tree
-# reaches each lane's clock pin that much earlier than the top's registers.
+# The root, the trunk to the lane clock pins and the head of the register
+# tree stand from before placement, and the tree builder grows the register
+# tree and aclk's tree only. The kit's fanout limit of 8 holds on clock nets too, so
+# no leaf cluster may be larger. After the tree, delay stages at the head of
+# the early half balance the top's registers against the lanes' (whose own
+# latency comes from their views) and aclk against clk.
+export PRE_CTS_TCL = $(LEVEL_FLOW)/top/clock_tree.tcl
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 160
+export CTS_BUF_DISTANCE = 400
 export CLOCK_SKEW_LIMIT = 0.3
 export CLOCK_BALANCE_TCL = $(LEVEL_FLOW)/top/clock_balance.tcl
+export LANE_VIEWS
 
 # Repair
 # The port budgets follow the tree, so the constraints are read again once it

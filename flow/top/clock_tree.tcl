@@ -1,0 +1,22 @@
+# Nets for the tree builder
+# The trunk to the lanes and the head of the register tree stand from before
+# placement (clock_trunk.tcl). The builder grows trees on clk_core, on the
+# nets behind its clock gates and on the aclk pin's net, and nowhere else.
+set block [ord::get_db_block]
+set core_net [$block findNet clk_core]
+if {$core_net eq "NULL"} {
+    error "clock tree: no clk_core net, so the trunk was not built"
+}
+set tree_nets [list clk_core [[[$block findBTerm aclk] getNet] getName]]
+foreach iterm [$core_net getITerms] {
+    set gate [$iterm getInst]
+    if {[string match *lgcp* [[$gate getMaster] getName]]} {
+        lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
+    }
+}
+if {![info exists ::env(CTS_ARGS)] || $::env(CTS_ARGS) eq ""} {
+    set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+        -distance_between_buffers $::env(CTS_BUF_DISTANCE)]
+}
+append ::env(CTS_ARGS) " -clk_nets {$tree_nets}"
+puts "clock tree: $::env(CTS_ARGS)"
