@@ -1,10 +1,12 @@
-# Balance of the top's clock halves
-# The lanes' registers sit behind the trunk and each lane's own tree, the
-# top's behind the register tree that the builder grew from clk_core. Delay
-# stages go in at the head of whichever half is early, so every register of
-# that half shares them. aclk gets the same treatment against clk. Means are
-# taken at the slow corner, where the spread is widest, and the fast corner's
-# are printed beside them.
+# Balance of the top's clock branches
+# The register tree is six branches from clk_core, one behind each clock gate
+# and the free one, each grown by the tree builder on its own. Delay stages
+# at the head of each early branch bring its registers' mean arrival to the
+# latest one's. Then the lanes' registers, behind the trunk and each lane's
+# own tree, are balanced against the top's by stages at the head of the
+# early half, and aclk against clk. Every register of a branch shares its
+# stages. Means are taken at the slow corner, where the spread is widest,
+# and the fast corner's are printed beside them.
 source /opt/signoff/sdc.tcl
 set block [ord::get_db_block]
 set ::tolerance 0.05
@@ -71,15 +73,36 @@ proc add_stages {head name location early} {
             break
         }
         set index [expr {[llength $added] + 1}]
-        set inst [insert_buffer -buffer_cell $cell -load_pins [get_pins $head] -location $location \
+        set inst [insert_buffer -buffer_cell $cell -load_pins $head -location $location \
             -buffer_name ${name}_$index -net_name ${name}_$index]
         $inst rename ${name}_$index
         [[$inst findITerm X] getNet] rename ${name}_$index
-        set head ${name}_$index/A
+        set head [get_pins ${name}_$index/A]
         lappend added $cell
         estimate_parasitics -placement
     }
     return $added
+}
+
+# Clock pins of the registers and memories behind a net, through the
+# buffers, inverters and delay cells of the tree
+proc branch_sinks {net} {
+    set sinks {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        if {[regexp {^sg13g2_(buf|inv|dlygate)} [get_property $cell ref_name]]} {
+            set out [get_pins -of_objects $cell -filter "direction == output"]
+            lappend sinks {*}[branch_sinks [get_nets -of_objects $out]]
+        } else {
+            lappend sinks $pin
+        }
+    }
+    return $sinks
+}
+
+proc branch_mean {sinks corner} {
+    set arrivals [lmap pin $sinks { pin_arrival $pin $corner }]
+    expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}
 }
 
 proc location_of {inst} {
@@ -107,17 +130,39 @@ proc report_balance {label} {
 
 report_balance before
 
-# Registers against lanes
+# Branches of the register tree against the latest
 set core [location_of [$block findInst clk_core]]
+set branches {}
+foreach head [get_pins -of_objects [get_nets clk_core] -filter "direction == input"] {
+    set cell [get_cells -of_objects $head]
+    set out [get_pins -of_objects $cell -filter "direction == output"]
+    dict set branches [get_full_name $head] [list $head [branch_sinks [get_nets -of_objects $out]]]
+}
+set latest 0
+dict for {name branch} $branches {
+    set latest [expr {max($latest, [branch_mean [lindex $branch 1] slow])}]
+}
+set branch_stages {}
+set index 0
+dict for {name branch} $branches {
+    lassign $branch head sinks
+    proc branch_ahead {corner} [list expr "$latest - \[branch_mean {$sinks} \$corner\]"]
+    puts [format "clock balance branch %s: %d sinks, %.3f ns behind the latest at slow" $name [llength $sinks] [branch_ahead slow]]
+    lappend branch_stages $name [add_stages $head clk_branch${index}_delay $core branch_ahead]
+    incr index
+}
+puts "clock balance: branch stages {$branch_stages}"
+
+# Registers against lanes
 set trunk [location_of [$block findInst clk_trunk]]
-set register_stages [add_stages clk_core/A clk_core_delay $core registers_ahead]
-set lane_stages [add_stages clk_trunk/A clk_trunk_delay $trunk lanes_ahead]
+set register_stages [add_stages [get_pins clk_core/A] clk_core_delay $core registers_ahead]
+set lane_stages [add_stages [get_pins clk_trunk/A] clk_trunk_delay $trunk lanes_ahead]
 
 # aclk against clk, at the aclk pin
 set box [[$block findBTerm aclk] getBBox]
 set axi_location [list [ord::dbu_to_microns [$box xMin]] [expr {[ord::dbu_to_microns [$box yMin]] - 10.0}]]
 set axi_root [lindex [get_pins -of_objects [get_nets -of_objects [get_ports aclk]] -filter "direction == input"] 0]
-set axi_stages [add_stages [get_full_name $axi_root] aclk_delay $axi_location axi_ahead]
+set axi_stages [add_stages $axi_root aclk_delay $axi_location axi_ahead]
 
 puts "clock balance: register tree stages {$register_stages}, trunk stages {$lane_stages}, aclk stages {$axi_stages}"
 report_balance after

@@ -153,6 +153,18 @@ foreach pin [get_pins -of_objects [get_nets clk_root] -filter "direction == inpu
     }
 }
 set head [add_buffer $head_cell clk_core [list $clock_x [expr {$root_y - 8.0}]] -load_pins $register_loads]
+# Free branch beside the head
+# The registers and memory clock pins that no gate covers move behind a
+# buffer of their own, so that the register tree is six branches (five gates
+# and this one) that the balance step can delay one by one.
+set free_loads {}
+foreach pin [get_pins -of_objects [get_nets clk_core] -filter "direction == input"] {
+    if {![string match *lgcp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend free_loads $pin
+    }
+}
+set free [add_buffer $head_cell clk_free [list [expr {$clock_x + 40.0}] [expr {$root_y - 20.0}]] -load_pins $free_loads]
+
 # Clock gates beside the head
 # Each gate's branch spans the band, so the gates stand at its centre, where
 # their branches start, and the register tree reaches them in a step or two.
