@@ -161,7 +161,7 @@ pass or before a start, and every registration loads its own tile and window.
 Port registers
 ~~~~~~~~~~~~~~
 
-Release 1.1 registers both input streams at their ports (``mir_stream_port``,
+Both input streams are registered at their ports (``mir_stream_port``,
 one per stream). A beat taken at the port goes into a 64-bit data register and
 a valid flop, and the loader takes it from there in the next cycle, as it took
 it from the port in release 1.0. The port's ``ready`` is a flop of the port
@@ -183,13 +183,13 @@ valid inputs reach its write enables and read select, because its ports have
 half the ``aclk`` period inside and hold with the full neighbour skew as they
 are.
 
-Compared with release 1.0, a load ends one cycle later (the last write comes
-two cycles after the last beat at the port, not one) and each iteration is
-one cycle longer (Iteration budget). The port registers run on the core
-clock rather than the loader's gated clock, with their ``ready`` low outside
-the load phase, because the gated clock's leaves arrive late at the fast
-corner and early at the slow one against the core clock's mean, which left
-no room for the hold delay at the reference port (Timing budgets).
+The port registers came in with release 1.1. Compared with release 1.0, a
+load ends one cycle later (the last write comes two cycles after the last
+beat at the port, not one) and each iteration is one cycle longer (Iteration
+budget). The port registers run on the core clock rather than the loader's
+gated clock, with their ``ready`` low outside the load phase, because a gated
+branch's leaves can drift from the core clock's mean between corners, which
+leaves no room for the hold delay at the reference port (Timing budgets).
 
 A tile is 64 x 64 pixels of 8 bits, sent in raster order, eight pixels a beat
 with the leftmost pixel in bits 7:0. Tile pixel (x, y) is in word 8y + x div 8
@@ -483,10 +483,9 @@ of uncertainty and about 0.3 ns of setup), and 0.8 ns of skew asks for about
 0.95 ns of delay at the fast corner (with 0.05 ns of uncertainty and 0.1 ns
 of hold), which delay cells stretch to about 2.65 ns at the slow one. That
 leaves about 0.6 ns, if the port registers are clocked at the mean at both
-corners. The load clock's leaves arrive 0.16 ns late at the fast corner and
-0.22 ns early at the slow one, which takes all of it, so the port registers
-run on the core clock and get their own branch of the tree, built of cells
-from near its root (section Release 1.1: the port ECO). Lane ports have 3.5 ns
+corners. The port registers therefore run on the ungated core clock, as
+leaves of the register tree's free branch, which the balance step holds to
+the mean (section Clock tree). Lane ports have 3.5 ns
 outside the lane each way, minimum 0, against the lane's own mean arrival, and
 one set of budgets holds at all four placements.
 
@@ -694,57 +693,11 @@ gates (``sg13g2_slgcp_1`` behind ``mir_clock_gate``) enable each lane's
 histogram, marginal and readout logic, and the top's loader, neighborhood,
 entropy, search and station registers, only in their phases.
 
-Release 1.1: the port ECO
--------------------------
+Earlier releases
+----------------
 
-The port registers came after release 1.0 was signed off, so they went into
-its routed top as a functional ECO, and the lanes and the rest of the top's
-layout stayed as they were. The RTL of release 1.0 and its scripts are
-unchanged, and ``make`` still rebuilds its database. The change is a patch
-(``eco/rtl.patch``, with ``eco/tb.patch`` for the bench) that the build applies
-to a copy of the sources. The copy is synthesized as release 1.0's top was,
-and the ECO is a sequence of stages on release 1.0's final database, each
-saving its own:
-
-#. The difference (``scripts/eco_diff.py``). Registers, macros, clock gates
-   and ports keep their names through synthesis, so both netlists are cut
-   there, and every input of a register, macro or gate and every output port
-   of the new netlist is compared with the routed one by its leaves and by
-   random simulation. Each stream port that a port register replaces is read
-   as that register. New registers, and endpoints whose function changed
-   (the sequencer's states that read ``taken``, and the ready outputs), get
-   the new netlist's cone. Cells that read a replaced port move onto its
-   register.
-#. Import (``flow/port_eco/import.tcl``). The edits go into the database, and
-   cells that drive nothing any more are removed, with their antenna diodes.
-   The new registers become scan flops and join the end of the chain whose
-   last flop is nearest, from the first cell on the way to ``scan_out`` that
-   serves no functional load. They sit at their ports, behind port buffers of
-   their own, with the cells that drive their D beside them, and the stream
-   port registers get a branch of the core clock's tree of their own: a
-   trunk of inverters every 75 um from the tree's second stage, one delay
-   cell, a driver for every six groups and a buffer for each group of up to
-   eight registers. Its delay is nearly all inverters and delay cells, so
-   it follows the tree and the port paths' hold delays from corner to
-   corner, and the registers arrive within 0.44 ns of the tree's mean at
-   the slow corner. Fanout and slew of the touched nets are repaired, and
-   the new cells are legalized with every other cell locked. Release 1.0's
-   cells are then held, so that the later stages neither move nor resize
-   them.
-#. Routing of the nets without wires, then three rounds of release 1.0's ECO
-   round (``flow/eco.tcl``) on the ECO's constraints, with half its hold
-   margin, and a trim. The trim puts a delay cell before the clock pin of a
-   register that is alone on its branch leaf (the result handshake's), and
-   swaps the ECO's hold delay cells for shorter ones, no wider, on paths
-   under 0.15 ns of setup while their hold keeps its margin, and for longer
-   ones of the same width on paths under the hold margin while their setup
-   keeps the flow's. Only the nets of changed cells are routed again.
-#. Names and final steps. Every added cell but the registers takes the
-   prefix ``eco_``, and the stock flow's final steps write the DEF, GDS,
-   netlist and parasitics.
-
-The ECO's sign-off configuration (``signoff/mir_engine_eco.toml``) has the
-same limits as the top's, its own constraints for both modes and a
-``[frozen]`` table: against release 1.0's final DEF it keeps the outline,
-pins, pin order and placement, with the removed cells of release 1.0 listed
-by name. The lanes are the release 1.0 lanes.
+Release 1.0 had no port registers, and release 1.1 added them as a
+functional ECO on release 1.0's routed top, with its own sign-off
+configuration and a ``[frozen]`` table. Release 2.0 carries the same
+function in ``rtl/`` and is a new base of both levels. The releases and how
+each is built from its own commit are listed in the release notes.
