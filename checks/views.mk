@@ -5,19 +5,53 @@ views_default_goal := $(.DEFAULT_GOAL)
 
 .PHONY: views-collect views-check views-check-fault port-timing port-run-named port-skew port-timing-fault
 
+# Standalone constraints for the chip
+# One file for each level and mode, from the level's flow constraints with
+# the sign-off helper's reference pins written in. The chip's timing has no
+# helper, so the pins are found here on the final layout, with both corners
+# loaded, and the files source nothing.
+HANDOFF_MODES = func shift
+HANDOFF_GENERATOR = make handoff-sdc
+HANDOFF_SDC_FILES = $(foreach mode,$(HANDOFF_MODES),$(LANE_BUILD)/views/mir_lane_$(mode).sdc $(TOP_VIEWS)/mir_engine_$(mode).sdc)
+
+.PHONY: handoff-sdc
+handoff-sdc: $(HANDOFF_SDC_FILES)
+
+# $(1) level folder (lane, top), $(2) mode, $(3) output
+define handoff_sdc
+	@$(call require,$(call results,$(1))/6_final.odb,make final-$(1))
+	@$(foreach corner,slow fast,$(call require,$(FLOW_BUILD)/$(1)/final/$(design_$(1))_$(corner).spef,make final-$(1));)
+	mkdir -p $(dir $(3))
+	rm -f $(3)
+	HANDOFF_DESIGN=$(design_$(1)) HANDOFF_MODE=$(2) \
+	HANDOFF_LIBS_slow='$($(call upper,$(1))_LIBS_slow)' HANDOFF_LIBS_fast='$($(call upper,$(1))_LIBS_fast)' \
+	HANDOFF_DB=$(call results,$(1))/6_final.odb \
+	HANDOFF_SPEF_slow=$(FLOW_BUILD)/$(1)/final/$(design_$(1))_slow.spef \
+	HANDOFF_SPEF_fast=$(FLOW_BUILD)/$(1)/final/$(design_$(1))_fast.spef \
+	HANDOFF_SDC=$(PROJECT_ROOT)/constraints/$(design_$(1)).sdc HANDOFF_GENERATOR='$(HANDOFF_GENERATOR)' HANDOFF_OUT=$(3) \
+	$(call run_check_tcl,$(PROJECT_ROOT)/flow/handoff_sdc.tcl,$(dir $(3))handoff_$(2).log)
+	grep "^reference" $(dir $(3))handoff_$(2).log
+endef
+
+$(LANE_BUILD)/views/mir_lane_%.sdc: FORCE
+	$(call handoff_sdc,lane,$*,$@)
+
+$(TOP_VIEWS)/mir_engine_%.sdc: FORCE
+	$(call handoff_sdc,top,$*,$@)
+
 # Views for chip integration
-# Each level gets a folder of its own. The mode files source the level's
-# flow constraints, which go beside them.
+# Each level gets a folder of its own. The constraints are the standalone
+# files of each mode.
 VIEWS_DIR ?= $(PROJECT_ROOT)/build/views
 VIEW_FILES_mir_lane = $(LANE_BUILD)/final/mir_lane.gds $(LANE_BUILD)/views/mir_lane.lef \
     $(foreach corner,$(VIEW_CORNERS),$(LANE_BUILD)/views/mir_lane_$(corner).lib $(LANE_BUILD)/final/mir_lane_$(corner).spef) \
-    $(LANE_BUILD)/final/mir_lane.v $(addprefix $(PROJECT_ROOT)/constraints/,mir_lane.sdc mir_lane_func.sdc mir_lane_shift.sdc)
+    $(LANE_BUILD)/final/mir_lane.v $(foreach mode,$(HANDOFF_MODES),$(LANE_BUILD)/views/mir_lane_$(mode).sdc)
 VIEW_FILES_mir_engine = $(TOP_BUILD)/final/mir_engine.gds $(TOP_VIEWS)/mir_engine.lef \
     $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/mir_engine_$(corner).lib $(TOP_BUILD)/final/mir_engine_$(corner).spef) \
-    $(TOP_BUILD)/final/mir_engine.v $(addprefix $(PROJECT_ROOT)/constraints/,mir_engine.sdc mir_engine_func.sdc mir_engine_shift.sdc) \
+    $(TOP_BUILD)/final/mir_engine.v $(foreach mode,$(HANDOFF_MODES),$(TOP_VIEWS)/mir_engine_$(mode).sdc) \
     $(addprefix $(PROJECT_ROOT)/doc/,integration.rst integration_ports.rst)
 
-views-collect:
+views-collect: handoff-sdc
 	rm -rf $(VIEWS_DIR)/mir_lane $(VIEWS_DIR)/mir_engine
 	mkdir -p $(VIEWS_DIR)/mir_lane $(VIEWS_DIR)/mir_engine
 	status=0; \
