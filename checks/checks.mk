@@ -12,8 +12,8 @@ SIGNOFF_BUILD = $(PROJECT_ROOT)/build/signoff
 .PHONY: checks checks-faults equiv-lane equiv-top equiv-lane-fault scan-sim scan-sim-lane scan-sim-top scan-sim-fault
 .PHONY: xprop-sim xprop-sim-rtl xprop-sim-netlist xprop-sim-fault flat-timing clock-report flat-timing-fault clock-report-fault
 
-checks: equiv-lane equiv-top scan-sim xprop-sim flat-timing clock-report views-check port-skew antenna-strict
-checks-faults: equiv-lane-fault scan-sim-fault xprop-sim-fault flat-timing-fault clock-report-fault views-check-fault port-timing-fault bus-plan-fault antenna-strict-fault
+checks: equiv-lane equiv-top scan-sim xprop-sim flat-timing clock-report views-check port-skew handoff-sdc-check antenna-strict
+checks-faults: equiv-lane-fault scan-sim-fault xprop-sim-fault flat-timing-fault clock-report-fault views-check-fault port-timing-fault handoff-sdc-check-fault bus-plan-fault antenna-strict-fault
 
 # A missing input fails the check with its name.
 # $(1) file, $(2) what makes it

@@ -150,6 +150,59 @@ port-timing-fault:
 	$(call expect_failure,$(MAKE) --no-print-directory -C $(PROJECT_ROOT) port-skew PORT_SKEW_FIGURES=$(CHECKS_BUILD)/faults/fast.figures,\
 	    $(CHECKS_BUILD)/faults/port_skew.log,FAIL  fast AXI write data)
 
+# Hand-off constraints against the design's port timing
+# A fresh session for each mode and corner reads only the collected views
+# (both netlists and their parasitics), the kit's cell and SRAM Liberty and
+# the top's standalone file, and repeats the port timing from its reference
+# pins. Every group's figures must be within 3 ps of the design's, counted
+# from the mean over the top's registers (doc/checks.rst derives the margin).
+HANDOFF_DIR ?= $(CHECKS_BUILD)/handoff
+HANDOFF_SDC_DIR ?= $(VIEWS_DIR)/mir_engine
+HANDOFF_TOLERANCE = 0.003
+HANDOFF_FIGURES = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(PORT_CORNERS),$(HANDOFF_DIR)/$(mode)_$(corner).figures))
+HANDOFF_STANDALONE = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_DIR)/mir_engine_$(mode).sdc $(VIEWS_DIR)/mir_lane/mir_lane_$(mode).sdc)
+
+.PHONY: handoff-sdc-check handoff-sdc-repeat handoff-sdc-check-fault
+
+handoff-sdc-check: views-collect
+	$(MAKE) --no-print-directory -C $(PROJECT_ROOT) handoff-sdc-repeat
+
+# $* is MODE_CORNER
+$(HANDOFF_FIGURES): $(HANDOFF_DIR)/%.figures: FORCE
+	@$(foreach file,$(VIEWS_DIR)/mir_engine/mir_engine.v $(VIEWS_DIR)/mir_lane/mir_lane.v \
+	    $(VIEWS_DIR)/mir_engine/mir_engine_$(word 2,$(subst _, ,$*)).spef $(VIEWS_DIR)/mir_lane/mir_lane_$(word 2,$(subst _, ,$*)).spef \
+	    $(HANDOFF_SDC_DIR)/mir_engine_$(word 1,$(subst _, ,$*)).sdc,$(call require,$(file),make views-collect);)
+	mkdir -p $(@D)
+	rm -f $@
+	HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) HANDOFF_LIBS='$(PORT_LIBS_$(word 2,$(subst _, ,$*)))' \
+	HANDOFF_NETLISTS='$(VIEWS_DIR)/mir_engine/mir_engine.v $(VIEWS_DIR)/mir_lane/mir_lane.v' \
+	HANDOFF_TOP_SPEF=$(VIEWS_DIR)/mir_engine/mir_engine_$(word 2,$(subst _, ,$*)).spef \
+	HANDOFF_LANE_SPEF=$(VIEWS_DIR)/mir_lane/mir_lane_$(word 2,$(subst _, ,$*)).spef \
+	HANDOFF_LANES='u_lane0 u_lane1 u_lane2 u_lane3' HANDOFF_SDC=$(HANDOFF_SDC_DIR)/mir_engine_$(word 1,$(subst _, ,$*)).sdc \
+	HANDOFF_WORK=$(@D) HANDOFF_FIGURES=$@ \
+	$(call run_check_tcl,$(SCRIPTS)/handoff_timing.tcl,$(HANDOFF_DIR)/$*.log) || { echo FAIL; exit 1; }
+
+handoff-sdc-repeat: $(PORT_DIR)/slow.figures $(PORT_DIR)/fast.figures $(HANDOFF_FIGURES)
+	$(PYTHON) $(SCRIPTS)/port_timing.py repeat $(foreach corner,$(PORT_CORNERS),--design $(PORT_DIR)/$(corner).figures) \
+	    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(PORT_CORNERS),--handoff $(mode)=$(HANDOFF_DIR)/$(mode)_$(corner).figures)) \
+	    $(addprefix --sdc ,$(HANDOFF_STANDALONE)) --tolerance $(HANDOFF_TOLERANCE)
+
+# The faulty copy counts the clk budgets of the functional file from the
+# clock pin of the earliest port register at the slow corner, about 0.5 ns
+# before the mean, as a reference picked from the port registers alone would.
+HANDOFF_FAULT_DIR = $(CHECKS_BUILD)/faults/handoff
+
+handoff-sdc-check-fault: views-collect $(PORT_DIR)/slow.figures
+	rm -rf $(HANDOFF_FAULT_DIR)
+	mkdir -p $(HANDOFF_FAULT_DIR)/sdc
+	cp $(foreach mode,$(HANDOFF_MODES),$(VIEWS_DIR)/mir_engine/mir_engine_$(mode).sdc) $(HANDOFF_FAULT_DIR)/sdc/
+	early=$$(awk '$$1 == "register" && $$3 == "clk" { print $$4, $$2 }' $(PORT_DIR)/slow.figures | sort -n | head -1 | cut -d' ' -f2); \
+	    test -n "$$early" && echo "reference of clk moved to $$early/CLK" && \
+	    sed -i "/-clock clk -reference_pin/s|get_pins {[^}]*}|get_pins {$$early/CLK}|" $(HANDOFF_FAULT_DIR)/sdc/mir_engine_func.sdc
+	! cmp -s $(VIEWS_DIR)/mir_engine/mir_engine_func.sdc $(HANDOFF_FAULT_DIR)/sdc/mir_engine_func.sdc
+	$(call expect_failure,$(MAKE) --no-print-directory -C $(PROJECT_ROOT) handoff-sdc-repeat HANDOFF_SDC_DIR=$(HANDOFF_FAULT_DIR)/sdc \
+	    HANDOFF_DIR=$(HANDOFF_FAULT_DIR)/work,$(HANDOFF_FAULT_DIR)/check.log,FAIL  func slow SEM stream setup)
+
 # Port timing for the integration notes
 # The fragment names its run, which must be given: make port-timing PORT_RUN=port_timing_N.
 # The build is named by the commit and the stamps of both final layouts.

@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import re
 import statistics
 import sys
 import tomllib
@@ -51,6 +52,8 @@ class Corner:
     outputs: dict = field(default_factory=dict)  # (port, clock) -> {"earliest": ns, "latest": ns}
     registers: dict = field(default_factory=dict)  # clock -> [arrival ns]
     top_means: dict = field(default_factory=dict)  # clock -> (registers, mean ns) over all of the top's registers
+    references: dict = field(default_factory=dict)  # clock -> (pin, arrival ns) of a hand-off budget reference
+    unreferenced: list = field(default_factory=list)  # port delays of a hand-off file without the clock's reference
 
     def arrival(self, clock):
         times = self.registers.get(clock)
@@ -81,6 +84,10 @@ def read_figures(path):
                 corner.registers.setdefault(words[2], []).append(float(words[3]))
             elif words[0] == "top_registers" and len(words) == 4:
                 corner.top_means[words[1]] = (int(words[2]), float(words[3]))
+            elif words[0] == "reference" and len(words) == 6:
+                corner.references[words[1]] = (words[2], float(words[3]))
+            elif words[0] == "unreferenced" and len(words) >= 4:
+                corner.unreferenced.append(" ".join(words[1:]))
             else:
                 raise ValueError("unknown line")
         except ValueError as error:
@@ -112,10 +119,18 @@ class GroupFigures:
         return min(sides) if sides else None
 
 
-def group_figures(corner):
+def group_figures(corner, means=None):
+    """Figures of each group, from the mean arrival at the port registers or from the given arrival of each clock."""
+    def arrival(clock):
+        if means is None:
+            return corner.arrival(clock)[0]
+        if clock not in means:
+            raise ValueError(f"corner {corner.name}: no reference arrival of {clock}")
+        return means[clock]
+
     groups = {name: GroupFigures() for name, _ in GROUPS}
     for (port, clock), figures in corner.inputs.items():
-        mean = corner.arrival(clock)[0]
+        mean = arrival(clock)
         group = groups[group_of(port)]
         group.clocks.add(clock)
         if "setup" in figures:
@@ -125,7 +140,7 @@ def group_figures(corner):
             value = figures["hold"] - mean
             group.hold = value if group.hold is None else max(group.hold, value)
     for (port, clock), figures in corner.outputs.items():
-        mean = corner.arrival(clock)[0]
+        mean = arrival(clock)
         group = groups[group_of(port)]
         group.clocks.add(clock)
         value = figures["earliest"] - mean
@@ -348,6 +363,108 @@ def used_in_place(sources, budget):
     return lines
 
 
+# Tcl that reaches outside the file, in the code of a hand-off SDC
+FILE_REFERENCES = [r"\bsource\b", r"\bread_sdc\b", r"\bopen\b", r"\bexec\b", r"\bload\b", r"\bpackage\b",
+                   r"\binfo\s+script\b", r"\bfile\s+\w+", r"\bglob\b", r"\bat_mean_arrival\b",
+                   r"\bmean_clock_arrival\b", r"[\w/.-]*\.(?:tcl|sdc|lib|v|spef)\b", r"(?<![\w\]}])/[\w.-]+/"]
+REPEAT_KINDS = ["setup", "hold", "earliest", "latest"]
+
+
+def file_references(text):
+    code = "\n".join(re.sub(r"^\s*#.*", "", line) for line in text.splitlines())
+    return sorted({match.group(0) for pattern in FILE_REFERENCES for match in re.finditer(pattern, code)})
+
+
+def repeat(args):
+    failures = []
+
+    def require(ok, message):
+        print(("pass  " if ok else "FAIL  ") + message)
+        if not ok:
+            failures.append(message)
+
+    for path in args.sdc:
+        try:
+            found = file_references(Path(path).read_text())
+        except OSError as error:
+            require(False, f"{path} can be read ({error})")
+            continue
+        require(not found, f"{Path(path).name} stands alone" + (f" (names {', '.join(found)})" if found else ""))
+
+    designs = {}
+    for path in args.design:
+        try:
+            corner = read_figures(path)
+        except (OSError, ValueError) as error:
+            require(False, f"the design's port timing can be read ({error})")
+            continue
+        designs[corner.name] = corner
+    for name in CORNERS:
+        require(name in designs, f"the design's port timing has the {name} corner")
+
+    tolerance = args.tolerance
+    for entry in args.handoff:
+        mode, _, path = entry.partition("=")
+        try:
+            handoff = read_figures(path)
+        except (OSError, ValueError) as error:
+            require(False, f"{mode}: the figures under the hand-off constraints can be read ({error})")
+            continue
+        design = designs.get(handoff.name)
+        if design is None:
+            continue
+        label = f"{mode} {handoff.name}"
+        require(handoff.unannotated == 0, f"{label}: every loaded net of the hand-off views has parasitics"
+                f" ({handoff.unannotated} without)")
+        require(not handoff.unreferenced, f"{label}: every port delay counts from its clock's reference pin"
+                + (f" (not {', '.join(handoff.unreferenced[:4])})" if handoff.unreferenced else ""))
+
+        # The design's figures count from the mean over the top's registers,
+        # which the sign-off's reference stands for, and the repeat's from
+        # the reference pin that the hand-off file names.
+        means = {clock: mean for clock, (_, mean) in design.top_means.items()}
+        references = {clock: arrival for clock, (_, arrival) in handoff.references.items()}
+        for clock in sorted(means):
+            if clock not in references:
+                require(False, f"{label}: the hand-off constraints give {clock} a reference pin")
+                continue
+            offset = references[clock] - means[clock]
+            print(f"FIGURE handoff_{mode}_{handoff.name}_{clock}_reference_ps {offset * 1e3:.1f}")
+            print(f"note: {label} {clock} reference {handoff.references[clock][0]} at {references[clock]:.4f} ns,"
+                  f" mean of the top's registers {means[clock]:.4f} ns")
+        try:
+            expected = group_figures(design, means)
+            measured = group_figures(handoff, references)
+        except ValueError as error:
+            require(False, f"{label}: the figures can be grouped ({error})")
+            continue
+
+        for name, _ in GROUPS:
+            if name in NO_HOLD_CHECK:
+                print(f"note: {label} {name} not judged, since the hand-off constraints hold them constant"
+                      " or give them no input delay")
+                continue
+            for kind in REPEAT_KINDS:
+                want = getattr(expected[name], kind)
+                got = getattr(measured[name], kind)
+                if want is None and got is None:
+                    continue
+                if got is None or want is None:
+                    require(False, f"{label} {name} {kind}: a figure in both"
+                            + (" (none under the hand-off constraints)" if got is None else " (none in the design's)"))
+                    continue
+                key = f"{mode}_{handoff.name}_{name.lower().replace(' ', '_')}_{kind}"
+                print(f"FIGURE handoff_{key}_ns {got:.4f}")
+                print(f"FIGURE design_{key}_ns {want:.4f}")
+                require(abs(got - want) <= tolerance, f"{label} {name} {kind}: {got:.4f} ns against the design's"
+                        f" {want:.4f} ns, within {tolerance * 1e3:.0f} ps ({(got - want) * 1e3:+.1f} ps)")
+
+    for failure in failures:
+        print(f"failed: {failure}")
+    print("FAIL" if failures else "PASS")
+    return 1 if failures else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -370,6 +487,12 @@ def main():
     command.add_argument("--used", action="append", default=[], help="CORNER=FILE of flat timing figures")
     command.add_argument("--budget", type=float, default=3.5, help="the lane's budget each way, ns")
     command.set_defaults(function=budgets)
+    command = commands.add_parser("repeat", help="port timing under the hand-off constraints against the design's")
+    command.add_argument("--design", action="append", required=True, help="the design's figures of one corner")
+    command.add_argument("--handoff", action="append", required=True, help="MODE=FILE of figures under a hand-off SDC")
+    command.add_argument("--sdc", action="append", default=[], help="hand-off SDC that must name no file")
+    command.add_argument("--tolerance", type=float, required=True, help="ns")
+    command.set_defaults(function=repeat)
     args = parser.parse_args()
     try:
         return args.function(args)
