@@ -151,57 +151,83 @@ port-timing-fault:
 	    $(CHECKS_BUILD)/faults/port_skew.log,FAIL  fast AXI write data)
 
 # Hand-off constraints against the design's port timing
-# A fresh session for each mode and corner reads only the collected views
-# (both netlists and their parasitics), the kit's cell and SRAM Liberty and
-# the top's standalone file, and repeats the port timing from its reference
-# pins. Every group's figures must be within 3 ps of the design's, counted
-# from the mean over the top's registers (doc/checks.rst derives the margin).
+# A fresh session for each level, mode and corner reads only the collected
+# views (netlists and their parasitics), the kit's cell and SRAM Liberty and
+# the level's standalone file. The top repeats its port timing from the
+# file's reference pins, and every group's figures must be within 3 ps of
+# the design's, counted from the mean over the top's registers. The lane,
+# which has no port timing of its own, holds its reference pin within 3 ps
+# of the mean over its registers.
 HANDOFF_DIR ?= $(CHECKS_BUILD)/handoff
-HANDOFF_SDC_DIR ?= $(VIEWS_DIR)/mir_engine
+HANDOFF_SDC_DIR ?= $(VIEWS_DIR)
 HANDOFF_TOLERANCE = 0.003
-HANDOFF_FIGURES = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(PORT_CORNERS),$(HANDOFF_DIR)/$(mode)_$(corner).figures))
-HANDOFF_STANDALONE = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_DIR)/mir_engine_$(mode).sdc $(VIEWS_DIR)/mir_lane/mir_lane_$(mode).sdc)
+HANDOFF_RUNS = $(foreach level,top lane,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(PORT_CORNERS),$(level)-$(mode)-$(corner))))
+HANDOFF_FIGURES = $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_DIR)/$(run).figures)
+HANDOFF_STANDALONE = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_DIR)/mir_engine/mir_engine_$(mode).sdc \
+    $(HANDOFF_SDC_DIR)/mir_lane/mir_lane_$(mode).sdc)
+HANDOFF_LIBS_top_slow = $(PORT_LIBS_slow)
+HANDOFF_LIBS_top_fast = $(PORT_LIBS_fast)
+HANDOFF_LIBS_lane_slow = $(LANE_LIBS_slow)
+HANDOFF_LIBS_lane_fast = $(LANE_LIBS_fast)
+HANDOFF_NETLISTS_top = $(VIEWS_DIR)/mir_engine/mir_engine.v $(VIEWS_DIR)/mir_lane/mir_lane.v
+HANDOFF_NETLISTS_lane = $(VIEWS_DIR)/mir_lane/mir_lane.v
+HANDOFF_LANES_top = u_lane0 u_lane1 u_lane2 u_lane3
 
 .PHONY: handoff-sdc-check handoff-sdc-repeat handoff-sdc-check-fault
 
 handoff-sdc-check: views-collect
 	$(MAKE) --no-print-directory -C $(PROJECT_ROOT) handoff-sdc-repeat
 
-# $* is MODE_CORNER
+# $* is LEVEL-MODE-CORNER
+handoff_word = $(word $(1),$(subst -, ,$*))
+
 $(HANDOFF_FIGURES): $(HANDOFF_DIR)/%.figures: FORCE
-	@$(foreach file,$(VIEWS_DIR)/mir_engine/mir_engine.v $(VIEWS_DIR)/mir_lane/mir_lane.v \
-	    $(VIEWS_DIR)/mir_engine/mir_engine_$(word 2,$(subst _, ,$*)).spef $(VIEWS_DIR)/mir_lane/mir_lane_$(word 2,$(subst _, ,$*)).spef \
-	    $(HANDOFF_SDC_DIR)/mir_engine_$(word 1,$(subst _, ,$*)).sdc,$(call require,$(file),make views-collect);)
+	@$(foreach file,$(HANDOFF_NETLISTS_$(call handoff_word,1)) \
+	    $(VIEWS_DIR)/$(design_$(call handoff_word,1))/$(design_$(call handoff_word,1))_$(call handoff_word,3).spef \
+	    $(VIEWS_DIR)/mir_lane/mir_lane_$(call handoff_word,3).spef \
+	    $(HANDOFF_SDC_DIR)/$(design_$(call handoff_word,1))/$(design_$(call handoff_word,1))_$(call handoff_word,2).sdc,\
+	    $(call require,$(file),make views-collect);)
 	mkdir -p $(@D)
 	rm -f $@
-	HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) HANDOFF_LIBS='$(PORT_LIBS_$(word 2,$(subst _, ,$*)))' \
-	HANDOFF_NETLISTS='$(VIEWS_DIR)/mir_engine/mir_engine.v $(VIEWS_DIR)/mir_lane/mir_lane.v' \
-	HANDOFF_TOP_SPEF=$(VIEWS_DIR)/mir_engine/mir_engine_$(word 2,$(subst _, ,$*)).spef \
-	HANDOFF_LANE_SPEF=$(VIEWS_DIR)/mir_lane/mir_lane_$(word 2,$(subst _, ,$*)).spef \
-	HANDOFF_LANES='u_lane0 u_lane1 u_lane2 u_lane3' HANDOFF_SDC=$(HANDOFF_SDC_DIR)/mir_engine_$(word 1,$(subst _, ,$*)).sdc \
+	HANDOFF_DESIGN=$(design_$(call handoff_word,1)) HANDOFF_CORNER=$(call handoff_word,3) \
+	HANDOFF_LIBS='$(HANDOFF_LIBS_$(call handoff_word,1)_$(call handoff_word,3))' \
+	HANDOFF_NETLISTS='$(HANDOFF_NETLISTS_$(call handoff_word,1))' \
+	HANDOFF_SPEF=$(VIEWS_DIR)/$(design_$(call handoff_word,1))/$(design_$(call handoff_word,1))_$(call handoff_word,3).spef \
+	HANDOFF_LANE_SPEF=$(VIEWS_DIR)/mir_lane/mir_lane_$(call handoff_word,3).spef \
+	HANDOFF_LANES='$(HANDOFF_LANES_$(call handoff_word,1))' \
+	HANDOFF_SDC=$(HANDOFF_SDC_DIR)/$(design_$(call handoff_word,1))/$(design_$(call handoff_word,1))_$(call handoff_word,2).sdc \
 	HANDOFF_WORK=$(@D) HANDOFF_FIGURES=$@ \
 	$(call run_check_tcl,$(SCRIPTS)/handoff_timing.tcl,$(HANDOFF_DIR)/$*.log) || { echo FAIL; exit 1; }
 
 handoff-sdc-repeat: $(PORT_DIR)/slow.figures $(PORT_DIR)/fast.figures $(HANDOFF_FIGURES)
 	$(PYTHON) $(SCRIPTS)/port_timing.py repeat $(foreach corner,$(PORT_CORNERS),--design $(PORT_DIR)/$(corner).figures) \
-	    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(PORT_CORNERS),--handoff $(mode)=$(HANDOFF_DIR)/$(mode)_$(corner).figures)) \
+	    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(PORT_CORNERS),--handoff $(mode)=$(HANDOFF_DIR)/top-$(mode)-$(corner).figures \
+	    --lane $(mode)=$(HANDOFF_DIR)/lane-$(mode)-$(corner).figures)) \
 	    $(addprefix --sdc ,$(HANDOFF_STANDALONE)) --tolerance $(HANDOFF_TOLERANCE)
 
-# The faulty copy counts the clk budgets of the functional file from the
-# clock pin of the earliest port register at the slow corner, about 0.5 ns
-# before the mean, as a reference picked from the port registers alone would.
+# The faulty copies count the clk budgets of the functional files from the
+# clock pin of an early register: the earliest port register of the top at
+# the slow corner, about 0.5 ns before the mean, as a reference picked from
+# the port registers alone would be, and the earliest register of the lane.
 HANDOFF_FAULT_DIR = $(CHECKS_BUILD)/faults/handoff
 
-handoff-sdc-check-fault: views-collect $(PORT_DIR)/slow.figures
+handoff-sdc-check-fault: views-collect $(PORT_DIR)/slow.figures $(HANDOFF_DIR)/lane-func-slow.figures
 	rm -rf $(HANDOFF_FAULT_DIR)
-	mkdir -p $(HANDOFF_FAULT_DIR)/sdc
-	cp $(foreach mode,$(HANDOFF_MODES),$(VIEWS_DIR)/mir_engine/mir_engine_$(mode).sdc) $(HANDOFF_FAULT_DIR)/sdc/
+	mkdir -p $(HANDOFF_FAULT_DIR)/sdc/mir_engine $(HANDOFF_FAULT_DIR)/sdc/mir_lane
+	$(foreach level,mir_engine mir_lane,cp $(foreach mode,$(HANDOFF_MODES),$(VIEWS_DIR)/$(level)/$(level)_$(mode).sdc) \
+	    $(HANDOFF_FAULT_DIR)/sdc/$(level)/;)
 	early=$$(awk '$$1 == "register" && $$3 == "clk" { print $$4, $$2 }' $(PORT_DIR)/slow.figures | sort -n | head -1 | cut -d' ' -f2); \
-	    test -n "$$early" && echo "reference of clk moved to $$early/CLK" && \
-	    sed -i "/-clock clk -reference_pin/s|get_pins {[^}]*}|get_pins {$$early/CLK}|" $(HANDOFF_FAULT_DIR)/sdc/mir_engine_func.sdc
-	! cmp -s $(VIEWS_DIR)/mir_engine/mir_engine_func.sdc $(HANDOFF_FAULT_DIR)/sdc/mir_engine_func.sdc
+	    test -n "$$early" && echo "top reference of clk moved to $$early/CLK" && \
+	    sed -i "/-clock clk -reference_pin/s|get_pins {[^}]*}|get_pins {$$early/CLK}|" $(HANDOFF_FAULT_DIR)/sdc/mir_engine/mir_engine_func.sdc
+	early=$$(awk '$$1 == "earliest_register" && $$2 == "clk" { print $$3 }' $(HANDOFF_DIR)/lane-func-slow.figures); \
+	    test -n "$$early" && echo "lane reference of clk moved to $$early" && \
+	    sed -i "/-clock clk -reference_pin/s|get_pins {[^}]*}|get_pins {$$early}|" $(HANDOFF_FAULT_DIR)/sdc/mir_lane/mir_lane_func.sdc
+	$(foreach level,mir_engine mir_lane,! cmp -s $(VIEWS_DIR)/$(level)/$(level)_func.sdc $(HANDOFF_FAULT_DIR)/sdc/$(level)/$(level)_func.sdc;)
 	$(call expect_failure,$(MAKE) --no-print-directory -C $(PROJECT_ROOT) handoff-sdc-repeat HANDOFF_SDC_DIR=$(HANDOFF_FAULT_DIR)/sdc \
 	    HANDOFF_DIR=$(HANDOFF_FAULT_DIR)/work,$(HANDOFF_FAULT_DIR)/check.log,FAIL  func slow SEM stream setup)
+	grep "FAIL  lane func" $(HANDOFF_FAULT_DIR)/check.log; \
+	if grep -q "FAIL  lane func slow clk" $(HANDOFF_FAULT_DIR)/check.log; then echo "the lane's moved reference fails too"; echo PASS; \
+	else echo "the lane's moved reference was not caught, see $(HANDOFF_FAULT_DIR)/check.log"; echo FAIL; exit 1; fi
 
 # Port timing for the integration notes
 # The fragment names its run, which must be given: make port-timing PORT_RUN=port_timing_N.

@@ -1,7 +1,8 @@
-# Port timing of mir_engine at one corner under its standalone hand-off constraints
-# Settings come from the environment: HANDOFF_CORNER, HANDOFF_LIBS,
-# HANDOFF_NETLISTS, HANDOFF_TOP_SPEF, HANDOFF_LANE_SPEF, HANDOFF_LANES,
-# HANDOFF_SDC, HANDOFF_WORK and HANDOFF_FIGURES.
+# Port timing of a level at one corner under its standalone hand-off constraints
+# Settings come from the environment: HANDOFF_DESIGN, HANDOFF_CORNER,
+# HANDOFF_LIBS, HANDOFF_NETLISTS, HANDOFF_SPEF, HANDOFF_LANE_SPEF,
+# HANDOFF_LANES (none for the lane), HANDOFF_SDC, HANDOFF_WORK and
+# HANDOFF_FIGURES.
 
 foreach lib $::env(HANDOFF_LIBS) {
     read_liberty $lib
@@ -9,10 +10,11 @@ foreach lib $::env(HANDOFF_LIBS) {
 foreach netlist $::env(HANDOFF_NETLISTS) {
     read_verilog $netlist
 }
-link_design -hier mir_engine
+link_design -hier $::env(HANDOFF_DESIGN)
 
-read_spef $::env(HANDOFF_TOP_SPEF)
-foreach lane $::env(HANDOFF_LANES) {
+read_spef $::env(HANDOFF_SPEF)
+set lanes [expr {[info exists ::env(HANDOFF_LANES)] ? $::env(HANDOFF_LANES) : ""}]
+foreach lane $lanes {
     read_spef -path $lane $::env(HANDOFF_LANE_SPEF)
 }
 
@@ -177,5 +179,38 @@ dict for {port sides} [dict get $delays output] {
             puts $figures "output $port $clock $word [format %.4f [expr {$worst * 1e9}]]"
         }
     }
+}
+
+# The level's own registers
+# Their mean arrival in this session, with the lanes left out of the top's,
+# and the earliest register of each clock.
+set totals {}
+foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    if {[lsearch -exact $lanes [lindex [split $name /] 0]] >= 0
+            || ![string match sg13g2_*df* [get_property $cell ref_name]]} {
+        continue
+    }
+    set clock_names [get_property $pin clocks]
+    if {[llength $clock_names] != 1} {
+        continue
+    }
+    set clock [get_name $clock_names]
+    set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+    if {![dict exists $totals $clock]} {
+        dict set totals $clock [list 0 0.0 $arrival [get_full_name $pin]]
+    }
+    lassign [dict get $totals $clock] count sum earliest first
+    if {$arrival < $earliest} {
+        set earliest $arrival
+        set first [get_full_name $pin]
+    }
+    dict set totals $clock [list [incr count] [expr {$sum + $arrival}] $earliest $first]
+}
+dict for {clock total} $totals {
+    lassign $total count sum earliest first
+    puts $figures "top_registers $clock $count [format %.4f [expr {$sum / $count}]]"
+    puts $figures "earliest_register $clock $first [format %.4f $earliest]"
 }
 close $figures

@@ -88,6 +88,8 @@ def read_figures(path):
                 corner.references[words[1]] = (words[2], float(words[3]))
             elif words[0] == "unreferenced" and len(words) >= 4:
                 corner.unreferenced.append(" ".join(words[1:]))
+            elif words[0] == "earliest_register" and len(words) == 4:
+                pass
             else:
                 raise ValueError("unknown line")
         except ValueError as error:
@@ -403,6 +405,32 @@ def repeat(args):
         require(name in designs, f"the design's port timing has the {name} corner")
 
     tolerance = args.tolerance
+
+    # The lane has no port timing of its own, so its reference is held to
+    # the mean over its registers in the same session.
+    for entry in args.lane:
+        mode, _, path = entry.partition("=")
+        try:
+            lane = read_figures(path)
+        except (OSError, ValueError) as error:
+            require(False, f"lane {mode}: the figures under the hand-off constraints can be read ({error})")
+            continue
+        label = f"lane {mode} {lane.name}"
+        require(lane.unannotated == 0, f"{label}: every loaded net of the lane's views has parasitics"
+                f" ({lane.unannotated} without)")
+        require(not lane.unreferenced, f"{label}: every port delay counts from the reference pin"
+                + (f" (not {', '.join(lane.unreferenced[:4])})" if lane.unreferenced else ""))
+        require(bool(lane.top_means), f"{label}: the lane's registers have a mean arrival")
+        for clock, (count, mean) in sorted(lane.top_means.items()):
+            if clock not in lane.references:
+                require(False, f"{label}: the hand-off constraints give {clock} a reference pin")
+                continue
+            pin, arrival = lane.references[clock]
+            print(f"FIGURE handoff_lane_{mode}_{lane.name}_{clock}_reference_ps {(arrival - mean) * 1e3:.1f}")
+            require(abs(arrival - mean) <= tolerance, f"{label} {clock}: reference {pin} at {arrival:.4f} ns against"
+                    f" the mean of {count} registers {mean:.4f} ns, within {tolerance * 1e3:.0f} ps"
+                    f" ({(arrival - mean) * 1e3:+.1f} ps)")
+
     for entry in args.handoff:
         mode, _, path = entry.partition("=")
         try:
@@ -490,6 +518,7 @@ def main():
     command = commands.add_parser("repeat", help="port timing under the hand-off constraints against the design's")
     command.add_argument("--design", action="append", required=True, help="the design's figures of one corner")
     command.add_argument("--handoff", action="append", required=True, help="MODE=FILE of figures under a hand-off SDC")
+    command.add_argument("--lane", action="append", default=[], help="MODE=FILE of the lane under its hand-off SDC")
     command.add_argument("--sdc", action="append", default=[], help="hand-off SDC that must name no file")
     command.add_argument("--tolerance", type=float, required=True, help="ns")
     command.set_defaults(function=repeat)
