@@ -209,6 +209,7 @@ handoff-sdc-repeat: $(PORT_DIR)/slow.figures $(PORT_DIR)/fast.figures $(HANDOFF_
 # clock pin of an early register: the earliest port register of the top at
 # the slow corner, about 0.5 ns before the mean, as a reference picked from
 # the port registers alone would be, and the earliest register of the lane.
+# A second copy of the top's shift file sources the sign-off helper again.
 HANDOFF_FAULT_DIR = $(CHECKS_BUILD)/faults/handoff
 
 handoff-sdc-check-fault: views-collect $(PORT_DIR)/slow.figures $(HANDOFF_DIR)/lane-func-slow.figures
@@ -228,6 +229,11 @@ handoff-sdc-check-fault: views-collect $(PORT_DIR)/slow.figures $(HANDOFF_DIR)/l
 	grep "FAIL  lane func" $(HANDOFF_FAULT_DIR)/check.log; \
 	if grep -q "FAIL  lane func slow clk" $(HANDOFF_FAULT_DIR)/check.log; then echo "the lane's moved reference fails too"; echo PASS; \
 	else echo "the lane's moved reference was not caught, see $(HANDOFF_FAULT_DIR)/check.log"; echo FAIL; exit 1; fi
+	$(foreach level,mir_engine mir_lane,mkdir -p $(HANDOFF_FAULT_DIR)/source/$(level) \
+	    && cp $(VIEWS_DIR)/$(level)/$(level)_*.sdc $(HANDOFF_FAULT_DIR)/source/$(level)/;)
+	sed -i '/^set sdc_mode/a source /opt/signoff/sdc.tcl' $(HANDOFF_FAULT_DIR)/source/mir_engine/mir_engine_shift.sdc
+	$(call expect_failure,$(MAKE) --no-print-directory -C $(PROJECT_ROOT) handoff-sdc-repeat HANDOFF_SDC_DIR=$(HANDOFF_FAULT_DIR)/source \
+	    HANDOFF_DIR=$(HANDOFF_FAULT_DIR)/source_work,$(HANDOFF_FAULT_DIR)/source.log,the hand-off constraints source /opt/signoff/sdc.tcl)
 
 # Port timing for the integration notes
 # The fragment names its run, which must be given: make port-timing PORT_RUN=port_timing_N.
