@@ -49,6 +49,12 @@ tools page (Tools, section Steps and tools).
        routed block at its ports
      - every setup, hold and output delay of a data port within 20 ps of
        the flat figure
+   * - ``handoff-sdc-check``
+     - the standalone hand-off constraints of both levels, read with the
+       collected views alone
+     - every port group's figures of the top within 3 ps of the design's
+       port timing, the lane's reference pin within 3 ps of its mean
+       arrival, and no file named
    * - ``antenna-strict``
      - the top's GDS under a stricter copy of the kit's antenna deck, which
        also sees the nets that cross a lane's edge
@@ -230,6 +236,60 @@ inputs and 20 fF at each output. ``scan_en`` and ``test_mode`` are printed
 but not judged, because they are constants in every sign-off mode and bounded
 by a delay limit alone.
 
+Hand-off constraints
+--------------------
+
+The chip's timing reads the standalone constraints that ``make views`` ships,
+one file for each level and mode (integration notes, section Hand-off
+constraints). ``handoff-sdc-check`` collects the views and then reads them as
+the chip would. For each level, mode (``func``, ``shift``) and corner (slow,
+fast) a fresh session of the router's timer reads only the collected
+netlists and parasitics, the kit's cell and SRAM Liberty and the level's file
+for that mode. Tcl's ``source`` is switched off while the file is read, so
+a file that sources another stops the session. The code of every file, its
+comments aside, must also name no file, path or helper procedure.
+
+For the top the session repeats the port timing of ``make port-timing``
+under the file's own port delays. For every input the figure is the delay
+of the path from the port plus the setup or hold time, less the capture
+latency, and for every output it is the clock-to-output. The timer's
+arrival at each input must be the file's delay counted from the reference
+pin, at its late arrival for ``-max`` and its early arrival for ``-min``.
+Every port delay must have the reference pin of its clock. The group figures
+are then counted from the reference pin's arrival, midway between early and
+late, and compared with the design's port timing, which reads the flow
+constraints on the routed levels and counts from the mean over the top's
+registers. Input setup and hold and the earliest and latest output change of
+every group with a hold check are compared, at both corners and in both
+modes. The timer keeps the scan inputs' checks under case analysis, so
+every group has figures in both modes. The scan controls and the resets are
+not compared, because the files hold the former constant and give the latter
+no input delay.
+
+The lane has no port timing of its own. Its sessions time its ports the same
+way, and the reference pin must lie within the tolerance of the mean arrival
+over the lane's registers in the same session.
+
+The tolerance is 3 ps. The figures measured from the clock pin repeat
+exactly, since both sessions read the same netlists, parasitics, libraries
+and derates, so what is left is the reference:
+
+* The helper picks the register clock pin nearest the mean at both corners.
+  On the development build it lies up to 1.0 ps from the mean (``aclk``,
+  whose 121 registers are the sparsest set).
+* The helper's mean counts every edge-triggered register of the level, with
+  the lanes as blocks, and the port timing's counts the level's flops in the
+  flat netlist. The two agree within a few tenths of a picosecond.
+* Case analysis of the mode moves a figure by up to 0.4 ps (the result data
+  at the slow corner), and the figures are rounded to 0.1 ps.
+
+This adds up to about 1.5 ps, and 3 ps leaves as much again for another
+layout. A reference pin that is not at the mean moves every figure of its
+clock by its own distance from the mean, which for the earliest port
+register of the top is about 490 ps. A layout whose registers lie too sparsely
+for any pin to come within 3 ps of the mean at both corners would fail the
+check, and would need one file for each corner instead.
+
 Strict antennas
 ---------------
 
@@ -313,6 +373,14 @@ target passes only when the check fails there, for the expected reason.
      - the ECO top's fast port figures with the hold time of
        ``s_axi_wvalid`` 0.5 ns longer
      - the AXI write data group tolerates less than 0.8 ns
+   * - ``handoff-sdc-check-fault``
+     - the top's functional file with the ``clk`` reference moved to the
+       earliest port register at the slow corner, and the lane's to its
+       earliest register; then the top's shift file with the helper's
+       ``source`` line put back
+     - the SEM stream's setup differs from the design's by the moved
+       pin's offset (about 490 ps), the lane's reference lies off its
+       mean, and the session refuses to source the helper
    * - ``bus-plan-fault``
      - the routed top with broadcast bit 0 of ``u_lane1`` routed 300 um into
        the lane on Metal4
