@@ -71,3 +71,7 @@ release_2,2026-12-23,both,release,0.135,,0.038,,0,428090,,,make release on the b
 views_3,2026-12-23,both,hand-off views,,,,,,,,,make views on the build of signoff_clean_4: lane views and the ECO top's GDS; LEF; Liberty and SPEF per corner; netlist; SDC per mode; integration notes
 drc_extra_2,2026-12-23,mir_engine_eco,extra DRC,,,,,,,,,extra rules on the ECO top of 41b1262: front; wells; extra1; extra2; extra3; extra5 no marker; back 6 (as judged passing in sign-off); extra0 and extra4 still running after 2 h 16 min when the session ended
 bench_2_0,2026-12-23,mir_engine,bench,,,,,,,,,signoff --only lock design bench on the 2.0 RTL (port registers folded in): 16 of 16 items; bench_iteration_cycles 6957 at TERMS 3
+handoff_sdc_1,2026-12-23,both,hand-off SDC,,,,,,,,,make handoff-sdc on the development build (release 1.1 top and lane) at 978af3f: reference pins clk u_entropy/g_term[0].u_mul/sum_q[24]$_DFF_PP0_/CLK and aclk u_axi/read_ready_q$_DFF_PP0_/CLK (top) and clk u_interp1/p10_q[1]$_DFF_PN0_/CLK (lane); each within 1.0 ps of its mean at slow and fast
+handoff_sdc_2,2026-12-23,both,hand-off SDC check,,,,,,,,,make handoff-sdc-check: PASS; 144 group figures of the top in both modes within 1.2 ps of the design's port timing (tolerance 3 ps); lane reference within 0.6 ps of its mean; no file named
+handoff_sdc_3,2026-12-23,both,hand-off SDC check fault,,,,,,,,,make handoff-sdc-check-fault: PASS; clk reference on u_ref_port/data_q[62] moves every clk group by -485.8 ps (slow) and -141.9 ps (fast); lane reference on clear_addr_q[8] 50.8 ps off; the helper's source line stops the session
+handoff_sdc_4,2026-12-23,both,hand-off SDC cross-check,,,,,,,,,helper's OpenROAD branch on the final DEF by hand: same aclk pin; clk on u_entropy/g_term[0].u_mul/carry_q[17] (top) and u_interp1/p00_q[6] (lane); the generator's pins within 0.7 ps of that branch's means
