@@ -5,19 +5,53 @@ views_default_goal := $(.DEFAULT_GOAL)
 
 .PHONY: views-collect views-check views-check-fault port-timing port-run-named port-skew port-timing-fault
 
+# Standalone constraints for the chip
+# One file for each level and mode, from the level's flow constraints with
+# the sign-off helper's reference pins written in. The chip's timing has no
+# helper, so the pins are found here on the final layout, with both corners
+# loaded, and the files source nothing.
+HANDOFF_MODES = func shift
+HANDOFF_GENERATOR = make handoff-sdc
+HANDOFF_SDC_FILES = $(foreach mode,$(HANDOFF_MODES),$(LANE_BUILD)/views/mir_lane_$(mode).sdc $(TOP_VIEWS)/mir_engine_$(mode).sdc)
+
+.PHONY: handoff-sdc
+handoff-sdc: $(HANDOFF_SDC_FILES)
+
+# $(1) level folder (lane, top), $(2) mode, $(3) output
+define handoff_sdc
+	@$(call require,$(call results,$(1))/6_final.odb,make final-$(1))
+	@$(foreach corner,slow fast,$(call require,$(FLOW_BUILD)/$(1)/final/$(design_$(1))_$(corner).spef,make final-$(1));)
+	mkdir -p $(dir $(3))
+	rm -f $(3)
+	HANDOFF_DESIGN=$(design_$(1)) HANDOFF_MODE=$(2) \
+	HANDOFF_LIBS_slow='$($(call upper,$(1))_LIBS_slow)' HANDOFF_LIBS_fast='$($(call upper,$(1))_LIBS_fast)' \
+	HANDOFF_DB=$(call results,$(1))/6_final.odb \
+	HANDOFF_SPEF_slow=$(FLOW_BUILD)/$(1)/final/$(design_$(1))_slow.spef \
+	HANDOFF_SPEF_fast=$(FLOW_BUILD)/$(1)/final/$(design_$(1))_fast.spef \
+	HANDOFF_SDC=$(PROJECT_ROOT)/constraints/$(design_$(1)).sdc HANDOFF_GENERATOR='$(HANDOFF_GENERATOR)' HANDOFF_OUT=$(3) \
+	$(call run_check_tcl,$(PROJECT_ROOT)/flow/handoff_sdc.tcl,$(dir $(3))handoff_$(2).log)
+	grep "^reference" $(dir $(3))handoff_$(2).log
+endef
+
+$(LANE_BUILD)/views/mir_lane_%.sdc: FORCE
+	$(call handoff_sdc,lane,$*,$@)
+
+$(TOP_VIEWS)/mir_engine_%.sdc: FORCE
+	$(call handoff_sdc,top,$*,$@)
+
 # Views for chip integration
-# Each level gets a folder of its own. The mode files source the level's
-# flow constraints, which go beside them.
+# Each level gets a folder of its own. The constraints are the standalone
+# files of each mode.
 VIEWS_DIR ?= $(PROJECT_ROOT)/build/views
 VIEW_FILES_mir_lane = $(LANE_BUILD)/final/mir_lane.gds $(LANE_BUILD)/views/mir_lane.lef \
     $(foreach corner,$(VIEW_CORNERS),$(LANE_BUILD)/views/mir_lane_$(corner).lib $(LANE_BUILD)/final/mir_lane_$(corner).spef) \
-    $(LANE_BUILD)/final/mir_lane.v $(addprefix $(PROJECT_ROOT)/constraints/,mir_lane.sdc mir_lane_func.sdc mir_lane_shift.sdc)
+    $(LANE_BUILD)/final/mir_lane.v $(foreach mode,$(HANDOFF_MODES),$(LANE_BUILD)/views/mir_lane_$(mode).sdc)
 VIEW_FILES_mir_engine = $(TOP_BUILD)/final/mir_engine.gds $(TOP_VIEWS)/mir_engine.lef \
     $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/mir_engine_$(corner).lib $(TOP_BUILD)/final/mir_engine_$(corner).spef) \
-    $(TOP_BUILD)/final/mir_engine.v $(addprefix $(PROJECT_ROOT)/constraints/,mir_engine.sdc mir_engine_func.sdc mir_engine_shift.sdc) \
+    $(TOP_BUILD)/final/mir_engine.v $(foreach mode,$(HANDOFF_MODES),$(TOP_VIEWS)/mir_engine_$(mode).sdc) \
     $(addprefix $(PROJECT_ROOT)/doc/,integration.rst integration_ports.rst)
 
-views-collect:
+views-collect: handoff-sdc
 	rm -rf $(VIEWS_DIR)/mir_lane $(VIEWS_DIR)/mir_engine
 	mkdir -p $(VIEWS_DIR)/mir_lane $(VIEWS_DIR)/mir_engine
 	status=0; \
@@ -115,6 +149,91 @@ port-timing-fault:
 	! cmp -s $(PORT_DIR)/fast.figures $(CHECKS_BUILD)/faults/fast.figures
 	$(call expect_failure,$(MAKE) --no-print-directory -C $(PROJECT_ROOT) port-skew PORT_SKEW_FIGURES=$(CHECKS_BUILD)/faults/fast.figures,\
 	    $(CHECKS_BUILD)/faults/port_skew.log,FAIL  fast AXI write data)
+
+# Hand-off constraints against the design's port timing
+# A fresh session for each level, mode and corner reads only the collected
+# views (netlists and their parasitics), the kit's cell and SRAM Liberty and
+# the level's standalone file. The top repeats its port timing from the
+# file's reference pins, and every group's figures must be within 3 ps of
+# the design's, counted from the mean over the top's registers. The lane,
+# which has no port timing of its own, holds its reference pin within 3 ps
+# of the mean over its registers.
+HANDOFF_DIR ?= $(CHECKS_BUILD)/handoff
+HANDOFF_SDC_DIR ?= $(VIEWS_DIR)
+HANDOFF_TOLERANCE = 0.003
+HANDOFF_RUNS = $(foreach level,top lane,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(PORT_CORNERS),$(level)-$(mode)-$(corner))))
+HANDOFF_FIGURES = $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_DIR)/$(run).figures)
+HANDOFF_STANDALONE = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_DIR)/mir_engine/mir_engine_$(mode).sdc \
+    $(HANDOFF_SDC_DIR)/mir_lane/mir_lane_$(mode).sdc)
+HANDOFF_LIBS_top_slow = $(PORT_LIBS_slow)
+HANDOFF_LIBS_top_fast = $(PORT_LIBS_fast)
+HANDOFF_LIBS_lane_slow = $(LANE_LIBS_slow)
+HANDOFF_LIBS_lane_fast = $(LANE_LIBS_fast)
+HANDOFF_NETLISTS_top = $(VIEWS_DIR)/mir_engine/mir_engine.v $(VIEWS_DIR)/mir_lane/mir_lane.v
+HANDOFF_NETLISTS_lane = $(VIEWS_DIR)/mir_lane/mir_lane.v
+HANDOFF_LANES_top = u_lane0 u_lane1 u_lane2 u_lane3
+
+.PHONY: handoff-sdc-check handoff-sdc-repeat handoff-sdc-check-fault
+
+handoff-sdc-check: views-collect
+	$(MAKE) --no-print-directory -C $(PROJECT_ROOT) handoff-sdc-repeat
+
+# $* is LEVEL-MODE-CORNER
+handoff_word = $(word $(1),$(subst -, ,$*))
+
+$(HANDOFF_FIGURES): $(HANDOFF_DIR)/%.figures: FORCE
+	@$(foreach file,$(HANDOFF_NETLISTS_$(call handoff_word,1)) \
+	    $(VIEWS_DIR)/$(design_$(call handoff_word,1))/$(design_$(call handoff_word,1))_$(call handoff_word,3).spef \
+	    $(VIEWS_DIR)/mir_lane/mir_lane_$(call handoff_word,3).spef \
+	    $(HANDOFF_SDC_DIR)/$(design_$(call handoff_word,1))/$(design_$(call handoff_word,1))_$(call handoff_word,2).sdc,\
+	    $(call require,$(file),make views-collect);)
+	mkdir -p $(@D)
+	rm -f $@
+	HANDOFF_DESIGN=$(design_$(call handoff_word,1)) HANDOFF_CORNER=$(call handoff_word,3) \
+	HANDOFF_LIBS='$(HANDOFF_LIBS_$(call handoff_word,1)_$(call handoff_word,3))' \
+	HANDOFF_NETLISTS='$(HANDOFF_NETLISTS_$(call handoff_word,1))' \
+	HANDOFF_SPEF=$(VIEWS_DIR)/$(design_$(call handoff_word,1))/$(design_$(call handoff_word,1))_$(call handoff_word,3).spef \
+	HANDOFF_LANE_SPEF=$(VIEWS_DIR)/mir_lane/mir_lane_$(call handoff_word,3).spef \
+	HANDOFF_LANES='$(HANDOFF_LANES_$(call handoff_word,1))' \
+	HANDOFF_SDC=$(HANDOFF_SDC_DIR)/$(design_$(call handoff_word,1))/$(design_$(call handoff_word,1))_$(call handoff_word,2).sdc \
+	HANDOFF_WORK=$(@D) HANDOFF_FIGURES=$@ \
+	$(call run_check_tcl,$(SCRIPTS)/handoff_timing.tcl,$(HANDOFF_DIR)/$*.log) || { echo FAIL; exit 1; }
+
+handoff-sdc-repeat: $(PORT_DIR)/slow.figures $(PORT_DIR)/fast.figures $(HANDOFF_FIGURES)
+	$(PYTHON) $(SCRIPTS)/port_timing.py repeat $(foreach corner,$(PORT_CORNERS),--design $(PORT_DIR)/$(corner).figures) \
+	    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(PORT_CORNERS),--handoff $(mode)=$(HANDOFF_DIR)/top-$(mode)-$(corner).figures \
+	    --lane $(mode)=$(HANDOFF_DIR)/lane-$(mode)-$(corner).figures)) \
+	    $(addprefix --sdc ,$(HANDOFF_STANDALONE)) --tolerance $(HANDOFF_TOLERANCE)
+
+# The faulty copies count the clk budgets of the functional files from the
+# clock pin of an early register: the earliest port register of the top at
+# the slow corner, about 0.5 ns before the mean, as a reference picked from
+# the port registers alone would be, and the earliest register of the lane.
+# A second copy of the top's shift file sources the sign-off helper again.
+HANDOFF_FAULT_DIR = $(CHECKS_BUILD)/faults/handoff
+
+handoff-sdc-check-fault: views-collect $(PORT_DIR)/slow.figures $(HANDOFF_DIR)/lane-func-slow.figures
+	rm -rf $(HANDOFF_FAULT_DIR)
+	mkdir -p $(HANDOFF_FAULT_DIR)/sdc/mir_engine $(HANDOFF_FAULT_DIR)/sdc/mir_lane
+	$(foreach level,mir_engine mir_lane,cp $(foreach mode,$(HANDOFF_MODES),$(VIEWS_DIR)/$(level)/$(level)_$(mode).sdc) \
+	    $(HANDOFF_FAULT_DIR)/sdc/$(level)/;)
+	early=$$(awk '$$1 == "register" && $$3 == "clk" { print $$4, $$2 }' $(PORT_DIR)/slow.figures | sort -n | head -1 | cut -d' ' -f2); \
+	    test -n "$$early" && echo "top reference of clk moved to $$early/CLK" && \
+	    sed -i "/-clock clk -reference_pin/s|get_pins {[^}]*}|get_pins {$$early/CLK}|" $(HANDOFF_FAULT_DIR)/sdc/mir_engine/mir_engine_func.sdc
+	early=$$(awk '$$1 == "earliest_register" && $$2 == "clk" { print $$3 }' $(HANDOFF_DIR)/lane-func-slow.figures); \
+	    test -n "$$early" && echo "lane reference of clk moved to $$early" && \
+	    sed -i "/-clock clk -reference_pin/s|get_pins {[^}]*}|get_pins {$$early}|" $(HANDOFF_FAULT_DIR)/sdc/mir_lane/mir_lane_func.sdc
+	$(foreach level,mir_engine mir_lane,! cmp -s $(VIEWS_DIR)/$(level)/$(level)_func.sdc $(HANDOFF_FAULT_DIR)/sdc/$(level)/$(level)_func.sdc;)
+	$(call expect_failure,$(MAKE) --no-print-directory -C $(PROJECT_ROOT) handoff-sdc-repeat HANDOFF_SDC_DIR=$(HANDOFF_FAULT_DIR)/sdc \
+	    HANDOFF_DIR=$(HANDOFF_FAULT_DIR)/work,$(HANDOFF_FAULT_DIR)/check.log,FAIL  func slow SEM stream setup)
+	grep "FAIL  lane func" $(HANDOFF_FAULT_DIR)/check.log; \
+	if grep -q "FAIL  lane func slow clk" $(HANDOFF_FAULT_DIR)/check.log; then echo "the lane's moved reference fails too"; echo PASS; \
+	else echo "the lane's moved reference was not caught, see $(HANDOFF_FAULT_DIR)/check.log"; echo FAIL; exit 1; fi
+	$(foreach level,mir_engine mir_lane,mkdir -p $(HANDOFF_FAULT_DIR)/source/$(level) \
+	    && cp $(VIEWS_DIR)/$(level)/$(level)_*.sdc $(HANDOFF_FAULT_DIR)/source/$(level)/;)
+	sed -i '/^set sdc_mode/a source /opt/signoff/sdc.tcl' $(HANDOFF_FAULT_DIR)/source/mir_engine/mir_engine_shift.sdc
+	$(call expect_failure,$(MAKE) --no-print-directory -C $(PROJECT_ROOT) handoff-sdc-repeat HANDOFF_SDC_DIR=$(HANDOFF_FAULT_DIR)/source \
+	    HANDOFF_DIR=$(HANDOFF_FAULT_DIR)/source_work,$(HANDOFF_FAULT_DIR)/source.log,the hand-off constraints source /opt/signoff/sdc.tcl)
 
 # Port timing for the integration notes
 # The fragment names its run, which must be given: make port-timing PORT_RUN=port_timing_N.
