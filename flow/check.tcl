@@ -147,19 +147,32 @@ foreach net [$block getNets] {
 }
 
 # Placed timing at the slow corner, with the derates of the constraints
+# Utilization counts logic, clock, spare and repair cells and macros over
+# the core, never fill, decap or taps.
 source $::env(CHECK_RC)
 estimate_parasitics -placement
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
+set decap_area 0.0
 set cells 0
+set spares 0
+set decaps 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
-    } elseif {![$master isFiller]} {
+    } elseif {[string match *decap* [$master getName]]} {
+        set decap_area [expr {$decap_area + $area}]
+        incr decaps
+    } elseif {![$master isFiller] && [$master getType] ne "CORE_WELLTAP"} {
         set cell_area [expr {$cell_area + $area}]
         incr cells
+        if {[string match spare_* [$inst getName]]} {
+            set spare_area [expr {$spare_area + $area}]
+            incr spares
+        }
     }
 }
 set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
@@ -170,6 +183,10 @@ puts $report "hold_wns_ns [format %.3f [worst_slack -min]]"
 puts $report "cells $cells"
 puts $report "cell_area_um2 [format %.1f $cell_area]"
 puts $report "macro_area_um2 [format %.1f $macro_area]"
+puts $report "spare_cells $spares"
+puts $report "spare_area_um2 [format %.1f $spare_area]"
+puts $report "decap_cells $decaps"
+puts $report "decap_area_um2 [format %.1f $decap_area]"
 puts $report "util_pct [format %.1f [expr {100 * ($cell_area + $macro_area) / $core_area}]]"
 close $report
 report_checks -path_delay max -group_path_count 5 -format end

@@ -13,18 +13,30 @@ read_spef $::env(FIGURES_SPEF)
 set block [ord::get_db_block]
 
 # Area and utilization
-# Utilization counts cells and macros over the core, without fill.
+# Utilization counts logic, clock, spare and repair cells and macros over
+# the core, never fill, decap or taps.
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
+set decap_area 0.0
 set cells 0
+set spares 0
+set decaps 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
-    } elseif {![$master isFiller]} {
+    } elseif {[string match *decap* [$master getName]]} {
+        set decap_area [expr {$decap_area + $area}]
+        incr decaps
+    } elseif {![$master isFiller] && [$master getType] ne "CORE_WELLTAP"} {
         set cell_area [expr {$cell_area + $area}]
         incr cells
+        if {[string match spare_* [$inst getName]]} {
+            set spare_area [expr {$spare_area + $area}]
+            incr spares
+        }
     }
 }
 set core [$block getCoreArea]
@@ -49,6 +61,10 @@ puts $report "clock_arrival_ns [format %.3f [lindex $arrivals 0]] [format %.3f [
 puts $report "cells $cells"
 puts $report "cell_area_um2 [format %.1f $cell_area]"
 puts $report "macro_area_um2 [format %.1f $macro_area]"
+puts $report "spare_cells $spares"
+puts $report "spare_area_um2 [format %.1f $spare_area]"
+puts $report "decap_cells $decaps"
+puts $report "decap_area_um2 [format %.1f $decap_area]"
 puts $report "util_pct [format %.1f [expr {100 * ($cell_area + $macro_area) / $core_area}]]"
 close $report
 

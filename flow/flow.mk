@@ -95,7 +95,8 @@ $$($(1)_BUILD)/stamps/2_2_floorplan_macro: $$($(1)_BUILD)/stamps/2_1_floorplan F
 	    '$$(TOOL_VERSIONS)' $$(ORFS_$(1)) do-2_2_floorplan_macro
 
 $$($(1)_BUILD)/stamps/2_3_floorplan_tapcell: $$($(1)_BUILD)/stamps/2_2_floorplan_macro FORCE
-	$$(STAGE) $$@ '$$< $$(PROJECT_ROOT)/flow/rows.tcl' '$$(TOOL_VERSIONS)' $$(ORFS_$(1)) do-2_3_floorplan_tapcell
+	$$(STAGE) $$@ '$$< $$(addprefix $$(PROJECT_ROOT)/flow/,rows.tcl spares.tcl)' '$$(TOOL_VERSIONS)' \
+	    $$(ORFS_$(1)) do-2_3_floorplan_tapcell
 
 $$($(1)_BUILD)/stamps/2_4_floorplan_pdn: $$($(1)_BUILD)/stamps/2_3_floorplan_tapcell FORCE
 	$$(STAGE) $$@ '$$< $$(PROJECT_ROOT)/flow/$(2)/pdn.tcl' '$$(TOOL_VERSIONS)' \

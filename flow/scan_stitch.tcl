@@ -93,9 +93,10 @@ proc serpentine_key {inst strip} {
 }
 
 # Flops by clock
+# Spare flops stay off the chains (specification, section Spare cells).
 set flops {}
 foreach inst [$block getInsts] {
-    if {[regexp {^sg13g2_sdf} [[$inst getMaster] getName]]} {
+    if {[regexp {^sg13g2_sdf} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         dict lappend flops [clock_port $inst] $inst
     }
 }

@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import math
 import re
 import sys
 from pathlib import Path
@@ -16,13 +17,17 @@ LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMet
 # DEF orientation names of the flow's R0 and MX
 ORIENT = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY"}
 
+# LEF classes left out of utilization: fill, decap and taps
+UNCOUNTED_CLASSES = ("CORE SPACER", "CORE WELLTAP")
+SPARE = re.compile(r"spare_(\d+)_")
+
 
 def unescape(name):
     return name.replace("\\", "")
 
 
 def read_lef(paths):
-    """Size of every macro and direction of its pins."""
+    """Size and class of every macro and direction of its pins."""
     masters = {}
     for path in paths:
         name = None
@@ -33,7 +38,9 @@ def read_lef(paths):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                masters[name] = {"size": None, "pins": {}}
+                masters[name] = {"size": None, "pins": {}, "class": None, "name": name}
+            elif name and not pin and words[0] == "CLASS":
+                masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
             elif name and words[0] == "SIZE":
                 masters[name]["size"] = (float(words[1]), float(words[3]))
             elif name and words[0] == "PIN":
@@ -118,16 +125,26 @@ def on_grid(value, grid):
     return abs(value / grid - round(value / grid)) < 1e-6
 
 
+def counted(master):
+    """Whether a cell counts in utilization: logic, clock, spare and repair cells and macros do."""
+    return master["class"] not in UNCOUNTED_CLASSES and "decap" not in master.get("name", "")
+
+
 def check_utilization(report, design, masters, level, plan):
     x0, y0, x1, y1 = design["die"]
     inset = plan.get("core_inset", 0.0)
     core = (x1 - x0 - 2 * inset) * (plan.get("core_top", y1) - y0)
     area = 0.0
-    for component in design["components"].values():
-        width, height = masters[component["master"]]["size"]
-        if not component["master"].startswith("sg13g2_fill"):
+    spare_area = 0.0
+    for name, component in design["components"].items():
+        master = masters[component["master"]]
+        width, height = master["size"]
+        if counted(master):
             area += width * height
+            if SPARE.match(name):
+                spare_area += width * height
     utilization = 100 * area / core
+    print(f"note  spare cells {spare_area:.1f} um2, {100 * spare_area / core:.2f}% of the core")
     if level == "lane":
         low, high = LANE_UTILIZATION_BAND
         report.check(low <= utilization <= high,
@@ -297,7 +314,8 @@ def check_chains(report, design, masters, chains):
         for term in terms:
             index[term] = net
     components = design["components"]
-    scan_flops = {n for n, c in components.items() if c["master"].startswith("sg13g2_sdf")}
+    spare_flops = {n for n, c in components.items() if c["master"].startswith("sg13g2_sdf") and SPARE.match(n)}
+    scan_flops = {n for n, c in components.items() if c["master"].startswith("sg13g2_sdf")} - spare_flops
     plain_flops = [n for n, c in components.items() if re.match(r"sg13g2_df", c["master"])]
     report.check(not plain_flops, f"{len(scan_flops)} scan flops, {len(plain_flops)} flops without scan")
 
@@ -325,6 +343,71 @@ def check_chains(report, design, masters, chains):
         seen |= set(members)
     missing = scan_flops - seen
     report.check(not missing, f"{len(scan_flops) - len(missing)} of {len(scan_flops)} scan flops on a chain")
+    on_chain = sorted(spare_flops & seen)
+    report.check(not on_chain, f"{len(on_chain)} of {len(spare_flops)} spare flops on a chain"
+                 + (f" ({', '.join(on_chain[:5])})" if on_chain else ""))
+    clocks = {flop: clock_of(design, masters, index, flop) for flop in spare_flops}
+    unclocked = sorted(flop for flop, clock in clocks.items() if clock not in {c for c, _ in chains})
+    report.check(not unclocked, f"{len(spare_flops) - len(unclocked)} of {len(spare_flops)} spare flops on a chain's clock"
+                 + (f" (not: {', '.join(unclocked[:5])})" if unclocked else ""))
+
+
+def check_spares(report, design, masters, plan, level):
+    """Spare clusters: complete, fixed, as many as the plan, and near every register."""
+    components = design["components"]
+    clusters = {}
+    for name, component in components.items():
+        match = SPARE.match(name)
+        if match:
+            clusters.setdefault(match.group(1), []).append(component)
+
+    wanted = {master: spec[0] for master, spec in plan["spare_cells"].items()}
+    centres = []
+    incomplete = []
+    loose = []
+    for number, members in sorted(clusters.items()):
+        found = {}
+        for component in members:
+            found[component["master"]] = found.get(component["master"], 0) + 1
+        ties = found.pop(plan["spare_tie"], 0)
+        if found != wanted or not ties:
+            incomplete.append(number)
+            continue
+        loose += [number for component in members if component["status"] != "FIXED"]
+        boxes = []
+        for component in members:
+            width, height = masters[component["master"]]["size"]
+            boxes.append((component["x"], component["y"], component["x"] + width, component["y"] + height))
+        x0, y0 = min(b[0] for b in boxes), min(b[1] for b in boxes)
+        x1, y1 = max(b[2] for b in boxes), max(b[3] for b in boxes)
+        report.check(x1 - x0 <= 60 and y1 - y0 <= 4 * ROW, f"spare cluster {number} within {x1 - x0:.1f} x {y1 - y0:.2f} um")
+        centres.append(((x0 + x1) / 2, (y0 + y1) / 2))
+
+    minimum = plan["spare_clusters_min"]
+    report.check(not incomplete, f"{len(clusters) - len(incomplete)} of {len(clusters)} spare clusters complete"
+                 + (f" (not: {', '.join(incomplete[:5])})" if incomplete else ""))
+    report.check(len(centres) >= minimum, f"{len(centres)} spare clusters, at least {minimum} planned")
+    report.check(not loose, f"every spare cell fixed" + (f" (not in clusters {', '.join(sorted(set(loose))[:5])})" if loose else ""))
+
+    if level == "lane":
+        halo = plan["macro_halo"]
+        north_y = plan["macros"]["trial1_west"][1]
+        in_gap = [c for c in centres if plan["gap_west"] + halo <= c[0] <= plan["gap_east"] - halo and c[1] >= north_y - halo]
+        report.check(len(in_gap) >= 1, f"{len(in_gap)} spare clusters in the port gap, at least 1 planned")
+
+    # Reach: from the centre of every register to the centre of its nearest cluster
+    farthest = (0.0, None)
+    for name, component in components.items():
+        if SPARE.match(name) or not re.match(r"sg13g2_s?df", component["master"]) or component["x"] is None:
+            continue
+        width, height = masters[component["master"]]["size"]
+        x, y = component["x"] + width / 2, component["y"] + height / 2
+        reach = min((math.hypot(x - cx, y - cy) for cx, cy in centres), default=math.inf)
+        if reach > farthest[0]:
+            farthest = (reach, name)
+    limit = plan["spare_reach_max"]
+    report.check(farthest[0] <= limit, f"every register within {farthest[0]:.1f} um of a spare cluster"
+                 f" (farthest {farthest[1]}), at most {limit:.0f} um planned")
 
 
 def check_layers(report, settings, flow_dir, level, design):
@@ -365,6 +448,7 @@ def main():
     if args.level == "lane":
         check_lane_pins(report, design, plan, sizes["top"])
         check_port_registers(report, design, plan)
+    check_spares(report, design, masters, plan, args.level)
     check_chains(report, design, masters, chains)
     check_layers(report, settings, flow_dir, args.level, design)
 

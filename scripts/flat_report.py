@@ -286,7 +286,8 @@ def floorplan(verdict, args):
     area = 0.0
     for component in lane["components"].values():
         master = masters[component["master"]]
-        if master["class"] != "CORE SPACER":
+        # Fill, decap and taps are left out of utilization.
+        if master["class"] not in ("CORE SPACER", "CORE WELLTAP") and "decap" not in component["master"]:
             width, height = master["size"]
             area += width * height
     utilization = 100 * area / core

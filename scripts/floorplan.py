@@ -35,6 +35,30 @@ SOUTH_ROWS = 5            # rows between the die's south edge and the lanes
 ASPECT = 2.5              # die width over height
 TOP_MACRO_SPACING = 30.0
 
+# Spare cells
+# A cluster holds what a metal-only fix most often needs, in two rows: the
+# flops in the lower one, the gates and tie cells in the upper one. Every
+# input but the flops' clock is tied low, at most eight loads to a tie cell
+# (the kit's fanout limit). The top's clusters add a hold delay cell.
+SPARE_FLOPS = {"sg13g2_sdfrbpq_1": 2}
+SPARE_GATES = {"sg13g2_nand2_1": 2, "sg13g2_nor2_1": 2, "sg13g2_inv_1": 2, "sg13g2_a21oi_1": 1,
+               "sg13g2_mux2_1": 1, "sg13g2_xor2_1": 1, "sg13g2_buf_4": 1}
+SPARE_HOLD = {"sg13g2_dlygate4sd3_1": 1}
+SPARE_TIE = "sg13g2_tielo"
+SPARE_TIE_FANOUT = 8
+SPARE_CLOCK = "clk"
+
+# Grid of cluster points, centred on the core, with round(extent / pitch)
+# points a side. The lane gets five columns, whose middle one passes through
+# both gaps, and the top 42 x 17 points. Bars of the floorplan check follow
+# from this grid (specification, section Spare cells).
+LANE_SPARE_PITCH = (200.0, 185.0)
+LANE_SPARE_CLUSTERS = 17
+LANE_SPARE_REACH = 160.0
+TOP_SPARE_PITCH = (100.0, 100.0)
+TOP_SPARE_CLUSTERS = 230
+TOP_SPARE_REACH = 75.0
+
 
 def up(value, grid):
     return math.ceil(round(value / grid, 6)) * grid
@@ -139,6 +163,21 @@ def top_floorplan(lane):
     }
 
 
+def spares(pitch, clusters, reach, hold):
+    cells = {name: [count, 0] for name, count in SPARE_FLOPS.items()}
+    cells.update({name: [count, 1] for name, count in {**SPARE_GATES, **hold}.items()})
+    return {
+        "spare_pitch_x": pitch[0],
+        "spare_pitch_y": pitch[1],
+        "spare_cells": cells,
+        "spare_tie": SPARE_TIE,
+        "spare_tie_fanout": SPARE_TIE_FANOUT,
+        "spare_clock": SPARE_CLOCK,
+        "spare_clusters_min": clusters,
+        "spare_reach_max": reach,
+    }
+
+
 def area(width, height):
     return f"0 0 {width:.3f} {height:.3f}"
 
@@ -173,6 +212,8 @@ def main():
     args = parser.parse_args()
     lane = lane_floorplan()
     top = top_floorplan(lane)
+    lane.update(spares(LANE_SPARE_PITCH, LANE_SPARE_CLUSTERS, LANE_SPARE_REACH, {}))
+    top.update(spares(TOP_SPARE_PITCH, TOP_SPARE_CLUSTERS, TOP_SPARE_REACH, SPARE_HOLD))
     write(args.out, lane, top)
     print(f"lane {lane['width']} x {lane['height']} um, port gap {lane['port_gap']} um")
     print(f"top {top['width']} x {top['height']} um, lane pitch {top['lane_pitch']} um, band {top['band']} um")

@@ -47,6 +47,7 @@ export MACRO_PLACEMENT_TCL = $(LEVEL_FLOW)/top/macros.tcl
 export MACRO_PLACE_HALO = $(MACRO_HALO)
 export POST_MACRO_PLACE_TCL = $(LEVEL_FLOW)/top/stations.tcl
 export TAPCELL_TCL = $(LEVEL_FLOW)/rows.tcl
+export POST_TAPCELL_TCL = $(LEVEL_FLOW)/spares.tcl
 
 # Power grid
 export PDN_TCL = $(LEVEL_FLOW)/top/pdn.tcl
