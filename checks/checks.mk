@@ -13,7 +13,7 @@ SIGNOFF_BUILD = $(PROJECT_ROOT)/build/signoff
 .PHONY: xprop-sim xprop-sim-rtl xprop-sim-netlist xprop-sim-fault flat-timing clock-report flat-timing-fault clock-report-fault
 
 checks: equiv-lane equiv-top scan-sim xprop-sim flat-timing clock-report views-check port-skew antenna-strict
-checks-faults: equiv-lane-fault scan-sim-fault xprop-sim-fault flat-timing-fault clock-report-fault views-check-fault port-timing-fault bus-plan-fault antenna-strict-fault
+checks-faults: spares-lane-fault equiv-lane-fault scan-sim-fault xprop-sim-fault flat-timing-fault clock-report-fault views-check-fault port-timing-fault bus-plan-fault antenna-strict-fault
 
 # A missing input fails the check with its name.
 # $(1) file, $(2) what makes it
@@ -78,6 +78,20 @@ equiv-lane-fault: $(LANE_PLACED_NETLIST)
 	$(call expect_failure,$(MAKE) --no-print-directory -C $(PROJECT_ROOT) equiv-lane \
 	    LANE_EQUIV_NETLIST=$(CHECKS_BUILD)/faults/mir_lane_gate.v LANE_EQUIV_DIR=$(CHECKS_BUILD)/equiv_lane_fault,\
 	    $(CHECKS_BUILD)/faults/equiv_lane.log,FIGURE equiv_lane_exit 1)
+
+# Spare clusters
+# The faulty copy is the placed lane with one cluster taken out, which the
+# floorplan check must find short of the plan.
+.PHONY: spares-lane-fault
+spares-lane-fault:
+	@$(call require,$(LANE_BUILD)/placed/mir_lane.def,make place-lane)
+	mkdir -p $(CHECKS_BUILD)/faults
+	sed -e '/^ *- spare_008_/d' $(LANE_BUILD)/placed/mir_lane.def > $(CHECKS_BUILD)/faults/mir_lane_spares.def
+	! cmp -s $(LANE_BUILD)/placed/mir_lane.def $(CHECKS_BUILD)/faults/mir_lane_spares.def
+	$(call expect_failure,($(PYTHON) $(SCRIPTS)/check_floorplan.py --level lane \
+	    --def $(CHECKS_BUILD)/faults/mir_lane_spares.def --sizes $(FLOW_BUILD)/floorplan/sizes.json \
+	    --config $(PROJECT_ROOT)/flow/lane/config.mk $(addprefix --lef ,$(LANE_CHECK_LEFS)) || { echo FAIL; exit 1; }),\
+	    $(CHECKS_BUILD)/faults/spares_lane.log,FAIL  16 spare clusters)
 
 # Scan shift
 # Each level's latest stitched netlist: the final one once it is routed,
