@@ -314,20 +314,13 @@ exactly one station of its own bus and lane, when a bus wire lies over a lane
 or SRAM, when the cycles differ between bits or lanes, or when a bus has no
 timed path. Its output is the measured part of the bus plan.
 
-The ECO top
------------
+Neighbour skew at the ports
+---------------------------
 
-Release 1.1 hands off the top after its port ECO, so every check above also
-runs on that top (``make eco-checks``, folders under ``build/checks_eco``):
-equivalence of its final netlist with the patched RTL, with scan held off,
-scan shift through all 12 chains, unknowns after reset on the patched RTL and
-its synthesis, flat timing and clocks with the ECO's functional constraints,
-its views against flat timing, and the strict antenna deck on its GDS. One
-check is new. ``eco-port-skew`` reads the fast corner of the ECO top's port
-timing and fails unless every port group with a hold check tolerates at
-least 0.8 ns of neighbour skew against the mean arrival. The scan controls
-and the resets are printed but not judged, since no mode gives them a hold
-check.
+``port-skew`` reads the fast corner of the top's port timing and fails
+unless every port group with a hold check tolerates at least 0.8 ns of
+neighbour skew against the mean arrival. The scan controls and the resets
+are printed but not judged, since no mode gives them a hold check.
 
 Faulty inputs
 -------------
@@ -369,8 +362,8 @@ target passes only when the check fails there, for the expected reason.
        driver only through Metal3
      - Metal2 markers far over the limit, which the kit's own deck does not
        give
-   * - ``eco-port-timing-fault``
-     - the ECO top's fast port figures with the hold time of
+   * - ``port-timing-fault``
+     - the top's fast port figures with the hold time of
        ``s_axi_wvalid`` 0.5 ns longer
      - the AXI write data group tolerates less than 0.8 ns
    * - ``handoff-sdc-check-fault``

@@ -37,14 +37,16 @@ Building a release
 
 Check out the release's commit, link or create an empty ``build/``, and run::
 
-    make signoff    # both levels of 1.0 to GDS, the ECO for 1.1, sign-off and every project check
+    make signoff    # both levels to GDS, sign-off and every project check
     make release    # the release bars
     make views      # the hand-off views
 
-For 1.0, ``make signoff`` builds and signs off ``mir_lane`` and
-``mir_engine``, and ``make views`` collects their views. From 1.1 on, the same
-commands also apply the ECO to the routed 1.0 top, sign off the ECO's
-configuration (``signoff/mir_engine_eco.toml``), run the release bars on the
-lane and the ECO's top, and hand off the ECO's top in ``build/views``. The
-1.0 top is rebuilt and signed off in every run, because the ECO starts from
-its database.
+Each commit builds its own release. At ``c149781`` (1.0) the commands build
+and sign off ``mir_lane`` and ``mir_engine`` and collect their views. At
+``884f918`` (1.1) they also apply the port ECO (``eco/``) to the routed 1.0
+top, sign off the ECO's configuration (``signoff/mir_engine_eco.toml``), run
+the release bars on the lane and the ECO's top, and hand off the ECO's top;
+the 1.0 top is rebuilt in every such run because the ECO starts from its
+database. From 2.0 on, the port registers are in ``rtl/``, the ECO's files
+are gone, and the commands build, sign off, judge and hand off the two
+levels of that commit alone.

@@ -246,14 +246,13 @@ with the expected and the seen value, and the tenth failure ends the run
 after a cycle count that suits its length. ``+cases=DIR`` reads the cases from
 another folder.
 
-Release 1.1
------------
+Port registers
+--------------
 
-The bench of release 1.1 is the same file with one change, applied by
-``eco/tb.patch`` to the copy under ``build/eco/src``: the iteration overhead
-of 4,141 cycles. The ECO's sign-off configuration runs all twelve runs on the
-patched RTL and its netlists, and its mutants and coverage are drawn on the
-patched RTL. In ``signoff_eco_6`` they caught 27 of 30 general mutants (90%,
+Release 1.1 brought the port registers and one change to the bench, the
+iteration overhead of 4,141 cycles; both are in ``rtl/`` and ``tb/`` from
+release 2.0. Release 1.1's sign-off ran all twelve runs on that RTL and its
+netlists, and drew its mutants and coverage on it. In ``signoff_eco_6`` they caught 27 of 30 general mutants (90%,
 bar 85%) and 16 of 20 control mutants (80%, bar 70%), with 99.7% of lines
 and 99.5% of branches covered. The port registers' own cases (beats
 offered before a start and in its cycle, back-pressure, exactly 512 and 648
