@@ -59,6 +59,7 @@ remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+source $::env(PROJECT_ROOT)/flow/trim.tcl
 
 # Placement of new and resized cells
 # Every other cell is locked, so that legalization moves only what changed.

@@ -165,7 +165,7 @@ $$($(1)_BUILD)/stamps/5_2_route: $$($(1)_BUILD)/stamps/5_1_grt FORCE
 # stock shell's log hides its exit status, so the database it writes last is
 # what shows that it ran through.
 $$($(1)_BUILD)/stamps/5_4_eco: $$($(1)_BUILD)/stamps/5_2_route FORCE
-	$$(STAGE) $$@ '$$< $$(PROJECT_ROOT)/flow/eco.tcl' '$$(TOOL_VERSIONS)' \
+	$$(STAGE) $$@ '$$< $$(addprefix $$(PROJECT_ROOT)/flow/,eco.tcl trim.tcl)' '$$(TOOL_VERSIONS)' \
 	    $$(MAKE) -f $$(PROJECT_ROOT)/flow/flow.mk $(2)-eco
 
 $$($(1)_BUILD)/stamps/6_final: $$($(1)_BUILD)/stamps/5_4_eco FORCE

@@ -22,6 +22,7 @@ proc sink_class {inst pin} {
 set cells [dict create]
 set levels [dict create]
 foreach port {clk aclk} {
+    if {[$block findBTerm $port] eq "NULL"} continue
     set queue [list [list [[$block findBTerm $port] getNet] 0]]
     while {[llength $queue]} {
         set queue [lassign $queue entry]

@@ -62,8 +62,9 @@ proc pick_stage {gap} {
     return {}
 }
 
-# Stages are inserted at the pin named by head, closest to it, until the
-# half it leads is late enough. early is a command giving how far that half
+# Stages are inserted at the pin named by head, closest to it, or right
+# after the driver of a net given as net:NAME, until the half it leads is
+# late enough. early is a command giving how far that half
 # is ahead of the other at a corner.
 proc add_stages {head name location early} {
     set added {}
@@ -73,11 +74,18 @@ proc add_stages {head name location early} {
             break
         }
         set index [expr {[llength $added] + 1}]
-        set inst [insert_buffer -buffer_cell $cell -load_pins $head -location $location \
-            -buffer_name ${name}_$index -net_name ${name}_$index]
+        if {[string match net:* $head]} {
+            set inst [insert_buffer -buffer_cell $cell -net [get_nets [string range $head 4 end]] -location $location \
+                -buffer_name ${name}_$index -net_name ${name}_$index]
+        } else {
+            set inst [insert_buffer -buffer_cell $cell -load_pins $head -location $location \
+                -buffer_name ${name}_$index -net_name ${name}_$index]
+        }
         $inst rename ${name}_$index
         [[$inst findITerm X] getNet] rename ${name}_$index
-        set head [get_pins ${name}_$index/A]
+        if {![string match net:* $head]} {
+            set head [get_pins ${name}_$index/A]
+        }
         lappend added $cell
         estimate_parasitics -placement
     }
@@ -161,8 +169,7 @@ set lane_stages [add_stages [get_pins clk_trunk/A] clk_trunk_delay $trunk lanes_
 # aclk against clk, at the aclk pin
 set box [[$block findBTerm aclk] getBBox]
 set axi_location [list [ord::dbu_to_microns [$box xMin]] [expr {[ord::dbu_to_microns [$box yMin]] - 10.0}]]
-set axi_root [lindex [get_pins -of_objects [get_nets -of_objects [get_ports aclk]] -filter "direction == input"] 0]
-set axi_stages [add_stages $axi_root aclk_delay $axi_location axi_ahead]
+set axi_stages [add_stages net:[get_full_name [get_nets -of_objects [get_ports aclk]]] aclk_delay $axi_location axi_ahead]
 
 puts "clock balance: register tree stages {$register_stages}, trunk stages {$lane_stages}, aclk stages {$axi_stages}"
 report_balance after

@@ -1,14 +1,15 @@
 # Nets for the tree builder
 # The trunk to the lanes and the head of the register tree stand from before
-# placement (clock_trunk.tcl). The builder grows trees on the free branch
-# (clk_free), on the nets behind the clock gates and on the aclk pin's net,
+# placement (clock_trunk.tcl). The builder grows trees on the free branch,
+# at the ends of the two port branches, on the nets behind the clock gates
+# and on the aclk pin's net,
 # and nowhere else.
 set block [ord::get_db_block]
 set core_net [$block findNet clk_core]
 if {$core_net eq "NULL"} {
     error "clock tree: no clk_core net, so the trunk was not built"
 }
-set tree_nets [list clk_free [[[$block findBTerm aclk] getNet] getName]]
+set tree_nets [list clk_free clk_ports_west clk_ports_east [[[$block findBTerm aclk] getNet] getName]]
 foreach iterm [$core_net getITerms] {
     set gate [$iterm getInst]
     if {[string match *lgcp* [[$gate getMaster] getName]]} {

@@ -165,6 +165,97 @@ foreach pin [get_pins -of_objects [get_nets clk_core] -filter "direction == inpu
 }
 set free [add_buffer $head_cell clk_free [list [expr {$clock_x + 40.0}] [expr {$root_y - 20.0}]] -load_pins $free_loads]
 
+# Port branches
+# The stream port registers (west edge) and the result port registers (east
+# edge) leave the free branch for two branches of their own. Each runs from
+# the head to its edge as a chain of buffers every 250 um, and the tree
+# builder grows only the leaves at the edge. Grown from the head by the
+# builder, with its long wires, such a branch came out 0.32 ns early at the
+# slow corner and 0.11 ns late at the fast one against the mean, which took
+# most of the reference stream's window between setup and hold.
+proc port_flops {net depth} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[string match sg13g2_sdf* [$master getName]]} {
+            if {[[$iterm getMTerm] getName] eq "D"} {
+                lappend found $inst
+            }
+        } elseif {$depth > 0 && ![$master isBlock]} {
+            foreach term [$inst getITerms] {
+                if {[$term getIoType] eq "OUTPUT" && [$term getNet] ne "NULL"} {
+                    lappend found {*}[port_flops [$term getNet] [expr {$depth - 1}]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc driving_flop {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT"} continue
+        set inst [$iterm getInst]
+        if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+            return $inst
+        }
+        return [driving_flop [[$inst findITerm A] getNet]]
+    }
+    return {}
+}
+
+set port_step 250.0
+set port_registers [dict create]
+set port_pins [dict create]
+foreach bterm [$block getBTerms] {
+    if {![regexp {^(sem|ref|res)_} [$bterm getName]]} continue
+    set centre [pin_centre $bterm]
+    set side [expr {[lindex $centre 0] < $clock_x ? "west" : "east"}]
+    dict lappend port_pins $side $centre
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "INPUT"} {
+        dict lappend port_registers $side {*}[port_flops $net 2]
+    } else {
+        dict lappend port_registers $side {*}[driving_flop $net]
+    }
+}
+
+set moved 0
+dict for {side registers} $port_registers {
+    set pins [dict get $port_pins $side]
+    set end_x [mean [lmap pin $pins { lindex $pin 0 }]]
+    set end_x [expr {$end_x < $clock_x ? $end_x + 60.0 : $end_x - 60.0}]
+    set end_y [mean [lmap pin $pins { lindex $pin 1 }]]
+    set start_x [expr {$clock_x + ($end_x < $clock_x ? -40.0 : 40.0)}]
+    set start_y [expr {$root_y - 20.0}]
+    set count [expr {max(1, int(ceil(hypot($end_x - $start_x, $end_y - $start_y) / $port_step)))}]
+    set driver_net [$block findNet clk_core]
+    for {set index 1} {$index <= $count} {incr index} {
+        set name clk_ports_${side}_$index
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $head_cell] $name]
+        set net [odb::dbNet_create $block $name]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $driver_net
+        [$buffer findITerm X] connect $net
+        set fraction [expr {($index - 1) / double(max(1, $count - 1))}]
+        place_fixed $buffer [expr {$start_x + $fraction * ($end_x - $start_x)}] \
+            [expr {$start_y + $fraction * ($end_y - $start_y)}]
+        set driver_net $net
+    }
+    $driver_net rename clk_ports_$side
+    foreach inst [lsort -unique $registers] {
+        set iterm [$inst findITerm CLK]
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq "clk_free"} {
+            $iterm disconnect
+            $iterm connect $driver_net
+            incr moved
+        }
+    }
+    puts "clock trunk: $side port branch of $count buffers to [format %.1f $end_x] [format %.1f $end_y]"
+}
+
 # Clock gates beside the head
 # Each gate's branch spans the band, so the gates stand at its centre, where
 # their branches start, and the register tree reaches them in a step or two.
@@ -180,5 +271,7 @@ foreach gate [lsort -command {apply {{a b} { string compare [$a getName] [$b get
 }
 
 puts "clock trunk: root at [format %.1f $clock_x] [format %.1f $root_y], trunk at y [format %.1f $trunk_y],\
-    [llength $register_loads] loads behind clk_core, [llength $gates] clock gates beside it"
+    [llength $register_loads] loads behind clk_core, $moved port registers and [llength $gates] clock gates beside it"
 
+
+global_connect
