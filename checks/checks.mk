@@ -13,7 +13,7 @@ SIGNOFF_BUILD = $(PROJECT_ROOT)/build/signoff
 .PHONY: xprop-sim xprop-sim-rtl xprop-sim-netlist xprop-sim-fault flat-timing clock-report flat-timing-fault clock-report-fault
 
 checks: equiv-lane equiv-top scan-sim xprop-sim flat-timing clock-report views-check port-skew handoff-sdc-check antenna-strict
-checks-faults: spares-lane-fault equiv-lane-fault scan-sim-fault xprop-sim-fault flat-timing-fault clock-report-fault views-check-fault port-timing-fault handoff-sdc-check-fault bus-plan-fault antenna-strict-fault
+checks-faults: spares-lane-fault equiv-lane-fault scan-sim-fault scan-sim-spare-fault xprop-sim-fault flat-timing-fault clock-report-fault views-check-fault port-timing-fault handoff-sdc-check-fault bus-plan-fault antenna-strict-fault
 
 # A missing input fails the check with its name.
 # $(1) file, $(2) what makes it
@@ -128,9 +128,19 @@ scan-sim-fault: $(LANE_SCAN_NETLIST)
 	    --top mir_lane $(addprefix --lef ,$(SCAN_LEFS)) --chain 0
 	$(call expect_failure,$(MAKE) --no-print-directory -C $(PROJECT_ROOT) scan-sim-fault-run,$(CHECKS_BUILD)/faults/scan_lane.log,^chain 0: .*FAIL$$)
 
-.PHONY: scan-sim-fault-run
+.PHONY: scan-sim-fault-run scan-sim-spare-fault scan-sim-spare-fault-run
 scan-sim-fault-run:
 	$(call scan_simulation,$(CHECKS_BUILD)/scan_lane_fault,mir_lane,$(CHECKS_BUILD)/faults/mir_lane_scan.v,$(LANE_SCAN_NETLIST),2,scan_lane)
+
+# The faulty lane has the middle flop of chain 0 named as a spare, as if the
+# stitcher had put a spare on the chain.
+scan-sim-spare-fault: $(LANE_SCAN_NETLIST)
+	$(PYTHON) $(SCRIPTS)/netlist_edit.py spare-on-chain $(LANE_SCAN_NETLIST) $(CHECKS_BUILD)/faults/mir_lane_spare.v \
+	    --top mir_lane $(addprefix --lef ,$(SCAN_LEFS)) --chain 0
+	$(call expect_failure,$(MAKE) --no-print-directory -C $(PROJECT_ROOT) scan-sim-spare-fault-run,$(CHECKS_BUILD)/faults/scan_lane_spare.log,spare flops lie on a chain)
+
+scan-sim-spare-fault-run:
+	$(call scan_simulation,$(CHECKS_BUILD)/scan_lane_spare_fault,mir_lane,$(CHECKS_BUILD)/faults/mir_lane_spare.v,$(CHECKS_BUILD)/faults/mir_lane_spare.v,2,scan_lane)
 
 # Unknowns after reset
 # The top runs from X twice: as RTL with the kit's SRAM and clock-gate

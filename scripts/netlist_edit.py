@@ -65,6 +65,18 @@ def swap_scan(text, netlists, top, lefs, chain):
     return text[:a_start] + b_net + text[a_end:b_start] + a_net + text[b_end:]
 
 
+def spare_on_chain(text, netlists, top, lefs, chain):
+    """The middle flop of a chain takes a spare's name, as if a spare were stitched in."""
+    _, flat = scan_sim.load_flat(netlists, top, lefs)
+    members, _, _ = scan_sim.trace_chain(flat, chain)
+    name = members[len(members) // 2]
+    found = re.search(r"(\\?)" + re.escape(name) + r"(\s)", text)
+    if not found:
+        raise ValueError(f"no instance {name}")
+    print(f"chain {chain}: {name} renamed spare_on_chain")
+    return text[:found.start()] + "spare_on_chain" + found.group(2) + text[found.end():]
+
+
 def bypass_register(text, prefix):
     """The first flop named from the prefix is bypassed: its loads read its data input, one stage fewer."""
     found = re.search(r"^\s*sg13g2_s?df\w*\s+\\?(" + re.escape(prefix) + r"\S*)\s*\(", text, re.M)
@@ -86,7 +98,7 @@ def bypass_register(text, prefix):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("edit", choices=["remove-port", "change-gate", "swap-scan", "bypass-register"])
+    parser.add_argument("edit", choices=["remove-port", "change-gate", "swap-scan", "spare-on-chain", "bypass-register"])
     parser.add_argument("netlist")
     parser.add_argument("out")
     parser.add_argument("--module", help="module whose port is removed")
@@ -108,6 +120,8 @@ def main():
         text = change_gate(text, args.cell, args.into)
     elif args.edit == "swap-scan":
         text = swap_scan(text, [args.netlist] + args.link, args.top, args.lef, args.chain)
+    elif args.edit == "spare-on-chain":
+        text = spare_on_chain(text, [args.netlist] + args.link, args.top, args.lef, args.chain)
     else:
         text = bypass_register(text, args.register)
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)

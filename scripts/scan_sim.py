@@ -14,6 +14,7 @@ import cell_models  # noqa: E402
 SHIFT_PERIOD_NS = 40.0
 GAP = 8
 PATTERN_BITS = 64
+SPARE = re.compile(r"(^|/)spare_")
 
 
 def scan_loads(flat, net):
@@ -208,7 +209,11 @@ def prepare(args):
 
     chains = []
     problems = []
-    flops = {path for path, (cell, _) in trace_flat.cells.items() if netlist.SCAN_FLOP.match(cell)}
+    # Spare flops stay off the chains (specification, section Spare cells),
+    # so they are expected on none and fail the check where they are on one.
+    scan_flops = {path for path, (cell, _) in trace_flat.cells.items() if netlist.SCAN_FLOP.match(cell)}
+    spares = {path for path in scan_flops if SPARE.search(path)}
+    flops = scan_flops - spares
     plain = [path for path, (cell, _) in trace_flat.cells.items()
              if netlist.FLOP.match(cell) and not netlist.SCAN_FLOP.match(cell)]
     on_chains = set()
@@ -227,6 +232,8 @@ def prepare(args):
         chains.append({"index": index, "length": len(members), "inverted": inverted,
                        "output_index": output_index if output_index >= 0 else index,
                        "first": members[0] if members else None, "last": members[-1] if members else None})
+    if spares & on_chains:
+        problems.append(f"{len(spares & on_chains)} spare flops lie on a chain, for example {sorted(spares & on_chains)[0]}")
     if flops - on_chains:
         problems.append(f"{len(flops - on_chains)} scan flops lie on no chain, for example {sorted(flops - on_chains)[0]}")
     if plain:
