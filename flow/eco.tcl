@@ -46,9 +46,18 @@ puts "before: setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [wors
 report_checks -path_delay min -group_path_count 5 -format end
 
 # Cells and their places before the repair
+# The decap went in before the first detailed route. It is taken out with
+# the fill, so that new cells find room, and put back after legalization
+# wherever no changed cell took its place: the wires around those places are
+# the ones the router made beside it.
 set masters [dict create]
 set places [dict create]
+set decaps {}
 foreach inst [$block getInsts] {
+    if {[string match DECAP_* [$inst getName]]} {
+        lappend decaps [list [$inst getName] [$inst getMaster] [$inst getOrient] {*}[$inst getLocation]]
+        continue
+    }
     dict set masters [$inst getName] [[$inst getMaster] getName]
     dict set places [$inst getName] [$inst getLocation]
 }
@@ -84,6 +93,37 @@ foreach inst [$block getInsts] {
     }
 }
 puts "ECO cells: [llength $changed] new, resized or moved"
+
+# Decap back in place
+# Changed cells are binned by row, so that each decap is tested only
+# against the cells of its own row.
+set by_row [dict create]
+foreach inst [lsort -unique $changed] {
+    set box [$inst getBBox]
+    dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set restored 0
+foreach item $decaps {
+    lassign $item name master orient x y
+    set free 1
+    if {[dict exists $by_row $y]} {
+        foreach span [dict get $by_row $y] {
+            if {[lindex $span 0] < $x + [$master getWidth] && $x < [lindex $span 1]} {
+                set free 0
+                break
+            }
+        }
+    }
+    if {$free} {
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr restored
+    }
+}
+global_connect
+puts "ECO decap: $restored of [llength $decaps] put back"
 
 # Rerouting
 # Each net on a changed cell loses its wires and is routed again.

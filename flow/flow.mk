@@ -149,7 +149,7 @@ CAPACITANCE_fast = 0.88
 # $(1) level in capitals, $(2) level's folder in flow/
 define route_steps
 $$($(1)_BUILD)/stamps/4_cts: $$($(1)_BUILD)/stamps/3_5_place_dp FORCE
-	$$(STAGE) $$@ '$$< $$(addprefix $$(PROJECT_ROOT)/flow/,$(2)/cts.mk cts_repair.tcl) $$(TOOLS_DIR)/layout.mk \
+	$$(STAGE) $$@ '$$< $$(addprefix $$(PROJECT_ROOT)/flow/,$(2)/cts.mk cts_repair.tcl spare_flops.tcl) $$(TOOLS_DIR)/layout.mk \
 	    $$(wildcard $$(PROJECT_ROOT)/flow/$(2)/clock_balance.tcl)' \
 	    '$$(TOOL_VERSIONS)' $$(ORFS_$(1)) do-cts
 
@@ -158,7 +158,7 @@ $$($(1)_BUILD)/stamps/5_1_grt: $$($(1)_BUILD)/stamps/4_cts FORCE
 	    '$$(TOOL_VERSIONS)' $$(ORFS_$(1)) do-5_1_grt
 
 $$($(1)_BUILD)/stamps/5_2_route: $$($(1)_BUILD)/stamps/5_1_grt FORCE
-	$$(STAGE) $$@ '$$<' '$$(TOOL_VERSIONS)' \
+	$$(STAGE) $$@ '$$< $$(PROJECT_ROOT)/flow/decap.tcl' '$$(TOOL_VERSIONS)' \
 	    $$(ORFS_$(1)) do-5_2_route do-5_3_fillcell do-5_route.sdc
 
 # The ECO round writes the routed database that the final step reads. The

@@ -5,8 +5,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_FLOW)/lane/global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # Detailed route
+# Decap goes into the free rows before it, and fill into what is left after.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export PRE_DETAIL_ROUTE_TCL = $(LEVEL_FLOW)/decap.tcl
+export DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
 
 # Fill
-# Decap cells are left out because they break the kit's Metal1 rule.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
