@@ -39,8 +39,10 @@ TOP_MACRO_SPACING = 30.0
 # A cluster holds what a metal-only fix most often needs, in two rows: the
 # flops in the lower one, the gates and tie cells in the upper one. Every
 # input but the flops' clock is tied low, at most eight loads to a tie cell
-# (the kit's fanout limit). The top's clusters add a hold delay cell.
-SPARE_FLOPS = {"sg13g2_sdfrbpq_1": 2}
+# (the kit's fanout limit). The lane's clusters hold one flop, because the
+# routed lane must stay at 54%; the top's hold two and a hold delay cell.
+LANE_SPARE_FLOPS = {"sg13g2_sdfrbpq_1": 1}
+TOP_SPARE_FLOPS = {"sg13g2_sdfrbpq_1": 2}
 SPARE_GATES = {"sg13g2_nand2_1": 2, "sg13g2_nor2_1": 2, "sg13g2_inv_1": 2, "sg13g2_a21oi_1": 1,
                "sg13g2_mux2_1": 1, "sg13g2_xor2_1": 1, "sg13g2_buf_4": 1}
 SPARE_HOLD = {"sg13g2_dlygate4sd3_1": 1}
@@ -163,8 +165,8 @@ def top_floorplan(lane):
     }
 
 
-def spares(pitch, clusters, reach, hold):
-    cells = {name: [count, 0] for name, count in SPARE_FLOPS.items()}
+def spares(pitch, clusters, reach, flops, hold):
+    cells = {name: [count, 0] for name, count in flops.items()}
     cells.update({name: [count, 1] for name, count in {**SPARE_GATES, **hold}.items()})
     return {
         "spare_pitch_x": pitch[0],
@@ -212,8 +214,8 @@ def main():
     args = parser.parse_args()
     lane = lane_floorplan()
     top = top_floorplan(lane)
-    lane.update(spares(LANE_SPARE_PITCH, LANE_SPARE_CLUSTERS, LANE_SPARE_REACH, {}))
-    top.update(spares(TOP_SPARE_PITCH, TOP_SPARE_CLUSTERS, TOP_SPARE_REACH, SPARE_HOLD))
+    lane.update(spares(LANE_SPARE_PITCH, LANE_SPARE_CLUSTERS, LANE_SPARE_REACH, LANE_SPARE_FLOPS, {}))
+    top.update(spares(TOP_SPARE_PITCH, TOP_SPARE_CLUSTERS, TOP_SPARE_REACH, TOP_SPARE_FLOPS, SPARE_HOLD))
     write(args.out, lane, top)
     print(f"lane {lane['width']} x {lane['height']} um, port gap {lane['port_gap']} um")
     print(f"top {top['width']} x {top['height']} um, lane pitch {top['lane_pitch']} um, band {top['band']} um")

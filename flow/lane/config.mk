@@ -57,6 +57,7 @@ export POST_GLOBAL_PLACE_TCL = $(LEVEL_FLOW)/scan_stitch.tcl
 export SCAN_CHAINS = clk:0 clk:1
 
 # Clock tree, routing and finishing
+export PRE_CTS_TCL = $(LEVEL_FLOW)/spare_flops.tcl
 include $(LEVEL_FLOW)/lane/cts.mk
 include $(LEVEL_FLOW)/lane/route.mk
 include $(PROJECT_ROOT)/tools/layout.mk

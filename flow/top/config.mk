@@ -60,6 +60,7 @@ export POST_GLOBAL_PLACE_TCL = $(LEVEL_FLOW)/scan_stitch.tcl
 export SCAN_CHAINS = clk:8 clk:9 clk:10 aclk:11
 
 # Clock tree, routing and finishing
+export PRE_CTS_TCL = $(LEVEL_FLOW)/spare_flops.tcl
 include $(LEVEL_FLOW)/top/cts.mk
 include $(LEVEL_FLOW)/top/route.mk
 include $(PROJECT_ROOT)/tools/layout.mk
