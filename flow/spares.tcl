@@ -138,10 +138,12 @@ set radius [expr {min($pitch_x, $pitch_y) / 2.0}]
 set columns [grid_line [$core xMin] [$core xMax] $pitch_x]
 set lines [grid_line [$core yMin] [$core yMax] $pitch_y]
 
-# A grid point is free if a row holds it outside every obstacle.
+# A grid point is free if a row within one row of it holds it outside every
+# obstacle. The row that a point falls on may be cut by a halo while the
+# next one is free, as at the foot of the top's band.
 proc point_is_free {x y spans row_height obstacles} {
     dict for {row_y row_spans} $spans {
-        if {$y >= $row_y && $y < $row_y + $row_height} {
+        if {$y >= $row_y - $row_height && $y < $row_y + 2 * $row_height} {
             foreach span [free_spans $row_spans $row_y $row_height $obstacles] {
                 if {$x >= [lindex $span 0] && $x < [lindex $span 1]} {
                     return 1
