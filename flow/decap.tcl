@@ -1,8 +1,11 @@
 # Spare flops on the tree
-# The spare flops were kept off the clock while the tree was built. Each now
-# joins the leaf whose pins lie nearest to it, among those with room under the kit's fanout limit of
-# eight and lies behind no clock gate, and the global routes of the touched
-# leaves are updated.
+# The spare flops were kept off the clock while the tree was built. Each
+# cluster now gets a clock buffer of its own beside its flops, driven from
+# the nearest net of the tree that has room under the kit's fanout limit of
+# eight, lies behind no clock gate and carries the clock's own phase. A leaf
+# with room lies too far from most clusters: joined to one directly, the
+# flops saw 230 ps of clock slew. The global routes of the touched nets are
+# updated.
 set block [ord::get_db_block]
 
 proc clock_driver {net} {
@@ -14,54 +17,53 @@ proc clock_driver {net} {
     return {}
 }
 
-# A leaf behind a clock gate runs only in its phases.
-proc ungated {net} {
+# Number of inverters between a net and the clock port, or -1 behind a gate
+proc clock_inversions {net} {
+    set inversions 0
     for {set depth 0} {$depth < 32} {incr depth} {
         if {[llength [$net getBTerms]]} {
-            return 1
+            return $inversions
         }
         set driver [clock_driver $net]
-        if {$driver eq "" || ![regexp {^sg13g2_(buf|inv|clkbuf|clkinv)_} [[$driver getMaster] getName]]} {
-            return 0
+        if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName] -> kind]} {
+            return -1
+        }
+        if {$kind eq "inv"} {
+            incr inversions
         }
         set net [[$driver findITerm A] getNet]
     }
-    return 0
+    return -1
 }
 
-set leaves {}
+set taps {}
 foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] || [clock_inversions $net] % 2 != 0} {
         continue
     }
-    set loads 0
-    set registers 0
+    set points {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-            incr loads
-            if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {sdf} [[[$iterm getInst] getMaster] getName]]} {
-                incr registers
-            }
-        }
+        lappend points [[$iterm getInst] getLocation]
     }
-    set driver [clock_driver $net]
-    if {$registers > 0 && $driver ne "" && [ungated $net]} {
-        set points [lmap iterm [$net getITerms] {[$iterm getInst] getLocation}]
-        lappend leaves [list $net $points $loads]
+    lappend taps [list $net $points [expr {[llength $points] - 1}]]
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && ![$inst isDoNotTouch]} {
+        regexp {^(spare_\d+)_} [$inst getName] -> cluster
+        dict lappend flops $cluster $inst
     }
 }
 
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
 global_route -start_incremental
-set joined 0
-foreach inst [$block getInsts] {
-    if {![string match spare_* [$inst getName]] || [$inst isDoNotTouch]} {
-        continue
-    }
-    lassign [$inst getLocation] x y
+dict for {cluster members} $flops {
+    lassign [[lindex $members 0] getLocation] x y
     set best -1
     set best_distance 0
-    for {set i 0} {$i < [llength $leaves]} {incr i} {
-        lassign [lindex $leaves $i] net points loads
+    for {set i 0} {$i < [llength $taps]} {incr i} {
+        lassign [lindex $taps $i] net points loads
         if {$loads >= 8} {
             continue
         }
@@ -74,17 +76,28 @@ foreach inst [$block getInsts] {
         }
     }
     if {$best < 0} {
-        error "no clock leaf has room for [$inst getName]"
+        error "no clock net has room for $cluster"
     }
-    lassign [lindex $leaves $best] net points loads
-    [$inst findITerm CLK] connect $net
-    lset leaves $best 1 [linsert $points end [list $x $y]]
-    lset leaves $best 2 [expr {$loads + 1}]
-    incr joined
-    puts "spare clock: [$inst getName] on [$net getName], [ord::dbu_to_microns $best_distance] um from its nearest pin"
+    lassign [lindex $taps $best] net points loads
+
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_$cluster]
+    set leaf [odb::dbNet_create $block clknet_$cluster]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf
+    foreach flop $members {
+        [$flop findITerm CLK] connect $leaf
+    }
+    $buffer setLocation $x [expr {$y + [$buffer_master getHeight] * 2}]
+    $buffer setPlacementStatus PLACED
+    lset taps $best 1 [linsert $points end [list $x $y]]
+    lset taps $best 2 [expr {$loads + 1}]
+    puts "spare clock: $cluster from [$net getName], [ord::dbu_to_microns $best_distance] um from its nearest pin"
 }
+detailed_placement
+global_connect
 global_route -end_incremental
-puts "spare clock: $joined spare flops joined the tree"
+puts "spare clock: [dict size $flops] clusters joined the tree"
 
 # Decap
 # Free row space takes the kit's decap cells before detailed routing, which
