@@ -618,6 +618,247 @@ gates (``sg13g2_slgcp_1`` behind ``mir_clock_gate``) enable each lane's
 histogram, marginal and readout logic, and the top's loader, neighborhood,
 entropy, search and station registers, only in their phases.
 
+Spare cells
+-----------
+
+Release 2.0 is a new base of all layers for both levels, and it carries spare
+cells so that a later fix can be made in metal alone. The spares stand in
+clusters on a grid over each level's rows. Every input of a spare is tied
+low through tie cells of its own cluster, at most eight inputs to a tie cell
+(the kit's fanout limit), and every output is left open. Gates and tie cells
+are held with dont_touch, so that repair neither removes nor resizes them.
+Every spare instance is named ``spare_NNN_CELL_K``, with NNN the cluster, so
+that a fix can list them by the prefix ``spare_``.
+
+.. list-table:: Contents of a cluster
+   :header-rows: 1
+
+   * - Cell
+     - Area (um2)
+     - Lane
+     - Top
+   * - ``sg13g2_sdfrbpq_1`` (scan flop with reset)
+     - 63.50
+     - 1
+     - 2
+   * - ``sg13g2_nand2_1``
+     - 7.26
+     - 2
+     - 2
+   * - ``sg13g2_nor2_1``
+     - 7.26
+     - 2
+     - 2
+   * - ``sg13g2_inv_1``
+     - 5.44
+     - 2
+     - 2
+   * - ``sg13g2_a21oi_1`` (AND-OR-invert)
+     - 9.07
+     - 1
+     - 1
+   * - ``sg13g2_mux2_1``
+     - 18.14
+     - 1
+     - 1
+   * - ``sg13g2_xor2_1``
+     - 14.52
+     - 1
+     - 1
+   * - ``sg13g2_buf_4``
+     - 14.52
+     - 1
+     - 1
+   * - ``sg13g2_dlygate4sd3_1`` (hold delay)
+     - 16.33
+     - 0
+     - 1
+   * - ``sg13g2_tielo``
+     - 7.26
+     - 3
+     - 4
+   * - cluster
+     -
+     - 14 cells, 181.4 um2, 31.2 x 7.56 um
+     - 17 cells, 268.5 um2, 37.44 x 7.56 um
+
+A cluster takes two rows: the flops in the lower one, the gates and tie
+cells in the upper one. The top's clusters add the delay cell because this
+design's late fixes have been hold fixes at the ports. The lane's clusters
+hold one flop, not two, because the routed lane must stay at 54%: with two
+flops the lane's spares took 4,287 um2 and the routed lane reached 54.5%.
+
+Grid
+~~~~
+
+The grid is centred on the core, with round(extent / pitch) points along
+each side, one pitch apart. A point gets a cluster if a free row lies within
+one row of it, and the cluster goes on the nearest pair of free rows within
+half a pitch. Free means outside every macro with its halo, placement
+blockage and cluster already placed; fences count as free, because a fixed
+cell in a fence is only an obstacle to the fence's own cells.
+``flow/spares.tcl`` finds this by querying the rows and instances of the
+database, and places and fixes the clusters after the rows are cut, before
+global placement, so the placer works around them. The same script serves
+both levels, and the level's figures come from ``scripts/floorplan.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Pitch
+     - Points
+     - Clusters
+     - Spare area
+     - Reach
+   * - lane
+     - 200 x 185 um
+     - 5 x 5
+     - 17: 15 in the middle band (5 x 3), one in the lower gap and one in
+       the port gap
+     - 3,084.5 um2
+     - 160 um planned, 133.3 um placed
+   * - top
+     - 100 x 100 um
+     - 42 x 17
+     - 230: 210 in the band (42 x 5) and 20 beside the SRAM row (5 x 2 at
+       each end)
+     - 61,762.2 um2
+     - 75 um planned, 69.2 um placed
+
+The lane's middle column passes through both gaps, and its rows at 130.85 and
+870.85 um fall in the lower gap and the port gap. A pitch of 170 um, as the
+first estimate had it, puts six columns across the 999.84 um core, two of
+them in each gap, and 22 clusters, over the lane's area budget. At 200 x
+185 um the farthest point of the lane's rows from a cluster is a corner of a
+gap, about 154 um from the gap's cluster, so the reach bar is 160 um. At the
+top the farthest point inside the grid is half a diagonal, 70.7 um, so the
+bar is 75 um. Points inside macros, in the lane channels and over the SRAMs
+get no cluster.
+
+The floorplan check (``make place-lane``, ``make place-top``) fails if a
+cluster is incomplete or not fixed, if there are fewer clusters than 17 in
+the lane or 230 at the top, if the lane has no cluster in the port gap, or if
+the centre of any register lies farther than the reach bar from the centre
+of its nearest cluster. ``make spares-lane-fault`` runs it on the placed
+lane with cluster 8 removed, where it must fail.
+
+Spare flops
+~~~~~~~~~~~
+
+The spare flops are clocked by ``clk`` and held in reset (``RESET_B`` low),
+with D, SCD and SCE low, and they are not on the scan chains. A clock is the
+one connection that a metal-only fix can hardly add: the kit's fanout limit of
+eight binds the clock leaves, and most leaves that have room lie behind a
+clock gate, so a flop without a clock would need a new leaf buffer. The
+sign-off's ``constrained`` check also takes an unclocked register pin as a
+fault. The cost is the clock pins, 17 in the lane and 460 at the top, and a
+clock buffer a cluster, because the reset keeps the flops' state still. Held
+in reset, a spare flop would stop a chain, so the chains stay as they are and
+their lengths and hold repair do not change. A fix that uses a spare flop
+releases its reset in metal, and may put it on a chain by rewiring SCD and SCE
+if it must be tested.
+
+With the spare flops among its sinks, the tree builder built the lane's tree
+from one buffer family in three builds out of four: the insertion rose from
+1.01 to 1.27 ns to as much as 1.90 to 2.32 ns, and the routed lane grew by
+2,800 to 3,400 um2 besides the spares (final_lane_spares_1 and _3 against
+final_lane_base_1). The spare flops are therefore taken off the clock before
+the tree is built (``flow/spare_flops.tcl``). Before detailed routing
+(``flow/decap.tcl``) each cluster gets a clock buffer of its own
+(``clkbuf_spare_NNN``, ``sg13g2_buf_2``) beside its flops, driven from the
+nearest net of the tree that has room under the fanout limit, lies behind no
+clock gate and carries the clock's own phase. Joined straight to the nearest
+ungated leaf with room, up to 517 um away, the lane's spare flops saw 230 ps
+of clock slew against the 150 ps that sign-off allows
+(mir_lane.spares_timing_1). With their own buffers the buffer inputs lie up to
+358 um from the tree, and the spare flops' clock arrives early, from 0.27 ns
+at the slow corner where the registers' arrivals start at 0.91 ns; held in
+reset they have no timed path (final_lane_spares_7). A fix that uses a spare
+flop must time its new paths with that arrival, or move its clock buffer onto
+a leaf.
+
+Decap
+-----
+
+Before detailed routing the free row space takes ``sg13g2_decap_8`` and
+``sg13g2_decap_4`` cells, and after routing the gaps that are too narrow for
+them take ``sg13g2_fill_1`` and ``sg13g2_fill_2``. The kit's Metal1 rule M1.b
+stays clean only if the decap goes in before the router. The ECO round
+(``flow/eco.tcl``) takes the decap out with the fill so that new cells find
+room, and puts each decap cell back in its place unless a new, resized or
+moved cell took it; the fill follows after its detailed route. Utilization
+counts logic, clock, spare and repair cells and macros, never fill, decap or
+taps.
+
+The kit's Liberty gives no capacitance for its decap cells. By the kit's
+netlist a ``sg13g2_decap_8`` holds 2.84 um2 of thin-oxide gate and a
+``sg13g2_decap_4`` 1.42 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Decap cells
+     - Area
+     - Gate area
+     - Run
+   * - lane, routed
+     - 32,126 ``decap_8`` and 1,879 ``decap_4``
+     - 421,662.9 um2
+     - 93,906 um2
+     - final_lane_spares_7
+   * - top, placed
+     - 116,097 ``decap_8`` and 4,207 ``decap_4``
+     - 1,505,057.5 um2
+     - 335,690 um2
+     - decap_top_placed_1
+
+The decap fills what the cells leave, so it is spread by free space rather
+than placed where the supply needs it most. In tiles of 20 um, as the decap
+step reports it before the ECO round, decap covers 68.0% of the lane's row
+area, 40.8% in tiles that hold a clock buffer (the buffers and registers of
+the tree crowd them), 67.2% within 20 um of an SRAM (whose halo keeps every
+cell 5 um from its supply pins) and 71.6% in the port registers' fence. At the
+placed top it covers 70.9% of the row area, 38.7% within 20 um of an SRAM or
+lane and 46.9% in the lane stations' fences; the top's clock tree was not
+built for this count. The plan's wish for decap beside clock buffers, SRAM
+supply pins and the lane stations is therefore not met: there is less decap
+beside each of them than on average.
+
+Metal-only fixes
+----------------
+
+A release that fixes release 2.0 in metal keeps every cell of release 2.0 in
+its place, fill and decap included, and changes only the wiring from Via1
+up. Activ through Metal1 are the base layers and stay as they are. The fix
+rewires spares: it connects the spare's inputs, in place of their tie cells,
+and its output, and a spare flop's ``RESET_B``. The flow's incremental route
+does this on the final database of release 2.0:
+
+#. ``global_route -start_incremental``;
+#. reconnect the spare pins and the nets of the fix in the database;
+#. ``odb::dbWire_destroy`` on the wire of every net whose pins changed;
+#. ``global_route -end_incremental``, then ``detailed_route``, with the
+   level's routing layers.
+
+The ECO round of ``flow/eco.tcl`` follows the same steps. Such a release's
+sign-off configuration will carry a ``[frozen]`` table against release 2.0's
+final DEF, for example for the lane:
+
+.. code-block:: toml
+
+   [frozen]
+   start = "build/release_2_0/mir_lane.def"
+   keep = ["base_layers", "pins", "pin_order", "outline"]
+   layers = ["Metal1"]
+   except = ["spare_*"]
+   reason = "the fix rewires spare cells; their places and the base layers stay"
+
+``base_layers`` holds every cell to its place (fill too), ``layers`` holds
+the wires and fill on Metal1, and ``except`` names the spares, whose
+connections change.
+
 Release 1.1: the port ECO
 -------------------------
 

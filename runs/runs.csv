@@ -71,3 +71,22 @@ release_2,2026-12-23,both,release,0.135,,0.038,,0,428090,,,make release on the b
 views_3,2026-12-23,both,hand-off views,,,,,,,,,make views on the build of signoff_clean_4: lane views and the ECO top's GDS; LEF; Liberty and SPEF per corner; netlist; SDC per mode; integration notes
 drc_extra_2,2026-12-23,mir_engine_eco,extra DRC,,,,,,,,,extra rules on the ECO top of 41b1262: front; wells; extra1; extra2; extra3; extra5 no marker; back 6 (as judged passing in sign-off); extra0 and extra4 still running after 2 h 16 min when the session ended
 bench_2_0,2026-12-23,mir_engine,bench,,,,,,,,,signoff --only lock design bench on the 2.0 RTL (port registers folded in): 16 of 16 items; bench_iteration_cycles 6957 at TERMS 3
+place_lane_base_1,2026-12-23,mir_lane,detailed placement,1.324,0.000,-0.361,,,177442.9,53.1,9937,release 2.0 start (abc9c2d) without spares or decap; floorplan check passed; timing at the slow corner on placement estimates
+final_lane_base_1,2026-12-23,mir_lane,final,1.435,0.000,0.113,,,186903.2,54.0,10831,release 2.0 start (abc9c2d) routed in a copy under build/base_src; hold at the fast corner; insertion 1.005 to 1.361 ns slow; equal in area to release 1.0's lane
+place_lane_spares_1,2026-12-23,mir_lane,detailed placement,1.067,0.000,-0.393,,,181782.9,53.5,10233,17 clusters of two flops; placed-level check failed: 34 unclocked spare flop clock pins (the clock pin has a CLOCK use and was skipped)
+place_lane_spares_2,2026-12-23,mir_lane,detailed placement,1.398,0.000,-0.366,,,181672.2,53.5,10245,17 clusters of two flops (4287.4 um2); reach 132.2 um; all floorplan and scan checks passed
+final_lane_spares_1,2026-12-23,mir_lane,final,1.411,0.000,0.099,,,194601.7,54.8,11327,fixed spare flops among the tree's sinks: tree of one buffer family; insertion 1.737 to 2.021 ns slow; 33580 decap cells; utilization over 54%
+final_lane_spares_2,2026-12-23,mir_lane,final,1.300,0.000,0.099,,,192252.0,54.5,11215,spare flops let go before the tree: tree as before (1.136 to 1.398 ns); 54.53% still rounds to 55%
+place_lane_spares_3,2026-12-23,mir_lane,detailed placement,1.248,0.000,-0.336,,,180511.0,53.4,10191,clusters of one flop in the lane (3084.5 um2); reach 133.3 um; all floorplan and scan checks passed
+final_lane_spares_3,2026-12-23,mir_lane,final,1.464,0.000,0.103,,,192776.4,54.6,11381,one flop a cluster and let go before the tree: one buffer family again; insertion 1.909 to 2.365 ns slow
+final_lane_spares_4,2026-12-23,mir_lane,final,1.358,0.000,0.100,,,189838.9,54.3,11088,spare flops off the clock while the tree is built and joined to the nearest ungated leaf with room (by its driver) before detailed routing; insertion 0.909 to 1.310 ns slow; up to 537 um from the driver
+final_lane_spares_5,2026-12-23,mir_lane,final,1.369,0.000,0.094,,,189766.3,54.3,11088,as final_lane_spares_4 with the leaf chosen by its nearest pin; up to 517 um
+place_top_spares_1,2026-12-23,mir_engine,detailed placement,1.014,0.000,-0.579,,,415212.7,72.8,22716,188 spare clusters against 230; reach 107.6 um against 75: the grid row at the foot of the band fell on a row cut by the lanes' halo; floorplan check failed
+final_lane_spares_6,2026-12-23,mir_lane,final,1.369,0.000,0.094,,,189766.3,54.3,11088,rebuilt by place_top_spares_2 after the grid rule change (d8714b8); same layout as final_lane_spares_5; 34085 decap cells (422662.7 um2); 3084.5 um2 of spares
+place_top_spares_2,2026-12-23,mir_engine,detailed placement,1.131,0.000,-0.593,,,425932.2,73.0,23348,230 spare clusters (61762.2 um2); reach 69.2 um; all floorplan and scan checks passed; utilization counts the lanes as macros
+decap_top_placed_1,2026-12-23,mir_engine,decap on placement,,,,,,,,,one-off: the decap step of flow/decap.tcl on the placed top (no tree); 116097 decap_8 and 4207 decap_4 (1505057.5 um2)
+mir_lane.spares_1,2026-12-23,mir_lane,sign-off --only,,,,,0,,,,structure; equiv; electrical; constrained; lvs; drc on final_lane_spares_5: all passed with the spares in the netlist and no entry for them
+mir_lane.spares_timing_1,2026-12-23,mir_lane,sign-off --only,1.396,,0.105,,,,,,slack and electrical passed; clocks failed: 229.6 ps clock slew at spare flops joined to far leaves (8 of 1610 pins over 150 ps)
+final_lane_spares_7,2026-12-23,mir_lane,final,1.103,0.000,0.097,,,190504.7,54.4,11143,a clock buffer for each cluster's flops from the nearest ungated net of the clock's phase with room; 54.36%; 34005 decap cells (421662.9 um2); spare clock arrival 0.274 ns slow
+mir_lane.spares_timing_2,2026-12-23,mir_lane,sign-off --only,1.116,,0.124,,,,,,slack; clocks; electrical on final_lane_spares_7: all passed
+mir_lane.spares_2,2026-12-23,mir_lane,sign-off --only,,,,,0,,,,structure; equiv; electrical; constrained; lvs; drc on final_lane_spares_7: all passed with the spares and their clock buffers in the netlist and no entry for them
