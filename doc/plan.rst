@@ -724,7 +724,7 @@ both levels, and the level's figures come from ``scripts/floorplan.py``.
      - 230: 210 in the band (42 x 5) and 20 beside the SRAM row (5 x 2 at
        each end)
      - 61,762.2 um2
-     - 75 um planned, 69.2 um placed
+     - 75 um planned, 70.2 um placed
 
 The lane's middle column passes through both gaps, and its rows at 130.85 and
 870.85 um fall in the lower gap and the port gap. A pitch of 170 um, as the
@@ -809,10 +809,10 @@ netlist a ``sg13g2_decap_8`` holds 2.84 um2 of thin-oxide gate and a
      - 93,906 um2
      - final_lane_spares_7
    * - top, placed
-     - 116,097 ``decap_8`` and 4,207 ``decap_4``
-     - 1,505,057.5 um2
-     - 335,690 um2
-     - decap_top_placed_1
+     - 116,090 ``decap_8`` and 4,199 ``decap_4``
+     - 1,504,910.5 um2
+     - 335,658 um2
+     - decap_top_placed_2
 
 The decap fills what the cells leave, so it is spread by free space rather
 than placed where the supply needs it most. In tiles of 20 um, as the decap
@@ -821,7 +821,7 @@ area, 40.8% in tiles that hold a clock buffer (the buffers and registers of
 the tree crowd them), 67.2% within 20 um of an SRAM (whose halo keeps every
 cell 5 um from its supply pins) and 71.6% in the port registers' fence. At the
 placed top it covers 70.9% of the row area, 38.7% within 20 um of an SRAM or
-lane and 46.9% in the lane stations' fences; the top's clock tree was not
+lane and 47.0% in the lane stations' fences; the top's clock tree was not
 built for this count. The plan's wish for decap beside clock buffers, SRAM
 supply pins and the lane stations is therefore not met: there is less decap
 beside each of them than on average.

@@ -84,9 +84,11 @@ final_lane_spares_5,2026-12-23,mir_lane,final,1.369,0.000,0.094,,,189766.3,54.3,
 place_top_spares_1,2026-12-23,mir_engine,detailed placement,1.014,0.000,-0.579,,,415212.7,72.8,22716,188 spare clusters against 230; reach 107.6 um against 75: the grid row at the foot of the band fell on a row cut by the lanes' halo; floorplan check failed
 final_lane_spares_6,2026-12-23,mir_lane,final,1.369,0.000,0.094,,,189766.3,54.3,11088,rebuilt by place_top_spares_2 after the grid rule change (d8714b8); same layout as final_lane_spares_5; 34085 decap cells (422662.7 um2); 3084.5 um2 of spares
 place_top_spares_2,2026-12-23,mir_engine,detailed placement,1.131,0.000,-0.593,,,425932.2,73.0,23348,230 spare clusters (61762.2 um2); reach 69.2 um; all floorplan and scan checks passed; utilization counts the lanes as macros
-decap_top_placed_1,2026-12-23,mir_engine,decap on placement,,,,,,,,,one-off: the decap step of flow/decap.tcl on the placed top (no tree); 116097 decap_8 and 4207 decap_4 (1505057.5 um2)
+decap_top_placed_1,2026-12-23,mir_engine,decap on placement,,,,,,,,,one-off: the decap part of flow/decap.tcl on the placed top (its spare clock part left out: no tree yet); 116097 decap_8 and 4207 decap_4 (1505057.5 um2)
 mir_lane.spares_1,2026-12-23,mir_lane,sign-off --only,,,,,0,,,,structure; equiv; electrical; constrained; lvs; drc on final_lane_spares_5: all passed with the spares in the netlist and no entry for them
 mir_lane.spares_timing_1,2026-12-23,mir_lane,sign-off --only,1.396,,0.105,,,,,,slack and electrical passed; clocks failed: 229.6 ps clock slew at spare flops joined to far leaves (8 of 1610 pins over 150 ps)
 final_lane_spares_7,2026-12-23,mir_lane,final,1.103,0.000,0.097,,,190504.7,54.4,11143,a clock buffer for each cluster's flops from the nearest ungated net of the clock's phase with room; 54.36%; 34005 decap cells (421662.9 um2); spare clock arrival 0.274 ns slow
 mir_lane.spares_timing_2,2026-12-23,mir_lane,sign-off --only,1.116,,0.124,,,,,,slack; clocks; electrical on final_lane_spares_7: all passed
 mir_lane.spares_2,2026-12-23,mir_lane,sign-off --only,,,,,0,,,,structure; equiv; electrical; constrained; lvs; drc on final_lane_spares_7: all passed with the spares and their clock buffers in the netlist and no entry for them
+place_top_spares_3,2026-12-23,mir_engine,detailed placement,0.782,0.000,-0.592,,,425973.9,73.0,23367,top placed on the lane views of final_lane_spares_7: 230 spare clusters (3910 cells; 61762.2 um2); reach 70.2 um; all floorplan and scan checks passed
+decap_top_placed_2,2026-12-23,mir_engine,decap on placement,,,,,,,,,one-off as decap_top_placed_1 on place_top_spares_3: 116090 decap_8 and 4199 decap_4 (1504910.5 um2); 70.9% of the row area; 38.7% within 20 um of an SRAM or lane; 47.0% in the station fences

@@ -40,11 +40,11 @@ the slew as it was. Each cluster now gets a clock buffer beside its flops,
 driven from the nearest ungated net of the clock's phase with room, and the
 clocks check passes (mir_lane.spares_timing_2).
 
-The first placed top had 188 clusters against 230 and a reach of 107.6 um:
-the grid row at the foot of the band fell on the row that the lanes' halo
-cuts, so a whole row of points counted as not free. A point now counts as
-free when a free row lies within one row of it, which gives 230 clusters and
-69.2 um.
+The first placed top had 188 clusters against 230 and a reach of 107.6 um: the
+grid row at the foot of the band fell on the row that the lanes' halo cuts, so
+a whole row of points counted as not free. A point now counts as free when a
+free row lies within one row of it, which gives 230 clusters and 69.2 um
+(place_top_spares_2).
 
 .. list-table:: Lane, before and after
    :header-rows: 1
@@ -74,10 +74,11 @@ free when a free row lies within one row of it, which gives 230 clusters and
      - 1.005 to 1.361 ns
      - 0.274 to 1.347 ns, the early end at the spare flops
 
-At the top (place_top_spares_2) the floorplan check passes with 230
-clusters, 3,196 spare cells, 61,762.2 um2 and a reach of 69.2 um. The decap
-step run by hand on the placed top (decap_top_placed_1) placed 120,304 decap
-cells, 1,505,057.5 um2.
+At the top (place_top_spares_3, on the lane of final_lane_spares_7) the
+floorplan check passes with 230 clusters, 3,910 spare cells, 61,762.2 um2 and
+a reach of 70.2 um. The decap part of ``flow/decap.tcl``, run by hand on the
+placed top without its spare clock part, since the placed top has no tree
+(decap_top_placed_2), placed 120,289 decap cells, 1,504,910.5 um2.
 
 Sign-off of the routed lane (``--only structure,equiv,electrical,constrained,lvs,drc``)
 passed every item, on the layout of final_lane_spares_5 (``mir_lane.spares_1``)
