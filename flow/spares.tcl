@@ -1,9 +1,4 @@
-# Spare cells
-# Clusters of spare gates and flops on a grid over the level's free rows,
-# fixed before global placement so that the placer works around them. The
-# level's figures come from the floorplan sizes. A grid point that lies on no
-# free row gets no cluster; the others get one on the nearest pair of free
-# rows within half a pitch.
+# Spare clusters on a grid over the level's free rows, fixed before global placement
 source $::env(FLOW_BUILD)/floorplan/sizes.tcl
 set level $::env(FLOORPLAN_LEVEL)
 set block [ord::get_db_block]
@@ -121,7 +116,9 @@ set cluster_width [tcl::mathfunc::max {*}$widths]
 set cluster_height [expr {2 * $row_height}]
 
 # Grid
-# round(extent / pitch) points a side, the pitch apart and centred on the core.
+# round(extent / pitch) points a side, the pitch apart and centred on the
+# core. A point that lies on no free row gets no cluster; the others get one
+# on the nearest pair of free rows within half a pitch.
 set core [$block getCoreArea]
 proc grid_line {low high pitch} {
     set count [expr {max(1, round(double($high - $low) / $pitch))}]
