@@ -88,6 +88,10 @@ constrained 19 of 19, LVS 10 of 10 and DRC 3 of 3 with the kit's main rules,
 so the decap placed before routing left M1.b clean. Nothing had to be named
 in ``signoff/mir_lane.toml``.
 
+The project's own equivalence of the placed lane with its RTL
+(equiv_lane_spares_1) and early sign-off of both placed levels
+(early_lane_spares_1, early_top_spares_1) pass with the spares in place.
+
 The floorplan check of spares fails on the placed lane with cluster 8
 removed (``make spares-lane-fault``)::
 
