@@ -1,9 +1,4 @@
-# Spare cells
-# Clusters of spare gates and flops on a grid over the level's free rows,
-# fixed before global placement so that the placer works around them. The
-# level's figures come from the floorplan sizes. A grid point that lies on no
-# free row gets no cluster; the others get one on the nearest pair of free
-# rows within half a pitch.
+# Spare clusters on a grid over the level's free rows, fixed before global placement
 source $::env(FLOW_BUILD)/floorplan/sizes.tcl
 set level $::env(FLOORPLAN_LEVEL)
 set block [ord::get_db_block]
@@ -121,7 +116,9 @@ set cluster_width [tcl::mathfunc::max {*}$widths]
 set cluster_height [expr {2 * $row_height}]
 
 # Grid
-# round(extent / pitch) points a side, the pitch apart and centred on the core.
+# round(extent / pitch) points a side, the pitch apart and centred on the
+# core. A point that lies on no free row gets no cluster; the others get one
+# on the nearest pair of free rows within half a pitch.
 set core [$block getCoreArea]
 proc grid_line {low high pitch} {
     set count [expr {max(1, round(double($high - $low) / $pitch))}]
@@ -138,10 +135,12 @@ set radius [expr {min($pitch_x, $pitch_y) / 2.0}]
 set columns [grid_line [$core xMin] [$core xMax] $pitch_x]
 set lines [grid_line [$core yMin] [$core yMax] $pitch_y]
 
-# A grid point is free if a row holds it outside every obstacle.
+# A grid point is free if a row within one row of it holds it outside every
+# obstacle. The row that a point falls on may be cut by a halo while the
+# next one is free, as at the foot of the top's band.
 proc point_is_free {x y spans row_height obstacles} {
     dict for {row_y row_spans} $spans {
-        if {$y >= $row_y && $y < $row_y + $row_height} {
+        if {$y >= $row_y - $row_height && $y < $row_y + 2 * $row_height} {
             foreach span [free_spans $row_spans $row_y $row_height $obstacles] {
                 if {$x >= [lindex $span 0] && $x < [lindex $span 1]} {
                     return 1

@@ -5,6 +5,10 @@
 # and on the aclk pin's net,
 # and nowhere else.
 set block [ord::get_db_block]
+
+# Spare flops off the clock while the tree is built, as at the lane
+source $::env(PROJECT_ROOT)/flow/spare_flops.tcl
+
 set core_net [$block findNet clk_core]
 if {$core_net eq "NULL"} {
     error "clock tree: no clk_core net, so the trunk was not built"

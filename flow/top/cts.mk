@@ -14,6 +14,10 @@ export CLOCK_SKEW_LIMIT = 0.3
 export CLOCK_BALANCE_TCL = $(LEVEL_FLOW)/top/clock_balance.tcl
 export LANE_VIEWS
 
+# Spare flops join the free branch only, never the trunk to the lanes, the
+# port branches or a balance stage's net ahead of it.
+export SPARE_CLOCK_FROM = clk_free
+
 # Repair
 # The port budgets follow the tree, so the constraints are read again once it
 # is built and only then is timing repaired. SRAM address and data hold binds
