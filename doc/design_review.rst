@@ -324,3 +324,240 @@ These cases were worked through in the first review and showed no fault:
 * the pin counts at each edge
 * backpressure on the result stream
 * both resets asserted together
+
+Fourth review: release 2.0
+--------------------------
+
+Release 2.0 is a new base of both levels. It carries the port registers in
+the RTL with 0.8 ns of neighbour skew at every data port, adds spare clusters
+and decap to both levels, builds the top's clock tree by plan and ships one
+standalone constraints file per mode. The review read the specification, the
+interface and integration notes, the project checks, the constraints, the
+clock scripts, the hand-off generator and its repeat check, and the spare-cell
+change as committed (``b3ee4eb``). It worked concrete cases through them by
+arithmetic from the kit's Liberty and LEF, and read the figures and logs of
+the development build while that build was being rebuilt, so a log could
+change between two reads. Two small runs were made outside the flow, the
+chain trace of the scan shift check on the development build's routed lane
+and an equivalence proof of a one-register design with one spare cluster. No
+flow and no sign-off run was made, and only the faults that a failing case
+shows are listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 31 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Outcome or Fix
+     - Covered by
+   * - Q1
+     - The stitcher leaves every ``spare_*`` flop off the chains, and so
+       does the floorplan check, but the scan shift check still expects
+       every ``sg13g2_sdf*`` cell on a chain. Its trace of the development
+       build's routed lane (1,627 scan flops, 34 of them spares) reports
+       ``34 scan flops lie on no chain, for example
+       spare_000_sdfrbpq_1_0``, so ``scan-sim-lane`` fails although both
+       chains are whole. The top adds about 460 spare flops of its own and
+       136 from the lanes.
+     - serious
+     - Open. The scan shift check must take the spare flops out of the
+       expected set by name, with the reason, and still fail on a spare flop
+       that sits on a chain or has its scan enable untied. A fault copy with
+       one spare flop stitched into chain 0 shows that it does.
+     - ``scan-sim`` and ``scan-sim-fault``, to be run in the release's clean
+       sign-off
+   * - Q2
+     - The routed lane with its spares reads 54.8%, which rounds to 55%.
+       The development build's routed lane has 194,663.3 um² of cells, of
+       them 272 spare cells of 4,287.4 um², beside 353,926.4 um² of
+       macros, over a core of 1,001,539.7 um². Without the spares it reads
+       54.35%. The 2.0 lane routes about 4,800 um² more than the 185,608 um²
+       that the outline was sized from, so under 54.5% there is room for
+       only 1,537 um² of spares, not about 4,000. Neither the floorplan
+       check nor ``clock-report`` sees this, because both accept any lane
+       between 51% and 57%.
+     - serious
+     - Open. The lane's clusters must shrink to about 1,500 um² in all (for
+       example 17 clusters of one flop and six gates), or routed area must
+       be recovered elsewhere, since one more row costs 3,783 um² and the
+       outline is 16 um² under the locked area. Six gates and their two tie
+       cells in each of 17 clusters, with a spare flop in eight of them, come
+       to 1,464 um². The utilization check on
+       the routed lane must hold it below 54.5%, not within a band.
+     - the floorplan check on the routed lane and sign-off placement
+       (``utilisation_pct``), to be run in the release's clean sign-off
+   * - Q3
+     - The ECO round after routing strips every decap cell. The kit's LEF
+       gives ``sg13g2_decap_4`` and ``sg13g2_decap_8`` the class ``CORE
+       SPACER``, the same as fill, so ``remove_fillers`` in ``flow/eco.tcl``
+       removes them with the fill, and the round then fills with
+       ``sg13g2_fill_1`` and ``sg13g2_fill_2`` alone. A level that needed a
+       round ends with no decap. Putting decap back after the round's
+       routing would break the kit's M1.b rule, which decap only passes when
+       it is placed before detailed routing. Left in place, decap would take
+       the space that the round's hold buffers need. A spare-cell build of
+       the lane filled 92% of its free row space with 33,790
+       ``sg13g2_decap_8`` cells (419,003 um²).
+     - serious
+     - Open. The round must remove only the plain fill cells and keep every
+       decap cell fixed, and the decap step must leave free space beside
+       the port registers and the SRAM pins, where the late hold fixes
+       land. The decap step must be committed before the release's build.
+     - sign-off drc (rule M1.b) and routing on each level after an ECO
+       round, and the decap count of the floorplan check after the round,
+       to be run in the release's clean sign-off
+   * - Q4
+     - The ``aclk`` stages are inserted in front of the first load of the
+       ``aclk`` pin's net only. If that net has a second load, the registers
+       behind it keep their early arrival, and the step only sees the mean
+       rise, so it keeps adding stages. It stops without a message after 12
+       stages or when no stage fits, and it reports means only. One run of
+       the development build's tree step showed this pattern. Eleven
+       ``aclk`` stages of 4.70 ns of table delay (six ``sd3``, two ``sd2``,
+       three ``sg13g2_buf_2``) moved the ``aclk`` mean by only 2.40 ns, from
+       0.310 to 2.713 ns at the slow corner. The three stages at
+       ``clk_core`` moved the ``clk`` mean by 1.38 ns for 1.32 ns of table
+       delay. An even split would leave half of the ``aclk`` registers near
+       0.3 ns and half near 5 ns. A later run of the same step needed only
+       four ``sd3`` for 2.49 ns, so the split depends on how the tree
+       builder drives the pin.
+     - serious
+     - Open. The stages must go on the pin's net (every load behind them),
+       and the step must report the earliest and latest register of each
+       clock and stop with an error when a gap stays open.
+     - ``clock-report`` (insertion and skew over both levels at both
+       corners) and sign-off clocks, to be run in the release's clean
+       sign-off
+   * - Q5
+     - The spare-cell change cites the specification's section Spare
+       cells, and the plan's review rows B1 and B5 are covered by the spare
+       count and reach in it, but the specification has no such section and
+       no section on decap. The decap step is not part of the change either,
+       although the build above used one.
+     - minor
+     - Open. The specification must give the clusters of each level, their
+       count, area and reach, and the decap and fill rule. The decap step
+       must be committed with the spares.
+     - the floorplan check's spare count and reach, which read the figures
+       that the specification derives
+   * - Q6
+     - The specification says that delay cells and buffers track each other
+       within a few tens of ps between the corners. In the development
+       build's tree step the lanes, the ``clk`` registers and the ``aclk``
+       registers lay within 11 ps of each other at the slow corner (2.812,
+       2.801 and 2.802 ns) and 77 and 103 ps apart at the fast one (1.317,
+       1.240 and 1.214 ns). That is far inside the skew limit, but it is
+       not what the specification states.
+     - minor
+     - Open. The specification must give the drift as measured on the
+       release's tree, about 0.1 ns, and keep it inside the skew budget.
+     - ``clock-report`` at the fast corner
+
+These cases held:
+
+* The equivalence of a netlist with spare clusters. eqcheck proved a
+  one-register design equal to its RTL with a spare flop, a NAND, a
+  multiplexer and a tie cell added, all outputs open (exit 0). The
+  sign-off's notes on spares ask no entry for tied spares in the
+  equivalence, structure or LVS checks, because the spares are in both the
+  netlist and the layout. The project's ``flat-timing`` and
+  ``handoff-sdc-check`` pass over tie nets by design.
+* The spare flops take no part in the resets. Every input but the clock is
+  tied low (``RESET_B`` too), so they hold 0 and are on no reset tree.
+* The SRAM clock pins sit on the free branch behind ``clk_core`` and its
+  delay, like the registers that drive and capture them. The balance step
+  brings the branches within about 0.07 ns of each other at the slow corner,
+  and hold is repaired at both corners with a 0.1 ns margin.
+* Insertion and skew by estimate from the tree step at the slow corner: a
+  lane pin at about 1.72 ns, the lanes' flops at about 2.6 to 3.0 ns and the
+  top's registers within about 0.3 ns of their 2.80 ns mean, well inside
+  5.1 ns and about 0.5 ns of spread against the 0.8 ns limit. The stream
+  port registers on the free branch land within the sign-off's 0.5 ns of the
+  mean.
+* The reference stream's hold delay. The 0.95 ns that the fast corner needs
+  becomes about 2.65 ns at the slow one and leaves about 0.6 ns of the
+  3.3 ns for the path. A port register 0.5 ns late at slow (about 0.22 ns
+  at fast) still leaves about 0.55 ns, and 0.1 ns of drift at fast costs
+  about 0.28 ns of it.
+* The balance step's tolerance. The smallest stage is 0.12 ns, so a gap of
+  0.05 to 0.07 ns stays open (0.055 ns between lanes and registers in one
+  run), which the skew limit absorbs.
+* The constraints in both modes. Every data port takes -0.8 ns of minimum
+  delay from the mean, the scan controls are held by case analysis and the
+  resets have no hold check.
+* The hand-off constraints. One reference pin per clock serves both
+  corners, because the timer takes the pin's arrival at each corner in turn
+  and the pin lies within 1 ps of both means (``handoff_sdc_1``). The files
+  name none of the sign-off command's files, and the repeat runs at slow and
+  fast.
+* The reset fan-out. ``rst_n`` reaches only the synchronizers in
+  functional mode, the synchronized reset fans out through repair's buffer
+  tree and every lane has its own synchronizer above its port gap.
+
+The plan's own review rows follow, each with the run or check that covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 31 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Outcome or Fix
+     - Covered by
+   * - B1
+     - A spare grid of 100 um over the lane's 647,600 um² of cell area would
+       need 25 to 64 clusters of about 223 um² and take the lane from 54.0%
+       to 54.6 to 55.4%. The outline sits 16 um² under the locked area, and
+       one more row costs 3,783 um².
+     - serious
+     - The lane's spares stay within about 4,000 um² (about 17 clusters,
+       one in the port gap and the rest on about 170 x 185 um, with a reach
+       of about 180 um). The top keeps a pitch of about 100 um. Case Q2
+       shows that 4,000 um² is now too much for the routed 2.0 lane.
+     - the utilization check on the routed lane (54% rounded) and the
+       floorplan check's count of spares and their reach per level, with
+       ``spares-lane-fault``. The routed check is to be run in the
+       release's clean sign-off.
+   * - B2
+     - With the only balance delay near the root of the top's register
+       tree, the SRAM branches 600 to 1,430 um from the root would clock the
+       top's SRAMs at about 0.3 to 0.7 ns against flops at 2.5 to 3.2 ns,
+       about 2.4 ns of skew.
+     - serious
+     - The SRAM clock pins hang on the register tree after the shared
+       delay.
+     - sign-off clocks and slack on the top, and ``clock-report`` over both
+       levels, to be run in the release's clean sign-off
+   * - B3
+     - One mean-arrival figure per mode in the hand-off constraints is about
+       1.6 ns off at one corner, so every output's -0.8 ns hold check fails
+       by about 1.5 ns at fast, or every input's hold reads about 1.6 ns too
+       good.
+     - serious
+     - The budgets name a register clock pin at the mean with
+       ``-reference_pin`` (one file per mode and corner would also serve),
+       and the repeat check runs at slow and fast.
+     - ``handoff-sdc-check`` at both corners (``handoff_sdc_2``), seen to
+       fail on a shifted reference with ``handoff-sdc-check-fault``
+       (``handoff_sdc_3``). Its run on the 2.0 build is to be run in the
+       release's clean sign-off.
+   * - B4
+     - The lock held release 1.0's RTL, so folding the port registers into
+       the RTL would fail the lock check.
+     - minor
+     - The lock holds no RTL for 2.0. The released 2.0 RTL is locked after
+       the release.
+     - ``signoff run --only lock``, part of ``make bench`` in CI
+   * - B5
+     - The clusters had no delay cell, though the late fixes have been hold
+       fixes at the ports (0.013 ns of margin in release 1.1). A buffer and
+       two inverters give about 0.1 ns at fast.
+     - minor
+     - The top's clusters add a hold delay cell, and the lane's budget
+       leaves none.
+     - the spare count per level in the specification (see Q5) and the
+       floorplan check's cluster contents
