@@ -1,5 +1,6 @@
 # Spare flops on the tree
-# The spare flops were kept off the clock while the tree was built. Each
+# Spare flops that were kept off the clock while the tree was built (the
+# lane's; the top's have a branch of their own) join it here. Each
 # cluster now gets a clock buffer of its own beside its flops, driven from
 # the nearest net of the tree that has room under the kit's fanout limit of
 # eight, lies behind no clock gate and carries the clock's own phase. A leaf
@@ -17,21 +18,15 @@ proc clock_driver {net} {
     return {}
 }
 
-# Number of inverters between a net and the clock port, or -1 behind a gate.
-# Where SPARE_CLOCK_FROM names nets, a tap must lie on or behind one of them.
+# Number of inverters between a net and the clock port, or -1 behind a gate
 proc clock_inversions {net} {
     set inversions 0
-    set from [expr {[info exists ::env(SPARE_CLOCK_FROM)] ? $::env(SPARE_CLOCK_FROM) : ""}]
-    set behind [expr {$from eq ""}]
-    for {set depth 0} {$depth < 48} {incr depth} {
-        if {[$net getName] in $from} {
-            set behind 1
-        }
+    for {set depth 0} {$depth < 32} {incr depth} {
         if {[llength [$net getBTerms]]} {
-            return [expr {$behind ? $inversions : -1}]
+            return $inversions
         }
         set driver [clock_driver $net]
-        if {$driver eq "" || ![regexp {^sg13g2_(buf|inv|dlygate)} [[$driver getMaster] getName] -> kind]} {
+        if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName] -> kind]} {
             return -1
         }
         if {$kind eq "inv"} {
@@ -44,8 +39,7 @@ proc clock_inversions {net} {
 
 set taps {}
 foreach net [$block getNets] {
-    set inversions [clock_inversions $net]
-    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] || $inversions < 0 || $inversions % 2 != 0} {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] || [clock_inversions $net] % 2 != 0} {
         continue
     }
     set points {}
@@ -57,7 +51,7 @@ foreach net [$block getNets] {
 
 set flops {}
 foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]] && ![$inst isDoNotTouch]} {
+    if {[string match spare_* [$inst getName]] && ![$inst isDoNotTouch] && [[$inst findITerm CLK] getNet] eq "NULL"} {
         regexp {^(spare_\d+)_} [$inst getName] -> cluster
         dict lappend flops $cluster $inst
     }

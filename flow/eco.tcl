@@ -66,6 +66,9 @@ foreach inst [$block getInsts] {
 # Setup first, because the hold repair keeps the setup slack that it finds.
 remove_fillers
 global_route -start_incremental
+if {[info exists ::env(CLOCK_REBALANCE_TCL)] && $::env(CLOCK_REBALANCE_TCL) ne ""} {
+    source $::env(CLOCK_REBALANCE_TCL)
+}
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 source $::env(PROJECT_ROOT)/flow/trim.tcl

@@ -165,7 +165,8 @@ $$($(1)_BUILD)/stamps/5_2_route: $$($(1)_BUILD)/stamps/5_1_grt FORCE
 # stock shell's log hides its exit status, so the database it writes last is
 # what shows that it ran through.
 $$($(1)_BUILD)/stamps/5_4_eco: $$($(1)_BUILD)/stamps/5_2_route FORCE
-	$$(STAGE) $$@ '$$< $$(addprefix $$(PROJECT_ROOT)/flow/,eco.tcl trim.tcl)' '$$(TOOL_VERSIONS)' \
+	$$(STAGE) $$@ '$$< $$(addprefix $$(PROJECT_ROOT)/flow/,eco.tcl trim.tcl) $$(wildcard $$(PROJECT_ROOT)/flow/$(2)/clock_rebalance.tcl)' \
+	    '$$(TOOL_VERSIONS)' \
 	    $$(MAKE) -f $$(PROJECT_ROOT)/flow/flow.mk $(2)-eco
 
 $$($(1)_BUILD)/stamps/6_final: $$($(1)_BUILD)/stamps/5_4_eco FORCE
@@ -180,14 +181,26 @@ route-lane: $(LANE_BUILD)/stamps/5_4_eco
 route-top: $(TOP_BUILD)/stamps/5_4_eco
 
 .PHONY: lane-eco top-eco
+# The top takes three rounds: the first balances the clock branches again on
+# the routed parasitics (CLOCK_REBALANCE_TCL), and the others repair on the
+# routes of those stages and of the first round's repairs.
+ECO_ROUNDS_lane = 1
+ECO_ROUNDS_top = 3
 lane-eco top-eco: %-eco:
-	rm -f $(call results,$*)/5_route.odb
-	ECO_LIBS_slow='$($(call upper,$*)_LIBS_slow)' ECO_LIBS_fast='$($(call upper,$*)_LIBS_fast)' \
-	ECO_DB=$(call results,$*)/5_3_fillcell.odb ECO_SPEF_DIR=$(call results,$*)/eco \
-	ECO_OUT=$(call results,$*)/5_route.odb \
-	$(ORFS_$(call upper,$*)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	test -s $(call results,$*)/5_route.odb
-	grep "^before:\|^after:\|^ECO" $(FLOW_BUILD)/$*/logs/ihp-sg13g2/$*/base/5_4_eco.log
+	rm -f $(call results,$*)/5_route.odb $(call results,$*)/5_4_eco_*.odb
+	database=$(call results,$*)/5_3_fillcell.odb; \
+	for round in $$(seq 1 $(ECO_ROUNDS_$*)); do \
+	    stem=5_4_eco$$([ $$round -gt 1 ] && echo _$$round); \
+	    out=$(call results,$*)/$$stem.odb; \
+	    [ $$round -eq $(ECO_ROUNDS_$*) ] && out=$(call results,$*)/5_route.odb; \
+	    rebalance=$$([ $$round -gt 1 ] && echo "CLOCK_REBALANCE_TCL="); \
+	    ECO_LIBS_slow='$($(call upper,$*)_LIBS_slow)' ECO_LIBS_fast='$($(call upper,$*)_LIBS_fast)' \
+	    ECO_DB=$$database ECO_SPEF_DIR=$(call results,$*)/eco ECO_OUT=$$out \
+	    $(ORFS_$(call upper,$*)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=$$stem $$rebalance || exit 1; \
+	    test -s $$out || exit 1; \
+	    grep "^before:\|^after:\|^ECO" $(FLOW_BUILD)/$*/logs/ihp-sg13g2/$*/base/$$stem.log; \
+	    database=$$out; \
+	done
 final-lane: $(LANE_BUILD)/stamps/6_final
 final-top: $(TOP_BUILD)/stamps/6_final
 

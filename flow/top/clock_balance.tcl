@@ -142,6 +142,7 @@ report_balance before
 set core [location_of [$block findInst clk_core]]
 set branches {}
 foreach head [get_pins -of_objects [get_nets clk_core] -filter "direction == input"] {
+    if {[get_full_name $head] eq "clk_spare/A"} continue
     set cell [get_cells -of_objects $head]
     set out [get_pins -of_objects $cell -filter "direction == output"]
     dict set branches [get_full_name $head] [list $head [branch_sinks [get_nets -of_objects $out]]]

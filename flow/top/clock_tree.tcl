@@ -6,14 +6,11 @@
 # and nowhere else.
 set block [ord::get_db_block]
 
-# Spare flops off the clock while the tree is built, as at the lane
-source $::env(PROJECT_ROOT)/flow/spare_flops.tcl
-
 set core_net [$block findNet clk_core]
 if {$core_net eq "NULL"} {
     error "clock tree: no clk_core net, so the trunk was not built"
 }
-set tree_nets [list clk_free clk_ports_west clk_ports_east [[[$block findBTerm aclk] getNet] getName]]
+set tree_nets [list clk_free clk_spare clk_ports_west clk_ports_east [[[$block findBTerm aclk] getNet] getName]]
 foreach iterm [$core_net getITerms] {
     set gate [$iterm getInst]
     if {[string match *lgcp* [[$gate getMaster] getName]]} {

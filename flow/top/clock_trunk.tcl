@@ -207,6 +207,7 @@ proc driving_flop {net} {
 }
 
 set port_step 250.0
+set port_cell sg13g2_buf_2
 set port_registers [dict create]
 set port_pins [dict create]
 foreach bterm [$block getBTerms] {
@@ -234,7 +235,7 @@ dict for {side registers} $port_registers {
     set driver_net [$block findNet clk_core]
     for {set index 1} {$index <= $count} {incr index} {
         set name clk_ports_${side}_$index
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $head_cell] $name]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_cell] $name]
         set net [odb::dbNet_create $block $name]
         $net setSigType CLOCK
         [$buffer findITerm A] connect $driver_net
@@ -256,6 +257,30 @@ dict for {side registers} $port_registers {
     puts "clock trunk: $side port branch of $count buffers to [format %.1f $end_x] [format %.1f $end_y]"
 }
 
+# Spare branch
+# The spare flops (230 clusters of two) get a branch of their own from the
+# root, which the tree builder grows like the others but the balance steps
+# leave alone: they are held in reset and time nothing until a fix uses
+# them. On the free branch they took every leaf's room under the fanout
+# limit, and on the head they would pass its fanout limit.
+set spare_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $head_cell] clk_spare]
+set spare_net [odb::dbNet_create $block clk_spare]
+$spare_net setSigType CLOCK
+[$spare_buffer findITerm A] connect [$block findNet clk_root]
+[$spare_buffer findITerm X] connect $spare_net
+set spares 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+        set iterm [$inst findITerm CLK]
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq "clk_free"} {
+            $iterm disconnect
+            $iterm connect $spare_net
+            incr spares
+        }
+    }
+}
+place_fixed $spare_buffer [expr {$clock_x + 80.0}] [expr {$root_y - 20.0}]
+
 # Clock gates beside the head
 # Each gate's branch spans the band, so the gates stand at its centre, where
 # their branches start, and the register tree reaches them in a step or two.
@@ -271,7 +296,7 @@ foreach gate [lsort -command {apply {{a b} { string compare [$a getName] [$b get
 }
 
 puts "clock trunk: root at [format %.1f $clock_x] [format %.1f $root_y], trunk at y [format %.1f $trunk_y],\
-    [llength $register_loads] loads behind clk_core, $moved port registers and [llength $gates] clock gates beside it"
+    [llength $register_loads] loads behind clk_core, $moved port registers, $spares spare flops and [llength $gates] clock gates beside it"
 
 
 global_connect

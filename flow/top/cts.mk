@@ -14,9 +14,9 @@ export CLOCK_SKEW_LIMIT = 0.3
 export CLOCK_BALANCE_TCL = $(LEVEL_FLOW)/top/clock_balance.tcl
 export LANE_VIEWS
 
-# Spare flops join the free branch only, never the trunk to the lanes, the
-# port branches or a balance stage's net ahead of it.
-export SPARE_CLOCK_FROM = clk_free
+# After routing, the branches are balanced again on extracted parasitics,
+# because the estimates at the tree misjudge long clock wires by up to 1 ns.
+export CLOCK_REBALANCE_TCL = $(LEVEL_FLOW)/top/clock_rebalance.tcl
 
 # Repair
 # The port budgets follow the tree, so the constraints are read again once it

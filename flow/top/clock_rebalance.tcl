@@ -1,0 +1,122 @@
+# Balance of the register tree's branches on the routed top
+# Sourced by the ECO round once the routed top's parasitics are read. The
+# balance at the tree step worked on estimates, which misjudge the long wires
+# of the port branches by up to 1 ns, so each branch is measured again here
+# and delay stages go in at the head of every branch whose registers arrive
+# more than 0.06 ns ahead of the latest one at the slow corner. Stages are
+# picked by their delay in place (the largest first, each taken only where
+# it overshoots by under the tolerance), since no net is timed again until
+# the round routes the new cells. The spare branch is left alone. Then the
+# lanes' registers and the top's are brought together in the same way, by
+# stages at the trunk's head or at the register tree's.
+set ::rebalance_tolerance 0.06
+set ::rebalance_stages {
+    sg13g2_dlygate4sd3_1 0.62
+    sg13g2_dlygate4sd2_1 0.30
+    sg13g2_dlygate4sd1_1 0.22
+    sg13g2_buf_2 0.11
+}
+
+proc rebalance_arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "clock rebalance: no arrival of clk at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2}
+}
+
+proc rebalance_sinks {net} {
+    set sinks {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        if {[regexp {^sg13g2_(buf|inv|dlygate)} [get_property $cell ref_name]]} {
+            lappend sinks {*}[rebalance_sinks [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+        } else {
+            lappend sinks $pin
+        }
+    }
+    return $sinks
+}
+
+proc rebalance_mean {sinks corner} {
+    set arrivals [lmap pin $sinks { rebalance_arrival $pin $corner }]
+    expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}
+}
+
+proc rebalance_lane_latency {} {
+    set view [open $::env(LANE_VIEWS)/mir_lane_slow.lib]
+    set text [read $view]
+    close $view
+    set values {}
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+        if {![regexp "timing_type : $type;.*?values\\(\"(\[^\",\]+)," $text -> value]} {
+            error "clock rebalance: no $type in the lane's slow view"
+        }
+        lappend values $value
+    }
+    expr {([lindex $values 0] + [lindex $values 1]) / 2}
+}
+
+# Stages ahead of a pin for a gap at the slow corner; returns the delay added
+proc rebalance_add {head gap name location} {
+    set added {}
+    set total 0
+    while {$gap > $::rebalance_tolerance && [llength $added] < 8} {
+        set picked {}
+        foreach {cell delay} $::rebalance_stages {
+            if {$delay <= $gap + $::rebalance_tolerance} {
+                set picked [list $cell $delay]
+                break
+            }
+        }
+        if {$picked eq ""} break
+        lassign $picked cell delay
+        set stage_name ${name}_[expr {[llength $added] + 1}]
+        set inst [insert_buffer -buffer_cell $cell -load_pins $head -location $location \
+            -buffer_name $stage_name -net_name $stage_name]
+        $inst rename $stage_name
+        [[$inst findITerm X] getNet] rename $stage_name
+        set head [get_pins $stage_name/A]
+        lappend added $cell
+        set gap [expr {$gap - $delay}]
+        set total [expr {$total + $delay}]
+    }
+    list $total $added
+}
+
+set branches {}
+foreach head [get_pins -of_objects [get_nets clk_core] -filter "direction == input"] {
+    if {[get_full_name $head] eq "clk_spare/A"} continue
+    set out [get_pins -of_objects [get_cells -of_objects $head] -filter "direction == output"]
+    set sinks [rebalance_sinks [get_nets -of_objects $out]]
+    dict set branches [get_full_name $head] [list $head [rebalance_mean $sinks slow] [rebalance_mean $sinks fast] [llength $sinks]]
+}
+set latest [tcl::mathfunc::max {*}[lmap {name branch} $branches { lindex $branch 1 }]]
+
+set core_box [[[ord::get_db_block] findInst clk_core] getBBox]
+set location [list [ord::dbu_to_microns [$core_box xMin]] [ord::dbu_to_microns [$core_box yMin]]]
+set index 0
+set weighted 0
+set count 0
+dict for {name branch} $branches {
+    lassign $branch head slow fast sinks
+    lassign [rebalance_add $head [expr {$latest - $slow}] clk_rebalance$index $location] delay added
+    puts [format "clock rebalance %s: %.3f / %.3f ns (slow / fast), %.3f ns behind the latest at slow, stages {%s}" \
+        $name $slow $fast [expr {$latest - $slow}] $added]
+    set weighted [expr {$weighted + $sinks * ($slow + $delay)}]
+    incr count $sinks
+    incr index
+}
+
+# Lanes against the top's registers
+set registers [expr {$weighted / $count}]
+set lanes [expr {[tcl::mathop::+ {*}[lmap index {0 1 2 3} { rebalance_arrival [get_pins u_lane$index/clk] slow }]] / 4.0
+    + [rebalance_lane_latency]}]
+set trunk_box [[[ord::get_db_block] findInst clk_trunk] getBBox]
+set trunk_location [list [ord::dbu_to_microns [$trunk_box xMin]] [ord::dbu_to_microns [$trunk_box yMin]]]
+if {$lanes < $registers} {
+    lassign [rebalance_add [get_pins clk_trunk/A] [expr {$registers - $lanes}] clk_rebalance_trunk $trunk_location] delay added
+} else {
+    lassign [rebalance_add [get_pins clk_core/A] [expr {$lanes - $registers}] clk_rebalance_core $location] delay added
+}
+puts [format "clock rebalance: lanes %.3f ns, registers %.3f ns at slow, stages {%s}" $lanes $registers $added]
