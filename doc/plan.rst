@@ -483,9 +483,9 @@ of uncertainty and about 0.3 ns of setup), and 0.8 ns of skew asks for about
 0.95 ns of delay at the fast corner (with 0.05 ns of uncertainty and 0.1 ns
 of hold), which delay cells stretch to about 2.65 ns at the slow one. That
 leaves about 0.6 ns, if the port registers are clocked at the mean at both
-corners. The port registers therefore run on the ungated core clock, as
-leaves of the register tree's free branch, which the balance step holds to
-the mean (section Clock tree). Lane ports have 3.5 ns
+corners. The port registers therefore run on the ungated core clock, on
+port branches of their own that the balance steps hold to the mean (section
+Clock tree). Lane ports have 3.5 ns
 outside the lane each way, minimum 0, against the lane's own mean arrival, and
 one set of budgets holds at all four placements.
 
@@ -521,8 +521,15 @@ where we put them.
      - one ``sg13g2_buf_8`` (``clk_core``) beside the root
      - under the root
    * - branches
-     - the five clock gates and one ``sg13g2_buf_8`` (``clk_free``) for the
-       registers and memory clock pins that no gate covers
+     - the five clock gates, one ``sg13g2_buf_8`` (``clk_free``) for the
+       registers and memory clock pins that no gate covers, and two port
+       branches (``clk_ports_west`` for the stream ports, ``clk_ports_east``
+       for the result ports), each a chain of ``sg13g2_buf_2`` every 250 um
+       from the head to its edge
+     - beside the head, the chains along the band
+   * - spare branch
+     - one ``sg13g2_buf_8`` (``clk_spare``) from the root for the spare flops,
+       which no balance step moves
      - beside the head
    * - leaves
      - grown by the tree builder on each branch net and on ``aclk``, leaf
@@ -544,30 +551,42 @@ builder's leaves. A gate's registers span the band, so its branch starts at
 the band's centre: the gates stand beside the head, fixed before placement.
 The memories' clock pins are leaves of the free branch, behind the same head
 and balance delay as the registers that drive their address and capture
-their data, so a memory is never clocked ahead of its flops. The balance step
-(``flow/top/clock_balance.tcl``) then works from the leaves up, at the slow
-corner:
+their data, so a memory is never clocked ahead of its flops. The port
+registers have branches of their own, because their arrival against the
+mean at both corners sets the window of the reference stream (Timing
+budgets), and a chain of weak buffers tracks the gated branches from corner
+to corner more closely than the builder's long strong wires did.
 
-#. Each branch whose registers' mean arrival is more than 0.05 ns ahead of
+The balance works from the leaves up, at the slow corner, in two places:
+
+#. After the tree (``flow/top/clock_balance.tcl``), on placement estimates.
+   Each branch whose registers' mean arrival is more than 0.05 ns ahead of
    the latest branch gets delay stages at its head, the largest first
    (``sg13g2_dlygate4sd3_1`` of about 0.6 ns, ``sd2`` 0.37 ns, ``sd1``
    0.29 ns, ``sg13g2_buf_2`` 0.12 ns), each taken only where it overshoots
-   by under 0.05 ns.
-#. The top's registers and the lanes' (lane pin arrival plus the mean of
-   the lane view's shortest and longest clock tree path) are brought
-   together by stages at ``clk_core`` or at ``clk_trunk``, whichever leads
-   the early half.
-#. ``aclk``'s registers are brought to ``clk``'s by stages at the ``aclk``
-   pin.
+   by under 0.05 ns. The top's registers and the lanes' (lane pin arrival
+   plus the mean of the lane view's shortest and longest clock tree path)
+   are then brought together by stages at ``clk_core`` or at ``clk_trunk``,
+   and ``aclk``'s registers to ``clk``'s by stages right after the ``aclk``
+   pin's driver.
+#. After routing (``flow/top/clock_rebalance.tcl``), in the first of the
+   top's three ECO rounds, on extracted parasitics. The estimates misjudge
+   the routed branches by up to 1.3 ns (the gated branches came out that
+   much earlier than planned), so the branches and then the lanes against
+   the registers are measured and balanced again in the same way, with
+   stages picked by their delay in place. The two later rounds repair setup
+   and hold on the routes of those stages.
 
 Every stage is shared by all the registers behind it, and the tree keeps no
-chain of small buffers at a leaf for balance. Delay cells and buffers track
-each other within about 10% from the slow to the fast corner (0.54 against
-0.24 ns for ``sd3``, 0.084 against 0.041 ns for ``sg13g2_buf_2`` at a light
-load), so a balance set at the slow corner holds to a few tens of ps at the
-fast one. The port registers are ordinary registers of the free branch and
-land near the mean, within sign-off's 0.5 ns. The figures of the built tree,
-beside release 1.1's, are in the run record of release 2.0.
+chain of small buffers at a leaf for balance. Balanced at the slow corner,
+the halves still part at the fast one, because a branch's delay is not all
+cells: the routed lanes, ``clk`` registers and ``aclk`` registers agree
+within about 0.05 ns at the slow corner and lie up to about 0.1 ns apart at
+the fast one, well inside the 0.8 ns of skew. The port branches are what the
+reference stream feels: a port branch that arrives early at the slow corner
+and late at the fast one costs that stream its window twice, once in setup
+and once, stretched by the hold delay's 2.3 times, in hold. The figures of
+the built tree, beside release 1.1's, are in the run record of release 2.0.
 
 The resets follow the same plan. ``rst_n`` and ``aresetn`` reach their
 synchronizers at the pins, and each synchronized reset fans out through a

@@ -181,11 +181,13 @@ route-lane: $(LANE_BUILD)/stamps/5_4_eco
 route-top: $(TOP_BUILD)/stamps/5_4_eco
 
 .PHONY: lane-eco top-eco
-# The top takes three rounds: the first balances the clock branches again on
-# the routed parasitics (CLOCK_REBALANCE_TCL), and the others repair on the
-# routes of those stages and of the first round's repairs.
+# The top takes four rounds: the first two balance the clock branches again
+# on the routed parasitics (CLOCK_REBALANCE_TCL), the second correcting the
+# first's stages as routed, and the others repair on the routes of those
+# stages and of the earlier repairs.
 ECO_ROUNDS_lane = 1
-ECO_ROUNDS_top = 3
+ECO_ROUNDS_top = 4
+ECO_REBALANCE_ROUNDS = 2
 lane-eco top-eco: %-eco:
 	rm -f $(call results,$*)/5_route.odb $(call results,$*)/5_4_eco_*.odb
 	database=$(call results,$*)/5_3_fillcell.odb; \
@@ -193,7 +195,7 @@ lane-eco top-eco: %-eco:
 	    stem=5_4_eco$$([ $$round -gt 1 ] && echo _$$round); \
 	    out=$(call results,$*)/$$stem.odb; \
 	    [ $$round -eq $(ECO_ROUNDS_$*) ] && out=$(call results,$*)/5_route.odb; \
-	    rebalance=$$([ $$round -gt 1 ] && echo "CLOCK_REBALANCE_TCL="); \
+	    rebalance=$$([ $$round -gt $(ECO_REBALANCE_ROUNDS) ] && echo "CLOCK_REBALANCE_TCL="); \
 	    ECO_LIBS_slow='$($(call upper,$*)_LIBS_slow)' ECO_LIBS_fast='$($(call upper,$*)_LIBS_fast)' \
 	    ECO_DB=$$database ECO_SPEF_DIR=$(call results,$*)/eco ECO_OUT=$$out \
 	    $(ORFS_$(call upper,$*)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=$$stem $$rebalance || exit 1; \

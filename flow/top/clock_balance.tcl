@@ -81,10 +81,10 @@ proc add_stages {head name location early} {
             set inst [insert_buffer -buffer_cell $cell -load_pins $head -location $location \
                 -buffer_name ${name}_$index -net_name ${name}_$index]
         }
-        $inst rename ${name}_$index
+        $inst rename ${name}_${index}_buf
         [[$inst findITerm X] getNet] rename ${name}_$index
         if {![string match net:* $head]} {
-            set head [get_pins ${name}_$index/A]
+            set head [get_pins ${name}_${index}_buf/A]
         }
         lappend added $cell
         estimate_parasitics -placement
@@ -98,7 +98,7 @@ proc branch_sinks {net} {
     set sinks {}
     foreach pin [get_pins -of_objects $net -filter "direction == input"] {
         set cell [get_cells -of_objects $pin]
-        if {[regexp {^sg13g2_(buf|inv|dlygate)} [get_property $cell ref_name]]} {
+        if {[regexp {^sg13g2_(buf|inv|dlygate|slgcp|lgcp)} [get_property $cell ref_name]]} {
             set out [get_pins -of_objects $cell -filter "direction == output"]
             lappend sinks {*}[branch_sinks [get_nets -of_objects $out]]
         } else {
@@ -139,10 +139,9 @@ proc report_balance {label} {
 report_balance before
 
 # Branches of the register tree against the latest
-set core [location_of [$block findInst clk_core]]
+set core [location_of [$block findInst clk_core_buf]]
 set branches {}
-foreach head [get_pins -of_objects [get_nets clk_core] -filter "direction == input"] {
-    if {[get_full_name $head] eq "clk_spare/A"} continue
+foreach head [concat [get_pins -of_objects [get_nets clk_core] -filter "direction == input"] [get_pins clk_spare_buf/A]] {
     set cell [get_cells -of_objects $head]
     set out [get_pins -of_objects $cell -filter "direction == output"]
     dict set branches [get_full_name $head] [list $head [branch_sinks [get_nets -of_objects $out]]]
@@ -163,9 +162,9 @@ dict for {name branch} $branches {
 puts "clock balance: branch stages {$branch_stages}"
 
 # Registers against lanes
-set trunk [location_of [$block findInst clk_trunk]]
-set register_stages [add_stages [get_pins clk_core/A] clk_core_delay $core registers_ahead]
-set lane_stages [add_stages [get_pins clk_trunk/A] clk_trunk_delay $trunk lanes_ahead]
+set trunk [location_of [$block findInst clk_trunk_buf]]
+set register_stages [add_stages [get_pins clk_core_buf/A] clk_core_delay $core registers_ahead]
+set lane_stages [add_stages [get_pins clk_trunk_buf/A] clk_trunk_delay $trunk lanes_ahead]
 
 # aclk against clk, at the aclk pin
 set box [[$block findBTerm aclk] getBBox]

@@ -6,10 +6,12 @@
 # more than 0.06 ns ahead of the latest one at the slow corner. Stages are
 # picked by their delay in place (the largest first, each taken only where
 # it overshoots by under the tolerance), since no net is timed again until
-# the round routes the new cells. The spare branch is left alone. Then the
+# the round routes the new cells. The spare branch, from the root,
+# counts as one more branch, since sign-off's mean arrival counts its flops. Then the
 # lanes' registers and the top's are brought together in the same way, by
 # stages at the trunk's head or at the register tree's.
 set ::rebalance_tolerance 0.06
+set ::rebalance_count [llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] { $inst getName }] clk_rebalance*]]
 set ::rebalance_stages {
     sg13g2_dlygate4sd3_1 0.62
     sg13g2_dlygate4sd2_1 0.30
@@ -29,7 +31,7 @@ proc rebalance_sinks {net} {
     set sinks {}
     foreach pin [get_pins -of_objects $net -filter "direction == input"] {
         set cell [get_cells -of_objects $pin]
-        if {[regexp {^sg13g2_(buf|inv|dlygate)} [get_property $cell ref_name]]} {
+        if {[regexp {^sg13g2_(buf|inv|dlygate|slgcp|lgcp)} [get_property $cell ref_name]]} {
             lappend sinks {*}[rebalance_sinks [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
         } else {
             lappend sinks $pin
@@ -71,12 +73,12 @@ proc rebalance_add {head gap name location} {
         }
         if {$picked eq ""} break
         lassign $picked cell delay
-        set stage_name ${name}_[expr {[llength $added] + 1}]
+        set stage_name ${name}_[incr ::rebalance_count]
         set inst [insert_buffer -buffer_cell $cell -load_pins $head -location $location \
             -buffer_name $stage_name -net_name $stage_name]
-        $inst rename $stage_name
+        $inst rename ${stage_name}_buf
         [[$inst findITerm X] getNet] rename $stage_name
-        set head [get_pins $stage_name/A]
+        set head [get_pins ${stage_name}_buf/A]
         lappend added $cell
         set gap [expr {$gap - $delay}]
         set total [expr {$total + $delay}]
@@ -85,15 +87,14 @@ proc rebalance_add {head gap name location} {
 }
 
 set branches {}
-foreach head [get_pins -of_objects [get_nets clk_core] -filter "direction == input"] {
-    if {[get_full_name $head] eq "clk_spare/A"} continue
+foreach head [concat [get_pins -of_objects [get_nets clk_core] -filter "direction == input"] [get_pins clk_spare_buf/A]] {
     set out [get_pins -of_objects [get_cells -of_objects $head] -filter "direction == output"]
     set sinks [rebalance_sinks [get_nets -of_objects $out]]
     dict set branches [get_full_name $head] [list $head [rebalance_mean $sinks slow] [rebalance_mean $sinks fast] [llength $sinks]]
 }
 set latest [tcl::mathfunc::max {*}[lmap {name branch} $branches { lindex $branch 1 }]]
 
-set core_box [[[ord::get_db_block] findInst clk_core] getBBox]
+set core_box [[[ord::get_db_block] findInst clk_core_buf] getBBox]
 set location [list [ord::dbu_to_microns [$core_box xMin]] [ord::dbu_to_microns [$core_box yMin]]]
 set index 0
 set weighted 0
@@ -112,11 +113,11 @@ dict for {name branch} $branches {
 set registers [expr {$weighted / $count}]
 set lanes [expr {[tcl::mathop::+ {*}[lmap index {0 1 2 3} { rebalance_arrival [get_pins u_lane$index/clk] slow }]] / 4.0
     + [rebalance_lane_latency]}]
-set trunk_box [[[ord::get_db_block] findInst clk_trunk] getBBox]
+set trunk_box [[[ord::get_db_block] findInst clk_trunk_buf] getBBox]
 set trunk_location [list [ord::dbu_to_microns [$trunk_box xMin]] [ord::dbu_to_microns [$trunk_box yMin]]]
 if {$lanes < $registers} {
-    lassign [rebalance_add [get_pins clk_trunk/A] [expr {$registers - $lanes}] clk_rebalance_trunk $trunk_location] delay added
+    lassign [rebalance_add [get_pins clk_trunk_buf/A] [expr {$registers - $lanes}] clk_rebalance_trunk $trunk_location] delay added
 } else {
-    lassign [rebalance_add [get_pins clk_core/A] [expr {$lanes - $registers}] clk_rebalance_core $location] delay added
+    lassign [rebalance_add [get_pins clk_core_buf/A] [expr {$lanes - $registers}] clk_rebalance_core $location] delay added
 }
 puts [format "clock rebalance: lanes %.3f ns, registers %.3f ns at slow, stages {%s}" $lanes $registers $added]

@@ -22,11 +22,13 @@ proc mean {values} {
     expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
-# insert_buffer numbers the names that it is given, so each new cell and net
-# takes its plain name afterwards.
+# insert_buffer numbers the names that it is given, so each new net takes
+# its plain name afterwards and its cell that name with _buf. A cell and a
+# net of one name share one entry of a SPEF's name map, and a reader then
+# loses the net's parasitics.
 proc add_buffer {cell name location args} {
     set inst [insert_buffer -buffer_cell $cell -location $location -buffer_name $name -net_name $name {*}$args]
-    $inst rename $name
+    $inst rename ${name}_buf
     [[$inst findITerm X] getNet] rename $name
     place_fixed $inst {*}$location
     return $inst
@@ -148,7 +150,7 @@ set trunk [add_buffer $trunk_cell clk_trunk [list $clock_x $trunk_y] -load_pins 
 # the register tree from its net.
 set register_loads {}
 foreach pin [get_pins -of_objects [get_nets clk_root] -filter "direction == input"] {
-    if {![string match clk_trunk/* [get_full_name $pin]]} {
+    if {![string match clk_trunk_buf/* [get_full_name $pin]]} {
         lappend register_loads $pin
     }
 }
@@ -235,7 +237,7 @@ dict for {side registers} $port_registers {
     set driver_net [$block findNet clk_core]
     for {set index 1} {$index <= $count} {incr index} {
         set name clk_ports_${side}_$index
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_cell] $name]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_cell] ${name}_buf]
         set net [odb::dbNet_create $block $name]
         $net setSigType CLOCK
         [$buffer findITerm A] connect $driver_net
@@ -259,11 +261,10 @@ dict for {side registers} $port_registers {
 
 # Spare branch
 # The spare flops (230 clusters of two) get a branch of their own from the
-# root, which the tree builder grows like the others but the balance steps
-# leave alone: they are held in reset and time nothing until a fix uses
-# them. On the free branch they took every leaf's room under the fanout
+# root, which the tree builder grows and the balance steps balance like the
+# others. On the free branch they took every leaf's room under the fanout
 # limit, and on the head they would pass its fanout limit.
-set spare_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $head_cell] clk_spare]
+set spare_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $head_cell] clk_spare_buf]
 set spare_net [odb::dbNet_create $block clk_spare]
 $spare_net setSigType CLOCK
 [$spare_buffer findITerm A] connect [$block findNet clk_root]
