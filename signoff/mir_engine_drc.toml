@@ -6,9 +6,11 @@ name = "mir_engine"
 design = "design.json"
 related_clocks = [["clk", "aclk"]]
 
-# Two of the six extra decks had not ended after 105 minutes on this die.
-# A patience of 6 lets each deck run up to six times its usual time-out.
-patience = 6
+# Two of the six extra decks had not ended after 183 minutes on release
+# 1.0's top with a patience of 6, nor after 2 h 16 min on release 1.1's. A
+# patience of 12 lets each deck run up to twelve times its usual time-out,
+# about six hours.
+patience = 12
 
 [files]
 synth = "build/flow/top/synth/mir_engine.v"
