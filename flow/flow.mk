@@ -329,3 +329,12 @@ early-top: check-top
 
 # The including Makefile keeps its own default goal.
 .DEFAULT_GOAL := $(flow_default_goal)
+
+# Clock network census of a routed level: cells by master and the cells
+# between each clock pin and every register, clock gate, memory and lane pin
+.PHONY: clock-census-lane clock-census-top
+clock-census-lane clock-census-top: clock-census-%:
+	CENSUS_LIBS='$($(call upper,$*)_LIBS_slow)' CENSUS_DB=$(call results,$*)/6_final.odb \
+	CENSUS_REPORT=$(FLOW_BUILD)/$*/final/clock_census.txt \
+	$(call run_pnr_tcl,$(PROJECT_ROOT)/scripts/clock_census.tcl,$(FLOW_BUILD)/$*/final/clock_census.log)
+	cat $(FLOW_BUILD)/$*/final/clock_census.txt
