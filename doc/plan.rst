@@ -489,6 +489,24 @@ Clock tree). Lane ports have 3.5 ns
 outside the lane each way, minimum 0, against the lane's own mean arrival, and
 one set of budgets holds at all four placements.
 
+Flow margins
+~~~~~~~~~~~~
+
+Both levels repair setup to a margin of 0.05 ns and hold to 0.1 ns at both
+corners. The hold margin is the larger because SRAM address hold binds at the
+slow corner, and because release 1.1 lost 0.04 ns of hold at the reference
+port between the flow's extraction and the sign-off's. The top's ECO rounds
+now extract as the sign-off does (the kit's OpenRCX rules with its cut
+resistances), so the routed top's figures in the flow and at sign-off agree
+to a few ps, and the margins are kept, not spent, against that difference.
+On paths short of 0.15 ns of setup, the ECO round's trim shortens hold delay
+cells while their hold keeps the 0.1 ns margin at both corners, which gives
+the reference stream the setup that the repair's estimates took. A rebuild
+of a clock branch near the ports moves both its setup and its hold, so the
+reference stream's window (its hold at the fast corner, stretched about 2.3
+times, plus its setup at the slow one) is what the record of each release
+gives, not one of the two alone.
+
 Clock tree
 ----------
 
