@@ -583,7 +583,8 @@ The balance works from the leaves up, at the slow corner, in two places:
    (``sg13g2_dlygate4sd3_1`` of about 0.6 ns, ``sd2`` 0.37 ns, ``sd1``
    0.29 ns, ``sg13g2_buf_2`` 0.12 ns), each taken only where it overshoots
    by under 0.05 ns. The top's registers and the lanes' (lane pin arrival
-   plus the mean of the lane view's shortest and longest clock tree path)
+   plus the mean arrival over the lane's working registers in its own final
+   timing)
    are then brought together by stages at ``clk_core`` or at ``clk_trunk``,
    and ``aclk``'s registers to ``clk``'s by stages right after the ``aclk``
    pin's driver.

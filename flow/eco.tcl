@@ -23,18 +23,11 @@ set_propagated_clock [all_clocks]
 # Extraction
 # The kit's rules are nominal; the corners scale capacitance as the final
 # report and sign-off do.
-# The extraction is the sign-off's: the kit's OpenRCX rules and a resistance
-# for each cut layer. With the flow's own rules and the LEF's cut
-# resistances the top's large clock branches came out about 0.8 ns earlier
-# than sign-off timed them, and the clock balance was set on that.
-set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
+source $::env(PROJECT_ROOT)/flow/extraction.tcl
 
 proc read_corner_parasitics {tag} {
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::extraction_rules
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
     set nominal [file join $::env(ECO_SPEF_DIR) ${tag}_nominal.spef]
     write_spef $nominal
     foreach {corner scale} {slow 1.12 fast 0.88} {

@@ -44,11 +44,15 @@ set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$c
 
 # Clock arrival at the register clock pins
 set arrivals {}
+set working {}
 foreach pin [all_registers -clock_pins] {
     if {[get_property [get_cells -of_objects $pin] is_macro]} {
         continue
     }
     lappend arrivals [get_property $pin arrival_max_rise]
+    if {![string match spare_* [get_full_name $pin]]} {
+        lappend working [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+    }
 }
 set arrivals [lsort -real $arrivals]
 
@@ -58,6 +62,9 @@ puts $report "setup_wns_ns [format %.3f [worst_slack -max]]"
 puts $report "setup_tns_ns [format %.3f [total_negative_slack -max]]"
 puts $report "hold_wns_ns [format %.3f [worst_slack -min]]"
 puts $report "clock_arrival_ns [format %.3f [lindex $arrivals 0]] [format %.3f [lindex $arrivals end]]"
+# The mean over the registers that work, which the top balances its own
+# registers against
+puts $report "clock_mean_ns [format %.3f [expr {[tcl::mathop::+ {*}$working] / double([llength $working])}]]"
 puts $report "cells $cells"
 puts $report "cell_area_um2 [format %.1f $cell_area]"
 puts $report "macro_area_um2 [format %.1f $macro_area]"

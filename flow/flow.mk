@@ -165,12 +165,12 @@ $$($(1)_BUILD)/stamps/5_2_route: $$($(1)_BUILD)/stamps/5_1_grt FORCE
 # stock shell's log hides its exit status, so the database it writes last is
 # what shows that it ran through.
 $$($(1)_BUILD)/stamps/5_4_eco: $$($(1)_BUILD)/stamps/5_2_route FORCE
-	$$(STAGE) $$@ '$$< $$(addprefix $$(PROJECT_ROOT)/flow/,eco.tcl trim.tcl) $$(wildcard $$(PROJECT_ROOT)/flow/$(2)/clock_rebalance.tcl)' \
+	$$(STAGE) $$@ '$$< $$(addprefix $$(PROJECT_ROOT)/flow/,eco.tcl trim.tcl extraction.tcl) $$(wildcard $$(PROJECT_ROOT)/flow/$(2)/clock_rebalance.tcl)' \
 	    '$$(TOOL_VERSIONS)' \
 	    $$(MAKE) -f $$(PROJECT_ROOT)/flow/flow.mk $(2)-eco
 
 $$($(1)_BUILD)/stamps/6_final: $$($(1)_BUILD)/stamps/5_4_eco FORCE
-	$$(STAGE) $$@ '$$< $$(PROJECT_ROOT)/flow/figures.tcl' '$$(TOOL_VERSIONS)' \
+	$$(STAGE) $$@ '$$< $$(addprefix $$(PROJECT_ROOT)/flow/,figures.tcl extraction.tcl $(2)/route.mk)' '$$(TOOL_VERSIONS)' \
 	    $$(MAKE) -f $$(PROJECT_ROOT)/flow/flow.mk $(2)-final
 endef
 

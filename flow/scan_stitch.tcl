@@ -54,7 +54,7 @@ proc plain {port} {
 
 proc port_buffer {block port input output} {
     set name [plain $port]buffer
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
     [$buffer findITerm A] connect $input
     [$buffer findITerm X] connect $output
     set box [[$block findBTerm $port] getBBox]

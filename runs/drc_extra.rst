@@ -104,3 +104,16 @@ As on release 1.0's top, extra0 and extra4 are the decks that do not end
 within a session's remainder. This run started late in the session, because
 the ECO layout was final only then, and it ends with the session. It should
 be started again at the beginning of a session and given the six hours.
+
+Release 1.1's top again (``drc_extra_3``)
+-----------------------------------------
+
+The run was started again at the beginning of the next session, on the GDS
+of the clean build of ``884f918`` (``signoff_clean_4``, GDS sha256
+``a1b2985ff1ac``), with the same configuration and four threads. The decks
+that had ended before ended again with the same results (front, wells and
+extra1, 2, 3 and 5 with no marker, back with the six black-box markers above).
+extra0 ended after 2 hours 46 minutes with no marker. extra4 was still
+running when last read, after 3 hours 40 minutes of one core, and the
+session's end stopped it without a result. Release 1.1's extra4 deck is
+therefore still not run to its end.

@@ -153,10 +153,21 @@ def timing(args):
 # Clock insertion
 
 def insertion(verdict, corner, path):
+    # Spare flops are held in reset and time nothing until a metal fix uses
+    # one, which must then time it (specification, section Spare cells), so
+    # they are reported apart and left out of insertion and skew.
     by_clock = {}
+    spares = []
     for line in Path(path).read_text().splitlines():
         clock, pin, cell, arrival = line.split()
+        if re.search(r"(^|/)spare_", pin):
+            spares.append(float(arrival))
+            continue
         by_clock.setdefault(clock, []).append((float(arrival), pin, cell))
+    if spares:
+        verdict.figure(f"spare_flops_{corner}", len(spares))
+        verdict.figure(f"spare_clock_min_ns_{corner}", f"{min(spares):.3f}")
+        verdict.figure(f"spare_clock_max_ns_{corner}", f"{max(spares):.3f}")
     everything = []
     for clock in ("clk", "aclk"):
         arrivals = by_clock.get(clock, [])

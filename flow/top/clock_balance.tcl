@@ -20,20 +20,18 @@ set ::stages {
     sg13g2_buf_2 0.12
 }
 
-# Lane latency from the lane's timing view: the mean of its shortest and
-# longest clock tree path, for a sharp edge at the pin
+# Lane latency: the mean clock arrival over the lane's working registers
+# from its own final timing at the corner. The view's shortest and longest
+# clock tree paths put it about 0.35 ns early at the slow corner in flat
+# timing, because their mean is no register's.
 proc lane_latency {corner} {
-    set view [open $::env(LANE_VIEWS)/mir_lane_$corner.lib]
-    set text [read $view]
-    close $view
-    set values {}
-    foreach type {min_clock_tree_path max_clock_tree_path} {
-        if {![regexp "timing_type : $type;.*?values\\(\"(\[^\",\]+)," $text -> value]} {
-            error "clock balance: no $type in the lane's $corner view"
-        }
-        lappend values $value
+    set report [open $::env(FLOW_BUILD)/lane/final/figures_$corner.rpt]
+    set text [read $report]
+    close $report
+    if {![regexp {clock_mean_ns ([0-9.]+)} $text -> value]} {
+        error "clock balance: no clock_mean_ns in the lane's $corner figures"
     }
-    expr {([lindex $values 0] + [lindex $values 1]) / 2}
+    return $value
 }
 
 # Arrival of the rising clock edge at a pin, midway between early and late

@@ -9,7 +9,8 @@
 # the round routes the new cells. The spare branch, from the root,
 # counts as one more branch, since sign-off's mean arrival counts its flops. Then the
 # lanes' registers and the top's are brought together in the same way, by
-# stages at the trunk's head or at the register tree's.
+# stages at the trunk's head or at the register tree's, and aclk's registers
+# to clk's by stages behind the aclk pin.
 set ::rebalance_tolerance 0.06
 set ::rebalance_count [llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] { $inst getName }] clk_rebalance*]]
 set ::rebalance_stages {
@@ -46,17 +47,13 @@ proc rebalance_mean {sinks corner} {
 }
 
 proc rebalance_lane_latency {} {
-    set view [open $::env(LANE_VIEWS)/mir_lane_slow.lib]
-    set text [read $view]
-    close $view
-    set values {}
-    foreach type {min_clock_tree_path max_clock_tree_path} {
-        if {![regexp "timing_type : $type;.*?values\\(\"(\[^\",\]+)," $text -> value]} {
-            error "clock rebalance: no $type in the lane's slow view"
-        }
-        lappend values $value
+    set report [open $::env(FLOW_BUILD)/lane/final/figures_slow.rpt]
+    set text [read $report]
+    close $report
+    if {![regexp {clock_mean_ns ([0-9.]+)} $text -> value]} {
+        error "clock rebalance: no clock_mean_ns in the lane's slow figures"
     }
-    expr {([lindex $values 0] + [lindex $values 1]) / 2}
+    return $value
 }
 
 # Stages ahead of a pin for a gap at the slow corner; returns the delay added
@@ -119,5 +116,25 @@ if {$lanes < $registers} {
     lassign [rebalance_add [get_pins clk_trunk_buf/A] [expr {$registers - $lanes}] clk_rebalance_trunk $trunk_location] delay added
 } else {
     lassign [rebalance_add [get_pins clk_core_buf/A] [expr {$lanes - $registers}] clk_rebalance_core $location] delay added
+    set registers [expr {$registers + $delay}]
 }
 puts [format "clock rebalance: lanes %.3f ns, registers %.3f ns at slow, stages {%s}" $lanes $registers $added]
+
+# aclk against clk
+proc rebalance_axi_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
+    if {![regexp {\(aclk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "clock rebalance: no arrival of aclk at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2}
+}
+set axi_head [lindex [get_pins -of_objects [get_nets -of_objects [get_ports aclk]] -filter "direction == input"] 0]
+set axi_sinks [rebalance_sinks [get_nets -of_objects [get_ports aclk]]]
+set axi [expr {[tcl::mathop::+ {*}[lmap pin $axi_sinks { rebalance_axi_arrival $pin }]] / double([llength $axi_sinks])}]
+set axi_box [[[ord::get_db_block] findBTerm aclk] getBBox]
+set axi_location [list [ord::dbu_to_microns [$axi_box xMin]] [expr {[ord::dbu_to_microns [$axi_box yMin]] - 10.0}]]
+set added {}
+if {$axi < $registers} {
+    lassign [rebalance_add $axi_head [expr {$registers - $axi}] clk_rebalance_aclk $axi_location] delay added
+}
+puts [format "clock rebalance: aclk registers %.3f ns against %.3f ns at slow, stages {%s}" $axi $registers $added]

@@ -6,13 +6,12 @@
 # tree and aclk's tree only. The kit's fanout limit of 8 holds on clock nets too, so
 # no leaf cluster may be larger. After the tree, delay stages at the head of
 # the early half balance the top's registers against the lanes' (whose own
-# latency comes from their views) and aclk against clk.
+# latency comes from the lane's final timing) and aclk against clk.
 export PRE_CTS_TCL = $(LEVEL_FLOW)/top/clock_tree.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 400
 export CLOCK_SKEW_LIMIT = 0.3
 export CLOCK_BALANCE_TCL = $(LEVEL_FLOW)/top/clock_balance.tcl
-export LANE_VIEWS
 
 # After routing, the branches are balanced again on extracted parasitics,
 # because the estimates at the tree misjudge long clock wires by up to 1 ns.

@@ -12,3 +12,8 @@ export DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
 
 # Fill
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Final report
+# Its extraction writes the parasitics that the views and the project's
+# checks read, so it extracts as sign-off does.
+export PRE_FINAL_REPORT_TCL = $(LEVEL_FLOW)/extraction.tcl
