@@ -8,3 +8,10 @@ ifneq ($(CLOCK_SKEW_LIMIT),)
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
     -max_skew $(CLOCK_SKEW_LIMIT)
 endif
+
+# ECO round
+# By default laypnr's hold repair also pads ends that already meet the
+# margin: on the routed lane it put 245 buffers in for 28 ends, 184 of them
+# after every end met the margin, which took the lane's utilization from 54%
+# to 55%. The ECO round repairs the ends that miss and nothing else.
+export ECO_HOLD_OPTIONS = -hold_missed_only
