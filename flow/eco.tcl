@@ -66,13 +66,23 @@ foreach inst [$block getInsts] {
 
 # Repair
 # Setup first, because the hold repair keeps the setup slack that it finds.
+# A trim round (ECO_TRIM_ONLY=1) repairs nothing and only trims, on the
+# routed parasitics: a repair round places its cells on estimates, and its
+# own routing can take a port path below the setup margin again.
 remove_fillers
 global_route -start_incremental
-if {[info exists ::env(CLOCK_REBALANCE_TCL)] && $::env(CLOCK_REBALANCE_TCL) ne ""} {
-    source $::env(CLOCK_REBALANCE_TCL)
+if {[info exists ::env(ECO_TRIM_ONLY)] && $::env(ECO_TRIM_ONLY) eq "1"} {
+    puts "ECO round: trim only"
+} else {
+    if {[info exists ::env(CLOCK_REBALANCE_TCL)] && $::env(CLOCK_REBALANCE_TCL) ne ""} {
+        source $::env(CLOCK_REBALANCE_TCL)
+    }
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+    # The router's own hold options come from the tools' settings.
+    set hold_options [expr {[info exists ::env(ECO_HOLD_OPTIONS)] ? $::env(ECO_HOLD_OPTIONS) : ""}]
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose \
+        {*}$hold_options
 }
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 source $::env(PROJECT_ROOT)/flow/trim.tcl
 
 # Placement of new and resized cells

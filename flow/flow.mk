@@ -165,8 +165,8 @@ $$($(1)_BUILD)/stamps/5_2_route: $$($(1)_BUILD)/stamps/5_1_grt FORCE
 # stock shell's log hides its exit status, so the database it writes last is
 # what shows that it ran through.
 $$($(1)_BUILD)/stamps/5_4_eco: $$($(1)_BUILD)/stamps/5_2_route FORCE
-	$$(STAGE) $$@ '$$< $$(addprefix $$(PROJECT_ROOT)/flow/,eco.tcl trim.tcl extraction.tcl) $$(wildcard $$(PROJECT_ROOT)/flow/$(2)/clock_rebalance.tcl)' \
-	    '$$(TOOL_VERSIONS)' \
+	$$(STAGE) $$@ '$$< $$(addprefix $$(PROJECT_ROOT)/flow/,eco.tcl trim.tcl extraction.tcl) $$(wildcard $$(PROJECT_ROOT)/flow/$(2)/clock_rebalance.tcl) $$(TOOLS_DIR)/layout.mk' \
+	    '$$(TOOL_VERSIONS) rounds $$(ECO_ROUNDS_$(2)) repair $$(ECO_REPAIR_ROUNDS_$(2)) rebalance $$(ECO_REBALANCE_ROUNDS)' \
 	    $$(MAKE) -f $$(PROJECT_ROOT)/flow/flow.mk $(2)-eco
 
 $$($(1)_BUILD)/stamps/6_final: $$($(1)_BUILD)/stamps/5_4_eco FORCE
@@ -181,12 +181,16 @@ route-lane: $(LANE_BUILD)/stamps/5_4_eco
 route-top: $(TOP_BUILD)/stamps/5_4_eco
 
 .PHONY: lane-eco top-eco
-# The top takes four rounds: the first two balance the clock branches again
+# The top takes five rounds: the first two balance the clock branches again
 # on the routed parasitics (CLOCK_REBALANCE_TCL), the second correcting the
-# first's stages as routed, and the others repair on the routes of those
-# stages and of the earlier repairs.
+# first's stages as routed, the next two repair on the routes of those
+# stages and of the earlier repairs, and the last only trims hold delay
+# cells on the paths that the fourth round's routing left short of setup
+# (ECO_TRIM_ONLY).
 ECO_ROUNDS_lane = 1
-ECO_ROUNDS_top = 4
+ECO_ROUNDS_top = 5
+ECO_REPAIR_ROUNDS_lane = 1
+ECO_REPAIR_ROUNDS_top = 4
 ECO_REBALANCE_ROUNDS = 2
 lane-eco top-eco: %-eco:
 	rm -f $(call results,$*)/5_route.odb $(call results,$*)/5_4_eco_*.odb
@@ -196,8 +200,9 @@ lane-eco top-eco: %-eco:
 	    out=$(call results,$*)/$$stem.odb; \
 	    [ $$round -eq $(ECO_ROUNDS_$*) ] && out=$(call results,$*)/5_route.odb; \
 	    rebalance=$$([ $$round -gt $(ECO_REBALANCE_ROUNDS) ] && echo "CLOCK_REBALANCE_TCL="); \
+	    trim=$$([ $$round -gt $(ECO_REPAIR_ROUNDS_$*) ] && echo 1 || echo 0); \
 	    ECO_LIBS_slow='$($(call upper,$*)_LIBS_slow)' ECO_LIBS_fast='$($(call upper,$*)_LIBS_fast)' \
-	    ECO_DB=$$database ECO_SPEF_DIR=$(call results,$*)/eco ECO_OUT=$$out \
+	    ECO_DB=$$database ECO_SPEF_DIR=$(call results,$*)/eco ECO_OUT=$$out ECO_TRIM_ONLY=$$trim \
 	    $(ORFS_$(call upper,$*)) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=$$stem $$rebalance || exit 1; \
 	    test -s $$out || exit 1; \
 	    grep "^before:\|^after:\|^ECO" $(FLOW_BUILD)/$*/logs/ihp-sg13g2/$*/base/$$stem.log; \

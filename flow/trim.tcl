@@ -5,8 +5,11 @@
 # asks, which costs about 0.3 ns of setup at the slow one, more than that
 # path has. On each path under the setup target at the slow corner, delay
 # cells are swapped one at a time for the next shorter one, no wider, while
-# the endpoint keeps the flow's hold margin at both corners.
-set trim_target 0.15
+# the endpoint keeps the flow's hold margin at both corners. The target
+# leaves 0.25 ns because the port budgets count from the register nearest
+# the mean arrival, and sign-off's timing picked one whose late arrival lay
+# 0.09 ns after the flow's pick, on the same layout.
+set trim_target 0.25
 set trim_guard $::env(HOLD_SLACK_MARGIN)
 set shorter {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
 set trimmed 0
