@@ -3,7 +3,8 @@
 
 # Clock tree
 # laypnr's tree builder spends skew on setup slack unless -max_skew bounds
-# it. CTS_ARGS replaces the stock options, so they are repeated here.
+# it, and -max_skew 0 asks for no skew on purpose (its message CTS-0920).
+# CTS_ARGS replaces the stock options, so they are repeated here.
 ifneq ($(CLOCK_SKEW_LIMIT),)
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
     -max_skew $(CLOCK_SKEW_LIMIT)
