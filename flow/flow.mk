@@ -107,7 +107,7 @@ $$($(1)_BUILD)/stamps/3_3_place_gp: $$($(1)_BUILD)/stamps/2_4_floorplan_pdn FORC
 	    '$$(TOOL_VERSIONS)' $$(ORFS_$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $$($(1)_BUILD)/stamps/3_5_place_dp: $$($(1)_BUILD)/stamps/3_3_place_gp FORCE
-	$$(STAGE) $$@ '$$<' '$$(TOOL_VERSIONS)' $$(ORFS_$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$$(STAGE) $$@ '$$< $$(PROJECT_ROOT)/flow/reset_tree.tcl' '$$(TOOL_VERSIONS)' $$(ORFS_$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 endef
 
 LANE_INPUTS = $(PROJECT_ROOT)/flow/lane/config.mk $(PROJECT_ROOT)/constraints/mir_lane.sdc

@@ -5,7 +5,8 @@
 # asks, which costs about 0.3 ns of setup at the slow one, more than that
 # path has. On each path under the setup target at the slow corner, delay
 # cells are swapped one at a time for the next shorter one, no wider, while
-# the endpoint keeps the flow's hold margin at both corners. The target
+# the endpoint keeps the flow's hold margin at both corners and no other
+# endpoint that the cell feeds falls below it. The target
 # leaves 0.25 ns because the port budgets count from the register nearest
 # the mean arrival, and sign-off's timing picked one whose late arrival lay
 # 0.09 ns after the flow's pick, on the same layout.
@@ -25,8 +26,11 @@ foreach path [find_timing_paths -path_delay max -sort_by_slack -slack_max $trim_
         if {[$inst isDoNotTouch] || $from ni [lrange $shorter 0 end-1]} continue
         if {[get_property $endpoint slack_max] >= $trim_target} break
         set to [lindex $shorter [expr {[lsearch $shorter $from] + 1}]]
+        # A delay cell may feed other endpoints too: no endpoint of the design
+        # may fall below the guard, or below the worst hold before the swap.
+        set floor [expr {min($trim_guard, [worst_slack -min])}]
         $inst swapMaster [[ord::get_db] findMaster $to]
-        if {[get_property $endpoint slack_min] < $trim_guard} {
+        if {[get_property $endpoint slack_min] < $trim_guard || [worst_slack -min] < $floor} {
             $inst swapMaster [[ord::get_db] findMaster $from]
             continue
         }

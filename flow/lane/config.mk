@@ -54,6 +54,9 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_FLOW)/scan_stitch.tcl
+# Reset fan-out by plan, before the design repair (specification, section
+# Reset tree)
+export PRE_RESIZE_TCL = $(LEVEL_FLOW)/reset_tree.tcl
 export SCAN_CHAINS = clk:0 clk:1
 
 # Clock tree, routing and finishing

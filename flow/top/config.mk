@@ -58,6 +58,9 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_FLOW)/top/clock_trunk.tcl
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_FLOW)/scan_stitch.tcl
+# Reset fan-out by plan, before the design repair (specification, section
+# Reset tree)
+export PRE_RESIZE_TCL = $(LEVEL_FLOW)/reset_tree.tcl
 export SCAN_CHAINS = clk:8 clk:9 clk:10 aclk:11
 
 # Clock tree, routing and finishing

@@ -6,11 +6,16 @@
 # tree and aclk's tree only. The kit's fanout limit of 8 holds on clock nets too, so
 # no leaf cluster may be larger. After the tree, delay stages at the head of
 # the early half balance the top's registers against the lanes' (whose own
-# latency comes from the lane's final timing) and aclk against clk.
+# latency comes from the lane's final timing) and aclk against clk. The
+# plan's arrivals (port registers at the mean, branches balanced at their
+# heads) hold only for balanced branches, so the tree takes no skew on
+# purpose (CLOCK_SKEW_LIMIT 0): with 0.3 ns allowed, a placement that moved
+# a few hundred registers' slack got branches skewed by about 0.2 ns on
+# purpose and 350 more clock cells.
 export PRE_CTS_TCL = $(LEVEL_FLOW)/top/clock_tree.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 400
-export CLOCK_SKEW_LIMIT = 0.3
+export CLOCK_SKEW_LIMIT = 0
 export CLOCK_BALANCE_TCL = $(LEVEL_FLOW)/top/clock_balance.tcl
 
 # After routing, the branches are balanced again on extracted parasitics,
