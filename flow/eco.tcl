@@ -82,6 +82,9 @@ if {[info exists ::env(ECO_TRIM_ONLY)] && $::env(ECO_TRIM_ONLY) eq "1"} {
     set hold_options [expr {[info exists ::env(ECO_HOLD_OPTIONS)] ? $::env(ECO_HOLD_OPTIONS) : ""}]
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose \
         {*}$hold_options
+    if {[info exists ::env(LANE_BUDGETS_TCL)] && $::env(LANE_BUDGETS_TCL) ne ""} {
+        source $::env(LANE_BUDGETS_TCL)
+    }
 }
 source $::env(PROJECT_ROOT)/flow/trim.tcl
 

@@ -165,7 +165,7 @@ $$($(1)_BUILD)/stamps/5_2_route: $$($(1)_BUILD)/stamps/5_1_grt FORCE
 # stock shell's log hides its exit status, so the database it writes last is
 # what shows that it ran through.
 $$($(1)_BUILD)/stamps/5_4_eco: $$($(1)_BUILD)/stamps/5_2_route FORCE
-	$$(STAGE) $$@ '$$< $$(addprefix $$(PROJECT_ROOT)/flow/,eco.tcl trim.tcl extraction.tcl) $$(wildcard $$(PROJECT_ROOT)/flow/$(2)/clock_rebalance.tcl) $$(TOOLS_DIR)/layout.mk' \
+	$$(STAGE) $$@ '$$< $$(addprefix $$(PROJECT_ROOT)/flow/,eco.tcl trim.tcl extraction.tcl) $$(wildcard $$(addprefix $$(PROJECT_ROOT)/flow/$(2)/,clock_rebalance.tcl lane_budgets.tcl cts.mk)) $$(TOOLS_DIR)/layout.mk' \
 	    '$$(TOOL_VERSIONS) rounds $$(ECO_ROUNDS_$(2)) repair $$(ECO_REPAIR_ROUNDS_$(2)) rebalance $$(ECO_REBALANCE_ROUNDS)' \
 	    $$(MAKE) -f $$(PROJECT_ROOT)/flow/flow.mk $(2)-eco
 

@@ -5,8 +5,8 @@
 # on it, and gets a tree of its own: the sinks are cut into clusters of at
 # most eight (the kit's fanout limit) by halving along the longer side of
 # their box, each cluster gets a buffer at its centre, and the buffers are
-# clustered again in the same way, level by level, up to one root buffer
-# beside the reset's driver. The buffer of a cluster is sized by the span
+# clustered again in the same way, level by level, up to one root buffer;
+# the net from the reset's driver to the root is left to the design repair. The buffer of a cluster is sized by the span
 # of what it drives (specification, section Reset tree). Its cells and nets
 # are marked do-not-touch, so the repairs that follow keep the tree as
 # built; sign-off's electrical check holds its slews and loads, and the

@@ -22,6 +22,11 @@ export CLOCK_BALANCE_TCL = $(LEVEL_FLOW)/top/clock_balance.tcl
 # because the estimates at the tree misjudge long clock wires by up to 1 ns.
 export CLOCK_REBALANCE_TCL = $(LEVEL_FLOW)/top/clock_rebalance.tcl
 
+# The repair rounds also hold the lanes' input budgets in place (a minimum
+# delay of 0 from each lane's mean arrival), which the lane views' hold
+# checks leave within a few ps at the fast corner.
+export LANE_BUDGETS_TCL = $(LEVEL_FLOW)/top/lane_budgets.tcl
+
 # Repair
 # The port budgets follow the tree, so the constraints are read again once it
 # is built and only then is timing repaired. SRAM address and data hold binds
