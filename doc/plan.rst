@@ -499,13 +499,24 @@ port between the flow's extraction and the sign-off's. The top's ECO rounds
 now extract as the sign-off does (the kit's OpenRCX rules with its cut
 resistances), so the routed top's figures in the flow and at sign-off agree
 to a few ps, and the margins are kept, not spent, against that difference.
-On paths short of 0.15 ns of setup, the ECO round's trim shortens hold delay
-cells while their hold keeps the 0.1 ns margin at both corners, which gives
-the reference stream the setup that the repair's estimates took. A rebuild
-of a clock branch near the ports moves both its setup and its hold, so the
-reference stream's window (its hold at the fast corner, stretched about 2.3
-times, plus its setup at the slow one) is what the record of each release
-gives, not one of the two alone.
+On paths short of 0.25 ns of setup, the ECO round's trim shortens hold delay
+cells while their own endpoint keeps the 0.1 ns margin at both corners and
+no other endpoint that the cell feeds falls below it, which gives the
+reference stream the setup that the repair's estimates took. The target is
+0.25 ns, not the 0.05 ns margin, because the port budgets count from the
+register nearest the mean arrival: the flow times both corners in one
+session and picks a register near both means, while sign-off times one
+corner at a time and picks the one nearest that corner's mean. On one
+routed top the two picks' late arrivals lay 0.09 ns apart, and a reference
+path that the flow saw at +0.097 ns sign-off saw at -0.009 ns. The ECO
+round's hold repair mends only the endpoints that miss the margin; padding
+the others as well cost the lane 245 buffers for 28 endpoints and its 54%.
+The top's last ECO round repairs nothing and only trims, on the parasitics
+of the routes that the round before it made. A rebuild of a clock branch
+near the ports moves both its setup and its hold, so the reference stream's
+window (its hold at the fast corner, stretched about 2.3 times, plus its
+setup at the slow one) is what the record of each release gives, not one
+of the two alone.
 
 Clock tree
 ----------
@@ -551,7 +562,7 @@ where we put them.
      - beside the head
    * - leaves
      - grown by the tree builder on each branch net and on ``aclk``, leaf
-       clusters of at most 8 pins
+       clusters of at most 8 pins, balanced with no skew on purpose
      - over the band and the memory row
    * - balance delay
      - a few delay cells or buffers at the head of an early branch, of the
@@ -588,13 +599,15 @@ The balance works from the leaves up, at the slow corner, in two places:
    are then brought together by stages at ``clk_core`` or at ``clk_trunk``,
    and ``aclk``'s registers to ``clk``'s by stages right after the ``aclk``
    pin's driver.
-#. After routing (``flow/top/clock_rebalance.tcl``), in the first of the
-   top's three ECO rounds, on extracted parasitics. The estimates misjudge
-   the routed branches by up to 1.3 ns (the gated branches came out that
-   much earlier than planned), so the branches and then the lanes against
-   the registers are measured and balanced again in the same way, with
-   stages picked by their delay in place. The two later rounds repair setup
-   and hold on the routes of those stages.
+#. After routing (``flow/top/clock_rebalance.tcl``), in the first two of
+   the top's five ECO rounds, on extracted parasitics. The estimates
+   misjudge the routed branches by up to 1.3 ns (the gated branches came
+   out that much earlier than planned), so the branches, the lanes against
+   the registers and ``aclk`` against ``clk`` are measured and balanced
+   again in the same way, with stages picked by their delay in place; the
+   second round corrects the first one's stages as routed. The two rounds
+   after them repair setup and hold on the routes of those stages, and the
+   last only trims (Flow margins).
 
 Every stage is shared by all the registers behind it, and the tree keeps no
 chain of small buffers at a leaf for balance. Balanced at the slow corner,
@@ -607,10 +620,54 @@ and late at the fast one costs that stream its window twice, once in setup
 and once, stretched by the hold delay's 2.3 times, in hold. The figures of
 the built tree, beside release 1.1's, are in the run record of release 2.0.
 
-The resets follow the same plan. ``rst_n`` and ``aresetn`` reach their
-synchronizers at the pins, and each synchronized reset fans out through a
-buffer tree that repair builds for fanout and slew, with one synchronizer per
-lane above its port gap, so the reset to a lane is a short local net.
+Reset tree
+~~~~~~~~~~
+
+The resets are built to a plan too (``flow/reset_tree.tcl``, before the
+placed level's design repair). ``rst_n`` and ``aresetn`` reach their
+synchronizers near their pins; each synchronized reset that reaches 256 or
+more register reset pins, through buffers only, gets a tree of its own in
+place of the buffers that synthesis and placement gave it. That is the
+top's core reset (the output of the ``test_mode`` bypass after
+``u_core_rst_sync``, 3,371 reset pins) and the lane's ``rst_n`` port
+(1,593). Each lane's ``rst_n`` comes from a synchronizer of its own above
+its port gap (``u_lane_rst_sync0`` to ``3``), whose reset pins are leaves
+of the core tree, so the reset to a lane is a short local net. The AXI
+reset (121 registers) and the few small reset nets are left to the design
+repair.
+
+.. list-table:: Reset tree, as planned
+   :header-rows: 1
+
+   * - Level
+     - What it drives
+     - Cell
+   * - 1 (leaves)
+     - up to 8 register reset pins (or lane ``rst_n`` pins), cut into
+       clusters by halving the sinks' box along its longer side, so that
+       every cluster but one is full
+     - by the span (half-perimeter) of what it drives: ``sg13g2_buf_2`` up
+       to 150 um, ``sg13g2_buf_4`` up to 500 um, ``sg13g2_buf_8`` up to
+       1,500 um, ``sg13g2_buf_16`` beyond
+   * - 2, 3, ...
+     - up to 8 buffers of the level below, clustered the same way
+     - by span, as above
+   * - root
+     - the last level's buffers, from the centre of the level below
+     - by span, as above
+
+Each buffer stands at the centre of what it drives, or at the nearest sink
+where that centre falls inside a memory or lane, and is then legalized with
+the other cells. Eight is the kit's fanout limit, so the tree has
+ceil(log8 n) levels: four for both resets. The tree's cells and nets are
+marked do-not-touch, because the repairs that follow otherwise resized the
+leaves to drive 1 and hung chains of fanout buffers on them (22 levels on
+the first top built this way); sign-off's electrical check holds their
+slews and loads. Only the net from the reset's driver to the tree's root
+stays free for repair, which buffers it for slew: one buffer after the
+top's reset bypass, and five along the 500 um or so from the lane's
+``rst_n`` pin to its centre. The counts of the built trees are in the run
+record of release 2.0.
 
 Floorplan
 ---------
