@@ -560,3 +560,16 @@ it.
        leaves none.
      - the spare count per level in the specification (see Q5) and the
        floorplan check's cluster contents
+
+Changes after the fourth review
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four changes to the flow came after this review and were not reviewed by
+it: the reset trees built to a plan (specification, section Reset tree),
+the top's clock tree asking for no skew on purpose, the ECO round's trim
+target, trim-only last round and shared-cell guard (section Flow margins),
+and the delay cells that hold the lanes' input budgets in place
+(``flow/top/lane_budgets.tcl``). Each is covered by the clean sign-off of
+release 2.0 (``signoff_clean_5``): sign-off's electrical, slack and clocks
+checks, and the project's flat timing, clock and lane-budget checks. No
+reviewer worked cases through them.

@@ -162,3 +162,54 @@ the same run with a scratch script that is not part of the check.
 The lane-input diodes are placed one row above the lane's top edge, at the
 pin's x. That suits the lane's pins, which all lie on the north edge, but
 the flow would put them far from any pin moved to another edge.
+
+Release 2.0 margin (``antenna_probe_2``)
+----------------------------------------
+
+The same probe, the stricter deck with the Ant.b limit lowered to 100 on a
+scratch copy, ran on the final 2.0 top (the layout of ``b36e5a8``, whose
+routed DEF equals that of ``signoff_clean_5``; GDS md5 ``51f2b2ebdd6f``)
+with two threads, in 1,549 s. It marked 2,953 gate shapes over 100 and none
+over 200. This time the markers were sorted by place, not traced by net:
+the lanes' data pins and the station registers that drive them sit in the
+band just north of the lanes, so the markers of the top's own cell within
+40 um above a lane's north edge stand for the boundary nets, and the
+markers in the lane's cell within 40 um of its north edge for the lane's
+side of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strict ratio
+     - Top, within 40 um above a lane
+     - Top, elsewhere
+     - Lane cell
+     - SRAM cells
+   * - 100 to 140
+     - 347
+     - 1,091
+     - 226
+     - 36
+   * - 140 to 180
+     - 109
+     - 596
+     - 144
+     - 0
+   * - 180 to 200
+     - 5
+     - 297
+     - 102
+     - 0
+   * - over 200
+     - 0
+     - 0
+     - 0
+     - 0
+
+The worst ratio near the lane boundary was 185.4 in the top's cell and
+190.3 in the lane's cell within 40 um of its north edge, against 199.6 on
+release 1.0's layout. The worst anywhere was 199.3, on the top's own logic
+away from the lanes, where the router's antenna repair works to the same
+limit. A place is not a net, so a boundary net that runs further than
+40 um from the lane's edge is counted with the rest of the top; the worst
+of those is 199.3 at most.
