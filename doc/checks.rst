@@ -275,8 +275,12 @@ exactly, since both sessions read the same netlists, parasitics, libraries
 and derates, so what is left is the reference:
 
 * The helper picks the register clock pin nearest the mean at both corners.
-  On the development build it lies up to 1.0 ps from the mean (``aclk``,
-  whose 121 registers are the sparsest set).
+  On release 1.1's build it lay up to 1.0 ps from the mean (``aclk``, whose
+  121 registers are the sparsest set). On release 2.0's lane no register
+  came within 4.1 ps at both corners, so where the helper's pick lies over
+  2 ps off, the generator takes the output of a clock buffer or inverter of
+  the same tree that lies nearer (``clkbuf_leaf_7__00130_/X`` on the 2.0
+  lane, 2.8 ps off at slow in the check's session).
 * The helper's mean counts every edge-triggered register of the level, with
   the lanes as blocks, and the port timing's counts the level's flops in the
   flat netlist. The two agree within a few tenths of a picosecond.
@@ -284,11 +288,11 @@ and derates, so what is left is the reference:
   at the slow corner), and the figures are rounded to 0.1 ps.
 
 This adds up to about 1.5 ps, and 3 ps leaves as much again for another
-layout. A reference pin that is not at the mean moves every figure of its
-clock by its own distance from the mean, which for the earliest port
-register of the top is about 490 ps. A layout whose registers lie too sparsely
-for any pin to come within 3 ps of the mean at both corners would fail the
-check, and would need one file for each corner instead.
+layout; on the 2.0 lane the margin is 0.2 ps. A reference pin that is not
+at the mean moves every figure of its clock by its own distance from the
+mean, which for the earliest port register of the top is about 490 ps. A
+layout whose clock tree has no pin within 3 ps of the mean at both corners
+would fail the check, and would need one file for each corner instead.
 
 Strict antennas
 ---------------

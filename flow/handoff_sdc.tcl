@@ -40,6 +40,15 @@ proc rising_arrival {pin clock corner} {
     expr {($early + $late) / 2}
 }
 
+# The largest distance of a pin's arrival from the mean over the corners
+proc reference_gap {pin clock means} {
+    set gap 0.0
+    dict for {corner mean} $means {
+        set gap [expr {max($gap, abs([rising_arrival $pin $clock $corner] - $mean))}]
+    }
+    return $gap
+}
+
 set references {}
 set notes {}
 foreach clock [lsort -unique [regexp -all -inline {\[at_mean_arrival \w+\]} $text]] {
@@ -50,13 +59,31 @@ foreach clock [lsort -unique [regexp -all -inline {\[at_mean_arrival \w+\]} $tex
         error "the helper gives $clock no reference pin: is the clock tree built?"
     }
     set pin [lindex $words [expr {$at + 1}]]
+    set means {}
+    foreach corner $corners {
+        dict set means $corner [mean_clock_arrival $clock $corner]
+    }
+    # Where no register lies within 2 ps of the mean at both corners (the
+    # lane of release 2.0: 4.1 ps at best), the output of a clock buffer or
+    # inverter of the same tree that lies nearer serves instead: the
+    # reference is a time on the clock tree, not a register.
+    set gap [reference_gap $pin $clock $means]
+    if {$gap > 0.002} {
+        foreach inst [get_cells -quiet -filter "is_buffer == true || is_inverter == true"] {
+            foreach candidate [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+                if {[catch {reference_gap $candidate $clock $means} candidate_gap]} continue
+                if {$candidate_gap < $gap} {
+                    set gap $candidate_gap
+                    set pin $candidate
+                }
+            }
+        }
+    }
     set name [get_full_name $pin]
     set figures {}
-    set gap 0.0
     foreach corner $corners {
-        set mean [mean_clock_arrival $clock $corner]
+        set mean [dict get $means $corner]
         set arrival [rising_arrival $pin $clock $corner]
-        set gap [expr {max($gap, abs($arrival - $mean))}]
         lappend figures [format "%s %.3f ns" $corner $mean]
         puts [format "reference %s %s %s mean %.4f pin %.4f" $clock $name $corner $mean $arrival]
     }
