@@ -570,6 +570,6 @@ the top's clock tree asking for no skew on purpose, the ECO round's trim
 target, trim-only last round and shared-cell guard (section Flow margins),
 and the delay cells that hold the lanes' input budgets in place
 (``flow/top/lane_budgets.tcl``). Each is covered by the clean sign-off of
-release 2.0 (``signoff_clean_5``): sign-off's electrical, slack and clocks
+release 2.0 (``signoff_clean_6``): sign-off's electrical, slack and clocks
 checks, and the project's flat timing, clock and lane-budget checks. No
 reviewer worked cases through them.

@@ -31,6 +31,19 @@ repository, so this list names the commits.
      - ``signoff_clean_4`` (of ``884f918``): ``SIGNOFF PASS`` for
        ``mir_lane``, the 1.0 ``mir_engine`` and ``mir_engine_eco``
        (``runs/signoff_clean.rst``)
+   * - 2.0
+     - @@COMMIT@@
+     - New base of both levels from RTL: the 1.1 port registers folded into
+       ``rtl/``, 0.8 ns of neighbour skew at every data port in the
+       constraints themselves, spare clusters and decap in both levels, the
+       top's clock tree and both levels' reset trees built to the
+       specification's plan, the ECO rounds on the sign-off's extraction,
+       and hand-off constraints that stand alone.
+     - ``signoff_clean_6`` (of ``d2a84c6``, whose design, layout and
+       scripts are the same): ``SIGNOFF PASS`` for ``mir_lane`` and
+       ``mir_engine`` and every project check; ``release_3`` for the release
+       bars and ``views_4`` for the hand-off views
+       (``runs/signoff_clean.rst``)
 
 Building a release
 ------------------
@@ -49,4 +62,5 @@ the release bars on the lane and the ECO's top, and hand off the ECO's top;
 the 1.0 top is rebuilt in every such run because the ECO starts from its
 database. From 2.0 on, the port registers are in ``rtl/``, the ECO's files
 are gone, and the commands build, sign off, judge and hand off the two
-levels of that commit alone.
+levels of that commit alone. Release 2.0's clean run took about an hour
+for ``make signoff`` on this machine, with eight threads a step.

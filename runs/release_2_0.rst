@@ -47,3 +47,146 @@ its net's name. The spare flops, first on the free branch, took all its
 leaves' room under the fanout limit; they now have a branch of their own
 from the root, balanced like the others because sign-off's mean counts
 them.
+
+Closure on the sign-off's extraction (2026-12-24)
+-------------------------------------------------
+
+The machine was replaced between sessions, and every result below was
+rebuilt from the committed files. The development build of ``dfcd7df``
+(``dev_2_0_1``) repeated the last miss of the session before, and showed a
+second:
+
+* The top's sign-off setup was -0.009 ns at ``ref_data[41]`` to
+  ``u_ref_port/data_q[41]``, where the flow's own final timing saw
+  +0.097 ns on the same layout and parasitics. The port budgets count from
+  the register nearest the mean clock arrival. The flow times both corners
+  in one session and takes the register nearest both means; sign-off times
+  one corner at a time and takes the one nearest that corner's mean. The
+  two picks' late arrivals at the slow corner lay 0.09 ns apart (3.077 ns
+  at ``u_search/half_score_q[1][19]`` against 2.987 ns at
+  ``bc_trunk_data_q[12]``).
+* The routed lane read 54.6%. Its ECO round had found 28 endpoints under
+  the hold margin and added 245 buffers, 184 of them after every endpoint
+  met it: the router's hold repair pads endpoints that meet the margin
+  unless told not to.
+
+The next build (``route_top_trim_1``, ``5cdcb66``) made the ECO round's
+hold repair mend only the endpoints that miss the margin (a setting of the
+router in ``tools/layout.mk``), raised the trim's target to 0.25 ns for the
+0.09 ns above, and added a fifth ECO round at the top that repairs nothing
+and only trims, on the parasitics of the fourth round's routes. The lane
+read 54.4% and sign-off's slack and clocks passed on the top at +0.253 ns
+of setup and +0.077 ns of hold (``mir_engine.t30``).
+
+The reset fan-out was then built to its plan (specification, section Reset
+tree), in four trial builds:
+
+* ``reset_tree_1``: the planned tree was rebuilt by the repairs that follow
+  placement: they resized its leaves to drive 1 and hung 100 fanout
+  buffers on its nets, 4 to 22 levels in all.
+* ``reset_tree_2``: with the tree's cells and nets marked do-not-touch, it
+  kept its four levels. On the new placement the tree builder chose skew
+  on purpose for the register tree (about 0.2 ns on each gated branch, its
+  message that the tree "has skew on purpose"), which took 350 more clock
+  cells, 147 of them ``buf_1`` leaves. The plan's arrivals hold only for
+  balanced branches, so the top's tree now asks for none (``-max_skew 0``
+  through ``CLOCK_SKEW_LIMIT``): 897 clock cells.
+* ``reset_tree_3``: the trim then took ``u_ref_port/valid_q`` to 0.027 ns
+  of hold. It shortened a delay cell on the path to ``ready_q``, which also
+  feeds ``valid_q``, and checked the hold of ``ready_q`` alone. The trim
+  now keeps every endpoint of the design at the margin or above its worst
+  hold before the swap.
+* ``reset_tree_4`` (``d2a1953``): sign-off's slack, clocks and electrical
+  checks passed at +0.066 / +0.099 ns (``mir_engine.t33``), the reset
+  tree's slews and loads among them.
+
+The full ``make signoff`` of ``d2a1953`` (``dev_2_0_4``) passed every
+sign-off check of both levels but the record, and every project check but
+one: the lane budgets in place, where ``u_lane3``'s ``bc_*`` inputs arrived
+0.001 ns ahead of the lane's mean at the fast corner. The lane is closed
+for inputs no earlier than its mean; the top's hold repair meets the lane
+view's hold checks, which lie about the lane's own hold margin ahead of
+that mean, and so left every lane's broadcast and configuration inputs
+within 0.04 ns of the budget. The top's repair rounds now put a delay cell
+ahead of each lane data input under 0.05 ns from its lane's mean at the
+fast corner (``flow/top/lane_budgets.tcl``; 417 cells in the first round,
+none later). On ``b36e5a8`` (``route_top_lane_budgets_1``) sign-off read
++0.138 / +0.103 ns and flat timing +0.073 ns of hold, with the least lane
+input budget at +0.065 ns.
+
+Before and after
+----------------
+
+Release 1.1 was rebuilt from ``884f918`` on this machine for the before
+column (its lane and ECO top, with the clock census and the clock power
+script of this commit run on them; ``clock_power_1_1``). The after column
+is the clean build of release 2.0 (``signoff_clean_5``). The census counts
+cells from the ``clk`` pin (``make clock-census-top``,
+``make clock-census-lane``); insertion and skew come from the flat timing
+of both levels on the sign-off's extraction; the clock network's power is
+that of the cells in the sign-off power run's clock group, in the workload
+run at the typical corner (``scripts/clock_power.py``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 (``884f918``)
+     - 2.0
+   * - top clock cells by size
+     - 1,221: ``buf_1`` 93, ``buf_2`` 13, ``buf_4`` 88, ``buf_8`` 46,
+       ``buf_16`` 7, ``inv_1`` 31, ``inv_2`` 125, ``inv_4`` 561, ``inv_8``
+       234, ``inv_16`` 14, delay cells 4, clock gates 5
+     - 899: ``buf_1`` 1, ``buf_2`` 42, ``buf_4`` 2, ``buf_8`` 29,
+       ``buf_16`` 100, ``inv_1`` 11, ``inv_2`` 22, ``inv_4`` 359, ``inv_8``
+       235, ``inv_16`` 72, delay cells 21, clock gates 5
+   * - cells from ``clk`` to the top's registers
+     - 30 to 38
+     - 17 to 20 (the 460 spare flops 17)
+   * - to the top's SRAM clock pins
+     - 29
+     - 19
+   * - to the lane clock pins
+     - 20
+     - 7
+   * - from ``aclk`` to its registers
+     - 25
+     - 9
+   * - lane clock cells
+     - 361 (``inv_4`` 166, ``inv_8`` 102, 15 each of ``buf_1``, ``buf_4``,
+       ``buf_8``, ``inv_2``), 11 to 14 cells to its registers
+     - 383 (``buf_4`` 144, ``buf_8`` 125, ``buf_2`` 80, ``buf_1``
+       23, ``buf_16`` 3, clock gates 8), 11 to 12 cells to its working
+       registers and 4 to 12 to its 17 spare flops
+   * - insertion over both levels, slow
+     - 2.537 to 3.200 ns (``signoff_clean_4``)
+     - @@INSSLOW@@
+   * - insertion over both levels, fast
+     - 1.128 to 1.351 ns
+     - @@INSFAST@@
+   * - skew over both levels, slow / fast
+     - 0.663 / 0.223 ns
+     - @@SKEW@@
+   * - clock network power, top / lane
+     - 5.542 / 2.176 mW
+     - 7.288 / 2.759 mW
+   * - top core reset
+     - 647 buffers (``buf_1`` 475, ``buf_2`` 162, ``buf_4`` 10), 4 to 19
+       buffers to a reset pin
+     - 484 buffers (``buf_2`` 414, ``buf_4`` 62, ``buf_8`` 7, ``buf_16``
+       1), 5 to every reset pin
+   * - lane reset
+     - 287 buffers (``buf_1`` 148, ``buf_2`` 132), 3 to 14
+     - 235 buffers (``buf_2`` 198, ``buf_4`` 30, ``buf_8`` 5, ``buf_1``
+       2), 9 to every reset pin
+
+The top's tree has 322 fewer cells and half the depth, and its balance is
+about 45 shared stages (21 delay cells and 24 ``buf_2``) at the heads of
+the branches, of the register tree, of the trunk and after the ``aclk``
+pin, with no per-leaf chain. Its power is higher, not lower: the branch of
+the 460 clocked spare flops takes about 2.5 mW (109 cells), and the trunk
+and branch heads are ``buf_16`` (100 of them, against 7). Without the spare
+branch the top's clock network would draw about 4.8 mW. The lane's tree
+came out of the same tree builder with the same settings as in 1.1 but in
+buffers rather than inverters, and with the spare flops' 17 clock buffers;
+its depth to the working registers is 11 to 12 cells, against 11 to 14.

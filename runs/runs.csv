@@ -99,3 +99,19 @@ decap_top_placed_2,2026-12-23,mir_engine,decap on placement,,,,,,,,,one-off as d
 equiv_lane_spares_1,2026-12-23,mir_lane,equivalence,,,,,,,,,make equiv-lane on the placed lane with spares (place_lane_spares_5): equivalent to the RTL (eqcheck exit 0 in 2 s)
 early_lane_spares_1,2026-12-23,mir_lane,early sign-off,,,,,,,,,make early-lane on the placed lane with spares: lock; exceptions; constrained; sdc passed
 early_top_spares_1,2026-12-23,mir_engine,early sign-off,,,,,,,,,make early-top on place_top_spares_4 (same placement as place_top_spares_3): lock; exceptions; constrained; sdc passed with 460 clocked spare flops
+signoff_trial_6bcf40c,2026-12-23,both,clean sign-off,0.0766,,0.114,,0,,,,make signoff from a fresh clone of 6bcf40c: every sign-off check of both levels passed but the record (lane setup 1.116 against 1.429 recorded; top cell area; power; setup; endpoints; wire length) and the top's levels (the lane's FAIL); project checks: flat setup -0.114 ns (scan_in to a lane's SCD) and skew 1.029 ns (spare flops) failed
+mir_engine.t28,2026-12-23,mir_engine,sign-off --only,-0.0089,,0.128,,,,,,slack and clocks on the development build of the extraction and lane-latency changes: clocks passed; slack failed at ref_data[41] to u_ref_port/data_q[41]
+dev_2_0_1,2026-12-24,both,development sign-off,-0.0089,,0.1015,,0,506431.7,74.1,30339,make signoff of dfcd7df on the replaced machine: lane FAIL record only (54.6%: its ECO round put 245 hold buffers in for 28 endpoints); top slack failed as mir_engine.t28 (the flow saw +0.097 ns: sign-off's reference register arrives 0.09 ns later); stopped after the top's slack
+route_top_trim_1,2026-12-24,mir_engine,final,0.140,0.000,0.105,,,480607.3,74.1,27643,5cdcb66: ECO hold repair of missing endpoints only; trim target 0.25 ns; a fifth round that only trims; lane 54.4% (190840.4 um2)
+mir_engine.t30,2026-12-24,mir_engine,sign-off --only,0.2532,,0.0773,,,,,,slack and clocks on route_top_trim_1: passed
+reset_tree_1,2026-12-24,both,final,0.008,,0.054,,,482120.6,73.8,27800,planned reset trees before the design repair: rebuilt by later repairs (top reset 658 buffers in 4 to 22 levels); mir_engine.t31 and mir_lane.t31 slack and clocks passed (+0.246 / +0.085 ns and +1.178 / +0.085 ns)
+reset_tree_2,2026-12-24,both,final,0.090,,0.068,,,,73.8,,"reset trees do-not-touch: top 484 buffers in 4 levels; tree builder took skew on purpose (1316 then 1361 clock cells); mir_engine.t32 slack, clocks and electrical passed (+0.160 / +0.058 ns)"
+reset_tree_3,2026-12-24,both,final,0.097,,0.027,,,,73.7,,top tree with no skew on purpose (897 clock cells); trim shortened a delay cell shared with u_ref_port/valid_q (hold 0.027 ns)
+reset_tree_4,2026-12-24,both,final,0.110,0.000,0.101,,,,,,"d2a1953: trim keeps every endpoint's hold; mir_engine.t33 slack, clocks and electrical passed (+0.066 / +0.099 ns); mir_lane.t33 (+1.073 / +0.092 ns)"
+dev_2_0_4,2026-12-24,both,development sign-off,0.0656,,0.0990,,0,,,,make signoff of d2a1953: every sign-off check of both levels passed but the record; every project check passed but views-collect (u_lane3 bc inputs 0.001 ns ahead of the lane's mean at fast); strict antennas 0 markers in 1279 s
+route_top_lane_budgets_1,2026-12-24,mir_engine,final,0.155,,0.106,,,,,,"b36e5a8: 417 delay cells ahead of lane inputs in the first ECO round; sign-off slack, clocks and electrical passed (+0.138 / +0.103 ns); flat hold +0.073 ns; least lane input budget +0.065 ns"
+record_2_0,2026-12-24,both,sign-off --record,0.1377,,0.1025,,,484516,,,figures of route_top_lane_budgets_1 written to runs/signoff.csv; the top's power is the power run's 21.670 mW plus the four lanes at 12.001 mW each as sign-off counts them (69.676 mW)
+clock_power_1_1,2026-12-24,both,clock power,,,,,,,,,scripts/clock_power.py on 884f918 rebuilt: top (ECO) clock network 5.542 mW of 17.425 mW of cells (1221 cells); lane 2.176 mW of 11.306 mW (361 cells)
+antenna_probe_2,2026-12-24,mir_engine,antenna probe,,,,,,,,,"stricter deck with Ant.b at 100 on the 2.0 top (b36e5a8 layout, GDS md5 51f2b2ebdd6f): 2953 gate shapes over 100, none over 200; worst 199.3 (top logic), 185.4 in the top within 40 um above a lane, 190.3 in the lane within 40 um of its north edge; 1549 s"
+ci_2_0,2026-12-24,both,CI,,,,,,,,,".ci/run on a fresh clone of ab99a8f with an empty HOME, beside the clean sign-off: make test passed, exit 0 in 560 s"
+signoff_clean_5,2026-12-24,both,clean sign-off,0.1377,,0.1025,,0,484516,54.4,,"make signoff from a fresh clone of ae5aaba: SIGNOFF PASS for mir_lane and mir_engine (record compared); every project check passed but handoff-sdc-check (the lane's reference register 4.3 ps from its mean against 3 ps); routed DEFs equal to route_top_lane_budgets_1's"

@@ -204,3 +204,35 @@ branches. ``make views`` (``views_3``) then collected the lane's views and
 the ECO top's GDS, abstract LEF, Liberty and SPEF at slow, typ and fast,
 netlist, constraints and integration notes in ``build/views``.
 
+
+signoff_clean_5 (release 2.0, first clean run)
+----------------------------------------------
+
+``make signoff`` from a fresh clone of ``ae5aaba`` with ``build/`` empty,
+started at 05:06 UTC, beside the kit's extra DRC rules on the same layout
+and CI. Its routed DEFs equal those of the development build
+(``route_top_lane_budgets_1``), and both levels signed off, the top's
+record compared against ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS mir_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS mir_engine: 31 passed; not applicable: frozen, rebuilt, faults
+   figures (mir_engine): setup_slack_ns=0.13768 hold_slack_ns=0.10253
+
+Every project check passed but one. The hand-off repeat check failed on the
+lane's reference pin, the register that the sign-off helper finds nearest
+the mean at both corners:
+
+.. code-block:: text
+
+   FAIL  lane func slow clk: reference u_hist1/write_addr_q[1]$_DFF_PN0_/CLK at 1.5392 ns
+         against the mean of 1610 registers 1.5349 ns, within 3 ps (+4.3 ps)
+
+No register of the 2.0 lane came within 4.1 ps of its mean at both
+corners. The generator now takes the nearest output of a clock buffer or
+inverter of the same tree when the helper's register lies over 2 ps off
+(``d2a84c6``): ``clkbuf_leaf_7__00130_/X``, +2.8 ps at slow and -1.2 ps at
+fast in the check's session, and the check's fault copy still fails. The
+run's other figures are those of ``signoff_clean_6`` below, on the same
+layout.
