@@ -53,15 +53,17 @@ these over both levels with the project's insertion and skew script.
      - Fast (1.32 V, -40 C)
    * - largest insertion, either clock, both levels
      - 5.1 ns
-     - 3.15 ns
-     - 1.33 ns
+     - 3.16 ns
+     - 1.30 ns
    * - skew, either clock, both levels
      - 0.8 ns
-     - 0.61 ns
-     - 0.22 ns
+     - 0.39 ns
+     - 0.21 ns
 
 The insertion and skew come from the flat timing of the clean sign-off run
-``signoff_clean_2`` (see ``runs/``), with both levels routed and extracted. The
+of release 2.0, ``signoff_clean_6`` (see ``runs/``), with both levels routed
+and extracted. The spare flops are left out: they are held in reset and
+time nothing until a metal fix uses one. The
 mean arrival at the port registers, which every port budget counts from, is
 given with the port timing below.
 
@@ -213,8 +215,8 @@ The figures are then moved to the block's mean clock arrival at its port
 registers (the registers next to the stream and AXI ports), so that they read
 against the edge that the chip balances its neighbours to. The constraints
 take their reference from the mean over all of the top's registers, which the
-clock table gives beside. In ``port_timing_4`` the two means of ``clk`` are
-0.04 ns apart at the slow corner and 0.12 ns at the fast one, because the
+clock table gives beside. In ``port_timing_5`` the two means of ``clk`` are
+0.02 ns apart at the slow corner and 0.09 ns at the fast one, because the
 port registers' branches of the tree drift a little against the rest
 between the corners (specification, section Clock tree), and those of
 ``aclk`` are equal.
@@ -226,7 +228,7 @@ not its clock uncertainty.
 * Input setup is how long before the mean edge an input must be steady. With
   a neighbour clocked right at the mean, the time left outside the block is
   the period less this figure. At the slow corner the SEM stream needs
-  3.40 ns, which leaves 5.30 ns against its 3.5 ns budget (``port_timing_4``).
+  3.34 ns, which leaves 5.36 ns against its 3.5 ns budget (``port_timing_5``).
 * Input hold is how long after the mean edge an input must stay. A negative
   figure means the input may already change that long before the edge.
 * Output earliest and latest are when an output starts and stops changing
@@ -238,7 +240,7 @@ not its clock uncertainty.
   the smaller of the two.
 
 For example, at the fast corner the SEM stream inputs may change from
-0.99 ns before the mean ``clk`` edge (``port_timing_4``). An image pipe whose
+0.93 ns before the mean ``clk`` edge (``port_timing_5``). An image pipe whose
 launching flop is clocked 0.8 ns before that mean edge therefore needs no
 delay between its flop and the block's pin beyond its own clock-to-output.
 
@@ -249,11 +251,11 @@ clock, and in functional use both are tied to 0.
 
 .. include:: integration_ports.rst
 
-In ``port_timing_4`` every group with a hold check tolerates more than the
-0.8 ns that the chip may allow at the fast corner: the AXI groups 1.05 to
-1.15 ns, the SEM stream 0.99 ns, the reference stream 0.93 ns, the result
-stream 1.00 ns and the scan chains 0.82 ns. ``make port-skew`` fails if any
-of them falls below 0.8 ns. The scan controls tolerate 0.23 ns, which
+In ``port_timing_5`` every group with a hold check tolerates more than the
+0.8 ns that the chip may allow at the fast corner: the AXI groups 1.02 to
+1.13 ns, the SEM stream 0.93 ns, the reference stream 0.93 ns, the result
+stream 0.96 ns and the scan chains 0.92 ns. ``make port-skew`` fails if any
+of them falls below 0.8 ns. The scan controls tolerate 0.16 ns, which
 matters only if the tester changes them within a clock edge of the block,
 since they are constant in every mode.
 
@@ -286,15 +288,15 @@ Scan
    * - 8 to 10
      - top
      - ``clk``
-     - 1,149, 1,081 and 1,150
+     - 1,126, 1,127 and 1,127
    * - 11
      - top
      - ``aclk``
      - 121
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, 9,873 flops in all,
-so a full load takes 1,150 shift cycles (``signoff_clean_4``, scan shift
-check on release 1.1's top). Spare flops are on no chain.
+so a full load takes 1,127 shift cycles (``signoff_clean_6``, scan shift
+check on release 2.0's top). Spare flops are on no chain.
 
 The scan ports (``scan_en``, ``test_mode``, ``scan_in[11:0]`` and
 ``scan_out[11:0]``) are on the east edge. In shift mode ``scan_en`` and
@@ -328,16 +330,16 @@ between them.
      - Measured
    * - lane (``mir_lane``)
      - 1.5%
-     - 0.102% (1.23 mV)
+     - 0.111% (1.33 mV)
    * - top (``mir_engine``)
      - 1.5%
-     - 0.113% (1.35 mV)
+     - 0.076% (0.91 mV)
 
-Both figures come from ``signoff_clean_2``. The sign-off feeds each grid at
+Both figures come from ``signoff_clean_6``. The sign-off feeds each grid at
 its own supply pins with ideal sources (the lane at its TopMetal1 pins, the
-top at its TopMetal2 pins), so the two drops add to about 0.22%. The drop is
-computed at the power of the testbench's workload run: 11.3 mW for one lane
-and 61.0 mW for the whole block, the four lanes included.
+top at its TopMetal2 pins), so the two drops add to about 0.19%. The drop is
+computed at the power of the testbench's workload run: 12.0 mW for one lane
+and 69.7 mW for the whole block, the four lanes included.
 
 What was not checked
 --------------------
@@ -397,10 +399,13 @@ and collects everything into ``build/views/mir_lane/`` and
      - ``integration.rst``, ``integration_ports.rst``
      - these notes with the port timing (top only)
 
-In place, no lane uses more than 1.41 ns of its 3.5 ns budgets at the slow
-corner (the readout outputs of ``u_lane1``), and the least delay outside is
-0.01 ns or more at the fast corner (the readout outputs of ``u_lane3``), so
-every placement keeps within the one set of budgets (``views_2``).
+In place, no lane uses more than 1.75 ns of its 3.5 ns budgets at the slow
+corner (the readout outputs of ``u_lane3``), and the least delay outside is
+0.065 ns or more at the fast corner (the request inputs of ``u_lane3``), so
+every placement keeps within the one set of budgets (``signoff_clean_6``,
+``views_4``). The top's ECO rounds hold the lanes' broadcast and
+configuration inputs at least 0.05 ns after each lane's mean arrival with a
+delay cell where needed.
 
 Every view of a level comes from one routed database and its corner
 parasitics. Each Liberty view is written with only its own corner loaded,
@@ -448,11 +453,12 @@ registers. That mean moves with the corner: on the top ``clk`` arrives at
 2.95 ns on average at the slow corner and at 1.21 ns at the fast one, so one
 number for both corners would be wrong by 1.7 ns at one of them. The files
 therefore give the budgets of each clock with ``-reference_pin``, naming the
-clock pin of the register that lies nearest the mean at both corners. The
-timer takes that pin's arrival at each corner, its late arrival for a
-``-max`` delay and its early one for a ``-min`` delay, as sign-off does with
-the same helper's pin. The pins are found on the final layout with both
-corners loaded:
+clock pin of the register that lies nearest the mean at both corners, or,
+where no register lies within 2 ps of it at both corners, the output of the
+clock buffer or inverter of the same tree that lies nearer. The timer takes
+that pin's arrival at each corner, its late arrival for a ``-max`` delay and
+its early one for a ``-min`` delay, as sign-off does with the helper's pin.
+The pins are found on the final layout with both corners loaded:
 
 .. list-table::
    :header-rows: 1
@@ -464,34 +470,30 @@ corners loaded:
      - Pin's distance from the mean
    * - ``mir_engine``
      - ``clk``
-     - ``u_entropy/g_term[0].u_mul/sum_q[24]$_DFF_PP0_/CLK``
-     - 2.952 / 1.209 ns
-     - 0.4 ps
+     - ``cfg_station_q[3][22]$_DFF_PP0_/CLK``
+     - 2.888 / 1.220 ns
+     - 2.1 ps
    * - ``mir_engine``
      - ``aclk``
-     - ``u_axi/read_ready_q$_DFF_PP0_/CLK``
-     - 2.985 / 1.250 ns
-     - 1.0 ps
+     - ``u_axi/step_q[4]$_DFFE_PP1P_/CLK``
+     - 2.888 / 1.205 ns
+     - 0.6 ps
    * - ``mir_lane``
      - ``clk``
-     - ``u_interp1/p10_q[1]$_DFF_PN0_/CLK``
-     - 1.154 / 0.475 ns
-     - 0.3 ps
+     - ``clkbuf_leaf_7__00130_/X`` (a leaf buffer of the lane's tree)
+     - 1.560 / 0.659 ns
+     - 2.6 ps
 
-These come from ``handoff_sdc_1``, on release 1.1's routed levels, and a new
-layout brings new pins. The generator runs the helper in the router. The
-helper's OpenROAD branch, which sign-off runs, picked a neighbouring register
-for the top's ``clk`` (``u_entropy/g_term[0].u_mul/carry_q[17]$_DFF_PP0_``)
-and for the lane (``u_interp1/p00_q[6]$_DFF_PN0_``) when it was run once on
-the final DEF (``handoff_sdc_4``). The pins above lie within 0.7 ps of that
-branch's mean at both corners, so either serves. The means include the delay of the constraints'
-``sg13g2_buf_8`` clock driver. A reference pin only works with propagated
-clocks, and the chip's own latency to the block's clock pins adds to its
-arrival as it does to every register's. The mean counts every register of
-the level, which is what sign-off balances the port registers to. The port
-timing tables above count from the port registers alone, whose ``clk`` mean
-lies 0.04 ns earlier at the slow corner and 0.12 ns at the fast one
-(``port_timing_4``).
+These come from the hand-off generator on release 2.0's routed levels
+(``signoff_clean_6``), and a new layout brings new pins. On the 2.0 lane no
+register came within 4.1 ps of the mean at both corners. The means include
+the delay of the constraints' ``sg13g2_buf_8`` clock driver. A reference pin
+only works with propagated clocks, and the chip's own latency to the block's
+clock pins adds to its arrival as it does to every register's. The mean
+counts every register of the level, spare flops included, which is what
+sign-off balances the port registers to. The port timing tables above count
+from the port registers alone, whose ``clk`` mean lies 0.02 ns later at the
+slow corner and 0.09 ns earlier at the fast one (``port_timing_5``).
 
 The lane's files serve where a lane is timed on its own. Inside the block
 the top's files apply, with the lanes timed through their netlists or their
