@@ -234,5 +234,6 @@ corners. The generator now takes the nearest output of a clock buffer or
 inverter of the same tree when the helper's register lies over 2 ps off
 (``d2a84c6``): ``clkbuf_leaf_7__00130_/X``, +2.8 ps at slow and -1.2 ps at
 fast in the check's session, and the check's fault copy still fails. The
-run's other figures are those of ``signoff_clean_6`` below, on the same
-layout.
+run ended with exit status 2 after 77 minutes, the strict antenna deck
+having found no marker in 1,569 s. Its other figures are those of
+``signoff_clean_6`` below, on the same layout.
