@@ -32,7 +32,9 @@ repository, so this list names the commits.
        ``mir_lane``, the 1.0 ``mir_engine`` and ``mir_engine_eco``
        (``runs/signoff_clean.rst``)
    * - 2.0
-     - @@COMMIT@@
+     - ``d2a84c6`` (the commits after it change no script, constraint, RTL
+       or setting; they add the release's records, pictures and the
+       integration notes that ``make views`` copies)
      - New base of both levels from RTL: the 1.1 port registers folded into
        ``rtl/``, 0.8 ns of neighbour skew at every data port in the
        constraints themselves, spare clusters and decap in both levels, the

@@ -117,3 +117,48 @@ extra0 ended after 2 hours 46 minutes with no marker. extra4 was still
 running when last read, after 3 hours 40 minutes of one core, and the
 session's end stopped it without a result. Release 1.1's extra4 deck is
 therefore still not run to its end.
+
+Release 2.0's top (``drc_extra_4``)
+-----------------------------------
+
+``signoff run signoff/mir_engine_drc.toml --only drc -j 3`` on the final
+2.0 layout (the routed top of ``b36e5a8``, whose DEF equals that of
+``signoff_clean_5`` and ``signoff_clean_6``; GDS md5 ``51f2b2ebdd6f``,
+from a worktree of ``d2a1953`` whose configuration is the same), started at
+04:22 UTC before the clean runs, with patience 12. Two earlier starts on
+layouts that the reset tree and the lane budgets then changed were stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Decks
+     - Ended
+     - Markers
+   * - extra4
+     - yes, in 43 minutes (2,563 s)
+     - 0
+   * - extra1
+     - yes, in 56 minutes
+     - 0
+   * - extra2, extra3
+     - yes, in 77 and 80 minutes
+     - 0
+   * - extra0
+     - yes, in 2 hours 1 minute (7,252 s)
+     - 0
+   * - extra5
+     - yes, in 38 minutes
+     - 0
+   * - wells, front end
+     - yes, in 8 and 37 minutes
+     - 0
+   * - back end
+     - yes, in 34 minutes (2,045 s)
+     - 0: the six black-box markers of 1.0 and 1.1 are not made on this
+       layout
+
+The run passed (``PASS drc, 862 KLayout rules``) and exited 0 after 197
+minutes, at 07:40 UTC. For the first time every extra deck of the top ran
+to its end, extra0 and
+extra4 among them, on three threads beside the two clean runs. A deck's
+time here is its wall time while the clean runs and CI shared the machine.

@@ -160,13 +160,13 @@ run at the typical corner (``scripts/clock_power.py``).
        registers and 4 to 12 to its 17 spare flops
    * - insertion over both levels, slow
      - 2.537 to 3.200 ns (``signoff_clean_4``)
-     - @@INSSLOW@@
+     - 2.768 to 3.159 ns for ``clk``, 2.825 to 2.841 ns for ``aclk``
    * - insertion over both levels, fast
      - 1.128 to 1.351 ns
-     - @@INSFAST@@
+     - 1.094 to 1.301 ns for ``clk``, 1.185 to 1.190 ns for ``aclk``
    * - skew over both levels, slow / fast
      - 0.663 / 0.223 ns
-     - @@SKEW@@
+     - 0.391 / 0.207 ns
    * - clock network power, top / lane
      - 5.542 / 2.176 mW
      - 7.288 / 2.759 mW

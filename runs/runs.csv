@@ -115,3 +115,8 @@ clock_power_1_1,2026-12-24,both,clock power,,,,,,,,,scripts/clock_power.py on 88
 antenna_probe_2,2026-12-24,mir_engine,antenna probe,,,,,,,,,"stricter deck with Ant.b at 100 on the 2.0 top (b36e5a8 layout, GDS md5 51f2b2ebdd6f): 2953 gate shapes over 100, none over 200; worst 199.3 (top logic), 185.4 in the top within 40 um above a lane, 190.3 in the lane within 40 um of its north edge; 1549 s"
 ci_2_0,2026-12-24,both,CI,,,,,,,,,".ci/run on a fresh clone of ab99a8f with an empty HOME, beside the clean sign-off: make test passed, exit 0 in 560 s"
 signoff_clean_5,2026-12-24,both,clean sign-off,0.1377,,0.1025,,0,484516,54.4,,"make signoff from a fresh clone of ae5aaba: SIGNOFF PASS for mir_lane and mir_engine (record compared); every project check passed but handoff-sdc-check (the lane's reference register 4.3 ps from its mean against 3 ps); routed DEFs equal to route_top_lane_budgets_1's"
+signoff_clean_6,2026-12-24,both,clean sign-off,0.1377,,0.1025,,0,484516,54.4,,"make signoff from a fresh clone of d2a84c6: SIGNOFF PASS for mir_lane and mir_engine (records compared) and every project check (flat +0.118 / +0.073 ns; skew 0.391 / 0.207 ns; strict antennas 0); exit 0 in 74 min; routed DEFs equal to signoff_clean_5's"
+views_4,2026-12-24,both,hand-off views,,,,,,,,,"make views on the build of signoff_clean_6: both levels' GDS, LEF, Liberty and SPEF per corner, netlists, standalone SDC per mode, lane budgets, integration notes"
+port_timing_5,2026-12-24,mir_engine,port timing,,,,,,,,,"make port-timing on the build of signoff_clean_6 (d2a84c6): every group with a hold check at 0.92 ns or more of neighbour skew at fast (AXI 1.02 to 1.13, SEM 0.93, reference 0.93, result 0.96, scan chains 0.92); scan controls 0.16 ns (constant in every mode)"
+release_3,2026-12-24,both,release,0.1377,,0.1025,,0,484516,,,"make release on the build of signoff_clean_6: SIGNOFF PASS for mir_lane and mir_engine; exit 0 in 41 min; lane mutants 26 of 30 and 15 of 20; top 27 of 30 and 16 of 20; top coverage 99.7% and 99.5%"
+drc_extra_4,2026-12-24,mir_engine,extra DRC,,,,,0,,,,"signoff run signoff/mir_engine_drc.toml --only drc -j 3 on the 2.0 top (b36e5a8 layout; GDS md5 51f2b2ebdd6f): every deck ended with no marker (extra0 in 7252 s); PASS; exit 0 in 197 min"

@@ -237,3 +237,56 @@ fast in the check's session, and the check's fault copy still fails. The
 run ended with exit status 2 after 77 minutes, the strict antenna deck
 having found no marker in 1,569 s. Its other figures are those of
 ``signoff_clean_6`` below, on the same layout.
+
+signoff_clean_6 (release 2.0)
+-----------------------------
+
+``make signoff`` from a fresh clone of ``d2a84c6`` with ``build/`` empty,
+started at 06:07 UTC beside the kit's extra DRC rules on the same layout.
+Its routed DEFs equal those of ``signoff_clean_5`` and of the development
+build. Both levels signed off, their records compared against
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS mir_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS mir_engine: 31 passed; not applicable: frozen, rebuilt, faults
+   figures (mir_lane): setup_slack_ns=1.073 hold_slack_ns=0.092 power_mw=12.001
+   figures (mir_engine): setup_slack_ns=0.13768 hold_slack_ns=0.10253
+   power_mw=69.676 iteration_cycles_less_readout=4141
+
+The project's checks followed in the same run:
+
+.. code-block:: text
+
+   FIGURE equiv_lane_exit 0, equiv_top_exit 0   (final netlists against the RTL)
+   FIGURE scan_top_flops 9873                   (12 chains, every chain shifts)
+   FIGURE flat_setup_wns_ns_slow 0.118
+   FIGURE flat_hold_wns_ns_fast 0.073
+   FIGURE clock_skew_ns_slow 0.391
+   FIGURE clock_skew_ns_fast 0.207
+   FIGURE lane_utilization_pct 54.4
+   FIGURE port_skew_fast_scan_chains_ns 0.923   (the least group; AXI 1.02 to 1.13)
+   pass  lane func slow clk: reference clkbuf_leaf_7__00130_/X at 1.5377 ns
+         against the mean of 1610 registers 1.5349 ns, within 3 ps (+2.8 ps)
+   FIGURE antenna_strict_markers 0              (1389 s)
+
+Every check printed PASS, and ``make signoff`` exited with status 0 after
+74 minutes (07:21 UTC). ``make views`` (``views_4``) then collected both
+levels' GDS, abstract LEF, Liberty and SPEF at slow, typ and fast,
+netlist, standalone constraints of each mode, the lane's budgets and the
+integration notes in ``build/views``, and ``make port-timing
+PORT_RUN=port_timing_5`` on the same build wrote the port tables of the
+integration notes.
+
+``make release`` on the same build (``release_3``), started beside the
+checks at 06:59 UTC, passed for both levels and exited 0 after 41 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS mir_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS mir_engine: 31 passed; not applicable: frozen, rebuilt, faults
+
+With each level's own bench alone the lane's mutants stood at 26 of 30 and
+15 of 20 (100% of lines and branches), and the top's at 27 of 30 and 16 of
+20 (99.7% of lines, 99.5% of branches).
