@@ -456,7 +456,7 @@ shows are listed.
 
 These cases held:
 
-* The equivalence of a netlist with spare clusters. eqcheck proved a
+* The equivalence of a netlist with spare clusters. The equivalence checker proved a
   one-register design equal to its RTL with a spare flop, a NAND, a
   multiplexer and a tie cell added, all outputs open (exit 0). The
   sign-off's notes on spares ask no entry for tied spares in the

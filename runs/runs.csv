@@ -96,7 +96,7 @@ mir_lane.spares_timing_2,2026-12-23,mir_lane,sign-off --only,1.116,,0.124,,,,,,s
 mir_lane.spares_2,2026-12-23,mir_lane,sign-off --only,,,,,0,,,,structure; equiv; electrical; constrained; lvs; drc on final_lane_spares_7: all passed with the spares and their clock buffers in the netlist and no entry for them
 place_top_spares_3,2026-12-23,mir_engine,detailed placement,0.782,0.000,-0.592,,,425973.9,73.0,23367,top placed on the lane views of final_lane_spares_7: 230 spare clusters (3910 cells; 61762.2 um2); reach 70.2 um; all floorplan and scan checks passed
 decap_top_placed_2,2026-12-23,mir_engine,decap on placement,,,,,,,,,one-off as decap_top_placed_1 on place_top_spares_3: 116090 decap_8 and 4199 decap_4 (1504910.5 um2); 70.9% of the row area; 38.7% within 20 um of an SRAM or lane; 47.0% in the station fences
-equiv_lane_spares_1,2026-12-23,mir_lane,equivalence,,,,,,,,,make equiv-lane on the placed lane with spares (place_lane_spares_5): equivalent to the RTL (eqcheck exit 0 in 2 s)
+equiv_lane_spares_1,2026-12-23,mir_lane,equivalence,,,,,,,,,make equiv-lane on the placed lane with spares (place_lane_spares_5): equivalent to the RTL (the equivalence checker exited 0 in 2 s)
 early_lane_spares_1,2026-12-23,mir_lane,early sign-off,,,,,,,,,make early-lane on the placed lane with spares: lock; exceptions; constrained; sdc passed
 early_top_spares_1,2026-12-23,mir_engine,early sign-off,,,,,,,,,make early-top on place_top_spares_4 (same placement as place_top_spares_3): lock; exceptions; constrained; sdc passed with 460 clocked spare flops
 signoff_trial_6bcf40c,2026-12-23,both,clean sign-off,0.0766,,0.114,,0,,,,make signoff from a fresh clone of 6bcf40c: every sign-off check of both levels passed but the record (lane setup 1.116 against 1.429 recorded; top cell area; power; setup; endpoints; wire length) and the top's levels (the lane's FAIL); project checks: flat setup -0.114 ns (scan_in to a lane's SCD) and skew 1.029 ns (spare flops) failed
