@@ -948,6 +948,12 @@ reset they have no timed path (final_lane_spares_7). A fix that uses a spare
 flop must time its new paths with that arrival, or move its clock buffer onto
 a leaf.
 
+The top's 460 spare flops hang on a branch of their own from the clock
+root (section Clock tree). In the workload run of release 2.0 that branch's
+109 clock cells draw about 2.5 mW of the top's 7.3 mW of clock network
+power (the run record of release 2.0); the flops stay clocked because a
+metal fix cannot add a leaf under the fanout limit.
+
 Decap
 -----
 
