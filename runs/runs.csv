@@ -120,3 +120,4 @@ views_4,2026-12-24,both,hand-off views,,,,,,,,,"make views on the build of signo
 port_timing_5,2026-12-24,mir_engine,port timing,,,,,,,,,"make port-timing on the build of signoff_clean_6 (d2a84c6): every group with a hold check at 0.92 ns or more of neighbour skew at fast (AXI 1.02 to 1.13, SEM 0.93, reference 0.93, result 0.96, scan chains 0.92); scan controls 0.16 ns (constant in every mode)"
 release_3,2026-12-24,both,release,0.1377,,0.1025,,0,484516,,,"make release on the build of signoff_clean_6: SIGNOFF PASS for mir_lane and mir_engine; exit 0 in 41 min; lane mutants 26 of 30 and 15 of 20; top 27 of 30 and 16 of 20; top coverage 99.7% and 99.5%"
 drc_extra_4,2026-12-24,mir_engine,extra DRC,,,,,0,,,,"signoff run signoff/mir_engine_drc.toml --only drc -j 3 on the 2.0 top (b36e5a8 layout; GDS md5 51f2b2ebdd6f): every deck ended with no marker (extra0 in 7252 s); PASS; exit 0 in 197 min"
+ci_2_0_2,2026-12-24,both,CI,,,,,,,,,".ci/run on a fresh clone of 35488ba with an empty HOME: make test passed, exit 0 in 433 s"
