@@ -12,8 +12,8 @@ SIGNOFF_BUILD = $(PROJECT_ROOT)/build/signoff
 .PHONY: checks checks-faults equiv-lane equiv-top equiv-lane-fault scan-sim scan-sim-lane scan-sim-top scan-sim-fault
 .PHONY: xprop-sim xprop-sim-rtl xprop-sim-netlist xprop-sim-fault flat-timing clock-report flat-timing-fault clock-report-fault
 
-checks: equiv-lane equiv-top scan-sim xprop-sim flat-timing clock-report views-check port-skew handoff-sdc-check antenna-strict
-checks-faults: spares-lane-fault equiv-lane-fault scan-sim-fault scan-sim-spare-fault xprop-sim-fault flat-timing-fault clock-report-fault views-check-fault port-timing-fault handoff-sdc-check-fault bus-plan-fault antenna-strict-fault
+checks: equiv-lane equiv-top scan-sim xprop-sim flat-timing clock-report lane-utilization views-check port-skew handoff-sdc-check antenna-strict
+checks-faults: spares-lane-fault equiv-lane-fault scan-sim-fault scan-sim-spare-fault xprop-sim-fault flat-timing-fault clock-report-fault lane-utilization-fault views-check-fault port-timing-fault handoff-sdc-check-fault bus-plan-fault antenna-strict-fault
 
 # A missing input fails the check with its name.
 # $(1) file, $(2) what makes it
@@ -277,6 +277,25 @@ clock-report-fault: $(FLAT_ESTIMATES)
 	$(call expect_failure,$(MAKE) --no-print-directory -C $(PROJECT_ROOT) clock-report FLAT_DIR=$(FLAT_FAULT_DIR) \
 	    FLAT_TOP_NETLIST=$(CHECKS_BUILD)/faults/mir_engine_bypass.v,\
 	    $(CHECKS_BUILD)/faults/clock_report.log,FAIL  broadcast: one latency for every bit)
+
+# Routed lane utilization
+# The routed lane must round to the floorplan's 54% in its unchanged outline;
+# sign-off's own limit is wider. The faulty copy gives the report 53.4%.
+.PHONY: lane-utilization lane-utilization-fault
+LANE_FIGURES = $(LANE_BUILD)/final/figures_slow.rpt
+
+lane-utilization:
+	@$(call require,$(LANE_FIGURES),make final-lane)
+	@$(call require,$(FLOW_BUILD)/floorplan/sizes.json,make floorplan-lane)
+	$(PYTHON) $(SCRIPTS)/utilization.py $(LANE_FIGURES) $(FLOW_BUILD)/floorplan/sizes.json lane
+
+lane-utilization-fault:
+	@$(call require,$(LANE_FIGURES),make final-lane)
+	mkdir -p $(CHECKS_BUILD)/faults
+	sed 's/^util_pct .*/util_pct 53.4/' $(LANE_FIGURES) > $(CHECKS_BUILD)/faults/lane_figures_slow.rpt
+	$(call expect_failure,$(MAKE) --no-print-directory -C $(PROJECT_ROOT) lane-utilization \
+	    LANE_FIGURES=$(CHECKS_BUILD)/faults/lane_figures_slow.rpt,\
+	    $(CHECKS_BUILD)/faults/lane_utilization.log,rounds to 53%)
 
 # Bus plan as routed
 # The top's routed database gives the stations, the wires of every bus and

@@ -95,10 +95,68 @@ dict for {cluster members} $flops {
     lset taps $best 2 [expr {$loads + 1}]
     puts "spare clock: $cluster from [$net getName], [ord::dbu_to_microns $best_distance] um from its nearest pin"
 }
+puts "spare clock: [dict size $flops] clusters joined the tree"
+
+# Room for decap beside clock cells and lane stations
+# Every cell that drives a clock net (tree buffers and inverters, clock gates,
+# the spare clusters' buffers) keeps seven free sites on each side, room for
+# one sg13g2_decap_8, and every register of a top lane station (the fences
+# stations_*) keeps four, room for one sg13g2_decap_4. The legalizer moves
+# their neighbours aside, and the global routes of the moved cells' nets are
+# updated. The padding is taken off again before the decap goes in, so that
+# the decap may take the sites it kept.
+set padded {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            dict set padded $inst 7
+            break
+        }
+    }
+}
+set clock_padded [dict size $padded]
+foreach group [$block getGroups] {
+    if {[string match stations_* [$group getName]]} {
+        foreach inst [$group getInsts] {
+            if {![dict exists $padded $inst]} {
+                dict set padded $inst 4
+            }
+        }
+    }
+}
+dict for {inst sites} $padded {
+    dpl::set_padding_inst $inst $sites $sites
+}
+puts "decap room: $clock_padded clock cells with 7 sites a side,\
+      [expr {[dict size $padded] - $clock_padded}] station cells with 4"
 detailed_placement
 global_connect
 global_route -end_incremental
-puts "spare clock: [dict size $flops] clusters joined the tree"
+dict for {inst sites} $padded {
+    dpl::set_padding_inst $inst 0 0
+}
+
+# Decap bands beside the SRAMs' supply pins
+# The blockages that held the bands free since the floorplan are lifted.
+source $::env(FLOW_BUILD)/floorplan/sizes.tcl
+source $::env(PROJECT_ROOT)/flow/decap_bands.tcl
+set bands [lmap band [decap_bands $block [ord::microns_to_dbu $::floorplan($::env(FLOORPLAN_LEVEL),macro_halo)]] {lindex $band 2}]
+set lifted 0
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $bands} {
+        odb::dbBlockage_destroy $blockage
+        incr lifted
+    }
+}
+if {$lifted != [llength $bands]} {
+    error "decap bands: $lifted blockages lifted for [llength $bands] bands"
+}
+puts "decap bands: $lifted lifted"
 
 # Decap
 # Free row space takes the kit's decap cells before detailed routing, which
@@ -115,92 +173,121 @@ foreach inst [$block getInsts] {
 global_connect
 
 # Where the decap went
-# Decap area over row area in tiles of 20 um, for all tiles and for those
-# beside clock buffers, beside macros (the SRAMs' supply pins) and inside
-# fences (the port registers of the lane, the stations of the top).
-set tile [ord::microns_to_dbu 20]
-
-proc add_to_tiles {tiles_name box tile} {
-    upvar 1 $tiles_name tiles
-    lassign $box xl yl xh yh
-    for {set i [expr {$xl / $tile}]} {$i * $tile < $xh} {incr i} {
-        for {set j [expr {$yl / $tile}]} {$j * $tile < $yh} {incr j} {
-            set dx [expr {min($xh, ($i + 1) * $tile) - max($xl, $i * $tile)}]
-            set dy [expr {min($yh, ($j + 1) * $tile) - max($yl, $j * $tile)}]
-            if {$dx > 0 && $dy > 0} {
-                dict incr tiles $i,$j [expr {wide($dx) * $dy}]
-            }
+# Beside a cell means in its row within 5 um of its edges: the report gives
+# the decap over that length, as a mean over clock cells, over the cells of
+# the lane station fences (registers and their repair buffers) and over all
+# logic cells (any cell but decap, fill, taps and macros).
+# The SRAM bands and all rows are given as decap area over row area.
+set window [ord::microns_to_dbu 5]
+set stations {}
+foreach group [$block getGroups] {
+    if {[string match stations_* [$group getName]]} {
+        foreach inst [$group getInsts] {
+            dict set stations $inst 1
         }
     }
 }
 
-proc box_of {object} {
-    set box [expr {[$object getTypeName] eq "dbBox" ? $object : [$object getBBox]}]
+proc box_of {inst} {
+    set box [$inst getBBox]
     list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
-# Tiles that a box, grown by a margin, touches
-proc tiles_near {box margin tile} {
-    lassign $box xl yl xh yh
-    set near {}
-    for {set i [expr {max(0, $xl - $margin) / $tile}]} {$i * $tile < $xh + $margin} {incr i} {
-        for {set j [expr {max(0, $yl - $margin) / $tile}]} {$j * $tile < $yh + $margin} {incr j} {
-            lappend near $i,$j
-        }
-    }
-    return $near
-}
-
-set row_area {}
-foreach row [$block getRows] {
-    add_to_tiles row_area [box_of $row] $tile
-}
-
-set decap_area {}
+# Cells by row as {xl xh kind}, kind 0 for decap, else a list of classes
+set by_row {}
 set counts {}
-set clock_tiles {}
-set macro_tiles {}
 set total 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    lassign [box_of $inst] xl yl xh yh
     if {[string match DECAP_* [$inst getName]]} {
-        add_to_tiles decap_area [box_of $inst] $tile
+        dict lappend by_row $yl [list $xl $xh 0]
         dict incr counts [$master getName]
-        incr total [expr {wide([$master getWidth]) * [$master getHeight]}]
-    } elseif {[$master isBlock]} {
-        lappend macro_tiles {*}[tiles_near [box_of $inst] [ord::microns_to_dbu 20] $tile]
-    } else {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-                lappend clock_tiles {*}[tiles_near [box_of $inst] 0 $tile]
-                break
-            }
+        incr total [expr {wide($xh - $xl) * ($yh - $yl)}]
+        continue
+    }
+    if {[$master isBlock] || [string match *tap* [$master getName]] || [string match *fill* [$master getName]]} {
+        continue
+    }
+    set classes logic
+    if {[dict exists $stations $inst]} {
+        lappend classes station
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            lappend classes clock
+            break
         }
     }
-}
-set fence_tiles {}
-foreach region [$block getRegions] {
-    foreach boundary [$region getBoundaries] {
-        lappend fence_tiles {*}[tiles_near [box_of $boundary] 0 $tile]
-    }
+    dict lappend by_row $yl [list $xl $xh $classes]
 }
 
-proc share {tiles row_area decap_area} {
-    set rows 0
-    set decap 0
-    foreach key [lsort -unique $tiles] {
-        if {[dict exists $row_area $key]} {
-            incr rows [dict get $row_area $key]
+set beside {logic {0 0} clock {0 0} station {0 0}}
+dict for {y cells} $by_row {
+    set cells [lsort -integer -index 0 $cells]
+    set count [llength $cells]
+    for {set k 0} {$k < $count} {incr k} {
+        lassign [lindex $cells $k] xl xh classes
+        if {$classes eq 0} {
+            continue
         }
-        if {[dict exists $decap_area $key]} {
-            incr decap [dict get $decap_area $key]
+        set decap 0
+        for {set j [expr {$k - 1}]} {$j >= 0 && $j >= $k - 64} {incr j -1} {
+            lassign [lindex $cells $j] a b kind
+            if {$b <= $xl - $window} {
+                if {$a < $xl - 2 * $window} { break } else { continue }
+            }
+            if {$kind eq 0} {
+                incr decap [expr {min($b, $xl) - max($a, $xl - $window)}]
+            }
+        }
+        for {set j [expr {$k + 1}]} {$j < $count} {incr j} {
+            lassign [lindex $cells $j] a b kind
+            if {$a >= $xh + $window} {
+                break
+            }
+            if {$kind eq 0} {
+                incr decap [expr {min($b, $xh + $window) - max($a, $xh)}]
+            }
+        }
+        foreach class $classes {
+            lassign [dict get $beside $class] cells_seen decap_sum
+            dict set beside $class [list [incr cells_seen] [expr {$decap_sum + $decap}]]
         }
     }
-    if {$rows == 0} {
-        return "no rows"
+}
+proc beside_share {beside class window} {
+    lassign [dict get $beside $class] cells decap
+    if {$cells == 0} {
+        return "no cells"
     }
-    format "%.1f%% of %d tiles" [expr {100.0 * $decap / $rows}] [llength [lsort -unique $tiles]]
+    format "%.1f%% of %d cells" [expr {100.0 * $decap / (2.0 * $window * $cells)}] $cells
+}
+
+# Decap and row area inside boxes
+proc overlap {a b} {
+    lassign $a axl ayl axh ayh
+    lassign $b bxl byl bxh byh
+    expr {wide(max(0, min($axh, $bxh) - max($axl, $bxl))) * max(0, min($ayh, $byh) - max($ayl, $byl))}
+}
+set row_area 0
+set band_rows 0
+foreach row [$block getRows] {
+    set box [box_of $row]
+    lassign $box xl yl xh yh
+    incr row_area [expr {wide($xh - $xl) * ($yh - $yl)}]
+    foreach band $bands {
+        incr band_rows [overlap $box $band]
+    }
+}
+set band_decap 0
+foreach inst [$block getInsts] {
+    if {[string match DECAP_* [$inst getName]]} {
+        foreach band $bands {
+            incr band_decap [overlap [box_of $inst] $band]
+        }
+    }
 }
 
 set um2 [expr {double([ord::microns_to_dbu 1]) ** 2}]
@@ -208,9 +295,11 @@ set report [open $::env(REPORTS_DIR)/decap.rpt w]
 foreach channel [list stdout $report] {
     puts $channel "decap cells: $counts"
     puts $channel "decap area: [format %.1f [expr {$total / $um2}]] um2"
-    puts $channel "decap over row area, all tiles: [share [dict keys $row_area] $row_area $decap_area]"
-    puts $channel "decap over row area, clock buffer tiles: [share $clock_tiles $row_area $decap_area]"
-    puts $channel "decap over row area, tiles within 20 um of a macro: [share $macro_tiles $row_area $decap_area]"
-    puts $channel "decap over row area, fence tiles: [share $fence_tiles $row_area $decap_area]"
+    puts $channel "decap over row area, all rows: [format %.1f%% [expr {100.0 * $total / $row_area}]]"
+    puts $channel "decap over row area, SRAM bands: [expr {$band_rows ? [format %.1f%% [expr {100.0 * $band_decap / $band_rows}]] : {no bands}}]\
+                   of [format %.1f [expr {$band_rows / $um2}]] um2 in [llength $bands] bands"
+    puts $channel "decap within 5 um beside, all logic cells: [beside_share $beside logic $window]"
+    puts $channel "decap within 5 um beside, clock cells: [beside_share $beside clock $window]"
+    puts $channel "decap within 5 um beside, lane station fence cells: [beside_share $beside station $window]"
 }
 close $report

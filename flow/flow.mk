@@ -95,7 +95,7 @@ $$($(1)_BUILD)/stamps/2_2_floorplan_macro: $$($(1)_BUILD)/stamps/2_1_floorplan F
 	    '$$(TOOL_VERSIONS)' $$(ORFS_$(1)) do-2_2_floorplan_macro
 
 $$($(1)_BUILD)/stamps/2_3_floorplan_tapcell: $$($(1)_BUILD)/stamps/2_2_floorplan_macro FORCE
-	$$(STAGE) $$@ '$$< $$(addprefix $$(PROJECT_ROOT)/flow/,rows.tcl spares.tcl)' '$$(TOOL_VERSIONS)' \
+	$$(STAGE) $$@ '$$< $$(addprefix $$(PROJECT_ROOT)/flow/,rows.tcl decap_bands.tcl spares.tcl)' '$$(TOOL_VERSIONS)' \
 	    $$(ORFS_$(1)) do-2_3_floorplan_tapcell
 
 $$($(1)_BUILD)/stamps/2_4_floorplan_pdn: $$($(1)_BUILD)/stamps/2_3_floorplan_tapcell FORCE
@@ -158,7 +158,7 @@ $$($(1)_BUILD)/stamps/5_1_grt: $$($(1)_BUILD)/stamps/4_cts FORCE
 	    '$$(TOOL_VERSIONS)' $$(ORFS_$(1)) do-5_1_grt
 
 $$($(1)_BUILD)/stamps/5_2_route: $$($(1)_BUILD)/stamps/5_1_grt FORCE
-	$$(STAGE) $$@ '$$< $$(PROJECT_ROOT)/flow/decap.tcl' '$$(TOOL_VERSIONS)' \
+	$$(STAGE) $$@ '$$< $$(addprefix $$(PROJECT_ROOT)/flow/,decap.tcl decap_bands.tcl)' '$$(TOOL_VERSIONS)' \
 	    $$(ORFS_$(1)) do-5_2_route do-5_3_fillcell do-5_route.sdc
 
 # The ECO round writes the routed database that the final step reads. The

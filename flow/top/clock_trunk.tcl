@@ -64,10 +64,14 @@ proc place_in_row {inst row target_x} {
         set left [expr {$start + $step * 4 * $site}]
         set right [expr {$left + $width}]
         if {$left < [$box xMin] || $right > [$box xMax]} continue
+        # Placed cells and placement blockages (the decap bands) are taken.
         set free 1
+        set taken_boxes [lmap blockage [$block getBlockages] {$blockage getBBox}]
         foreach other [$block getInsts] {
             if {$other eq $inst || ![$other isPlaced]} continue
-            set taken [$other getBBox]
+            lappend taken_boxes [$other getBBox]
+        }
+        foreach taken $taken_boxes {
             if {[$taken xMin] < $right && $left < [$taken xMax] && [$taken yMin] < [$box yMax] && [$box yMin] < [$taken yMax]} {
                 set free 0
                 break
