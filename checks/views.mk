@@ -77,6 +77,7 @@ PORT_DIR ?= $(CHECKS_BUILD)/ports
 PORT_CORNERS = slow fast
 PORT_LIBS_slow = $(SLOW_STDCELL_LIB) $(SRAM_DIR)/lib/$(LANE_SRAM)_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib
 PORT_LIBS_fast = $(FAST_STDCELL_LIB) $(SRAM_DIR)/lib/$(LANE_SRAM)_fast_1p32V_m55C.lib $(SRAM_DIR)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib
+PORT_LIBS_typ = $(TYP_STDCELL_LIB) $(SRAM_DIR)/lib/$(LANE_SRAM)_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(TOP_SRAM)_typ_1p20V_25C.lib
 PORT_DATA_PORTS = sem_* ref_* res_* s_axi_*
 PORT_TOP_NETLIST = $(TOP_BUILD)/final/mir_engine.v
 PORT_LANE_NETLIST = $(LANE_BUILD)/final/mir_lane.v
@@ -84,9 +85,11 @@ PORT_TOP_SPEF_slow = $(TOP_BUILD)/final/mir_engine_slow.spef
 PORT_TOP_SPEF_fast = $(TOP_BUILD)/final/mir_engine_fast.spef
 PORT_LANE_SPEF_slow = $(LANE_BUILD)/final/mir_lane_slow.spef
 PORT_LANE_SPEF_fast = $(LANE_BUILD)/final/mir_lane_fast.spef
+PORT_TOP_SPEF_typ = $(TOP_BUILD)/final/mir_engine_typ.spef
+PORT_LANE_SPEF_typ = $(LANE_BUILD)/final/mir_lane_typ.spef
 PORT_SDC = $(PROJECT_ROOT)/constraints/mir_engine.sdc
 
-$(PORT_DIR)/slow.figures $(PORT_DIR)/fast.figures: $(PORT_DIR)/%.figures: FORCE
+$(PORT_DIR)/slow.figures $(PORT_DIR)/typ.figures $(PORT_DIR)/fast.figures: $(PORT_DIR)/%.figures: FORCE
 	@$(foreach file,$(PORT_TOP_NETLIST) $(PORT_LANE_NETLIST) $(PORT_TOP_SPEF_$*) $(PORT_LANE_SPEF_$*),\
 	    $(call require,$(file),make final-lane final-top);)
 	mkdir -p $(@D)
@@ -103,18 +106,21 @@ $(PORT_DIR)/slow.figures $(PORT_DIR)/fast.figures: $(PORT_DIR)/%.figures: FORCE
 # setup and hold already hold them. 20 ps either way passes. scan_en and
 # test_mode are constants in every sign-off mode and bounded by a delay limit
 # alone, so their arcs are printed but not judged.
+VIEWS_CHECK_CORNERS = slow typ fast
 VIEWS_CHECK_LIB_slow ?= $(TOP_VIEWS)/mir_engine_slow.lib
+VIEWS_CHECK_LIB_typ ?= $(TOP_VIEWS)/mir_engine_typ.lib
 VIEWS_CHECK_LIB_fast ?= $(TOP_VIEWS)/mir_engine_fast.lib
 VIEWS_CHECK_SPEF_slow = $(TOP_BUILD)/final/mir_engine_slow.spef
+VIEWS_CHECK_SPEF_typ = $(TOP_BUILD)/final/mir_engine_typ.spef
 VIEWS_CHECK_SPEF_fast = $(TOP_BUILD)/final/mir_engine_fast.spef
 VIEWS_CHECK_TOLERANCE = 0.020
 
-views-check: $(PORT_DIR)/slow.figures $(PORT_DIR)/fast.figures
-	@$(foreach corner,$(PORT_CORNERS),$(call require,$(VIEWS_CHECK_LIB_$(corner)),make top-views);)
-	@$(foreach corner,$(PORT_CORNERS),[ $(VIEWS_CHECK_LIB_$(corner)) -nt $(VIEWS_CHECK_SPEF_$(corner)) ] \
+views-check: $(addprefix $(PORT_DIR)/,$(addsuffix .figures,$(VIEWS_CHECK_CORNERS)))
+	@$(foreach corner,$(VIEWS_CHECK_CORNERS),$(call require,$(VIEWS_CHECK_LIB_$(corner)),make top-views);)
+	@$(foreach corner,$(VIEWS_CHECK_CORNERS),[ $(VIEWS_CHECK_LIB_$(corner)) -nt $(VIEWS_CHECK_SPEF_$(corner)) ] \
 	    || { echo "$(VIEWS_CHECK_LIB_$(corner)) is older than the routed top (make top-views)"; echo FAIL; exit 1; };)
 	$(PYTHON) $(SCRIPTS)/liberty_check.py check --cell mir_engine \
-	    $(foreach corner,$(PORT_CORNERS),--liberty $(corner)=$(VIEWS_CHECK_LIB_$(corner)) --figures $(corner)=$(PORT_DIR)/$(corner).figures) \
+	    $(foreach corner,$(VIEWS_CHECK_CORNERS),--liberty $(corner)=$(VIEWS_CHECK_LIB_$(corner)) --figures $(corner)=$(PORT_DIR)/$(corner).figures) \
 	    --load 0.020 --early-derate 0.95 --late-derate 1.05 --tolerance $(VIEWS_CHECK_TOLERANCE) \
 	    --static scan_en --static test_mode
 
