@@ -280,7 +280,8 @@ clock-report-fault: $(FLAT_ESTIMATES)
 
 # Routed lane utilization
 # The routed lane must round to the floorplan's 54% in its unchanged outline;
-# sign-off's own limit is wider. The faulty copy gives the report 53.4%.
+# sign-off's own limit is wider. The faulty copy gives the lane 180,000 um2 of
+# cells, 53.3% of its core.
 .PHONY: lane-utilization lane-utilization-fault
 LANE_FIGURES = $(LANE_BUILD)/final/figures_slow.rpt
 
@@ -292,7 +293,7 @@ lane-utilization:
 lane-utilization-fault:
 	@$(call require,$(LANE_FIGURES),make final-lane)
 	mkdir -p $(CHECKS_BUILD)/faults
-	sed 's/^util_pct .*/util_pct 53.4/' $(LANE_FIGURES) > $(CHECKS_BUILD)/faults/lane_figures_slow.rpt
+	sed 's/^cell_area_um2 .*/cell_area_um2 180000.0/' $(LANE_FIGURES) > $(CHECKS_BUILD)/faults/lane_figures_slow.rpt
 	$(call expect_failure,$(MAKE) --no-print-directory -C $(PROJECT_ROOT) lane-utilization \
 	    LANE_FIGURES=$(CHECKS_BUILD)/faults/lane_figures_slow.rpt,\
 	    $(CHECKS_BUILD)/faults/lane_utilization.log,rounds to 53%)

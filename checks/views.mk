@@ -6,28 +6,29 @@ views_default_goal := $(.DEFAULT_GOAL)
 .PHONY: views-collect views-check views-check-fault port-timing port-run-named port-skew port-timing-fault
 
 # Standalone constraints for the chip
-# One file for each level and mode, from the level's flow constraints with
-# the sign-off helper's reference pins written in. The chip's timing has no
-# helper, so the pins are found here on the final layout, with both corners
-# loaded, and the files source nothing.
+# One file for each level, mode and corner, from the level's flow constraints
+# with the sign-off helper's reference pins written in. The chip's timing has
+# no helper, so the pins are found here on the final layout, one corner a
+# session, and the files source nothing.
 HANDOFF_MODES = func shift
+HANDOFF_CORNERS = slow typ fast
 HANDOFF_GENERATOR = make handoff-sdc
-HANDOFF_SDC_FILES = $(foreach mode,$(HANDOFF_MODES),$(LANE_BUILD)/views/mir_lane_$(mode).sdc $(TOP_VIEWS)/mir_engine_$(mode).sdc)
+HANDOFF_NAMES = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_SDC_FILES = $(foreach name,$(HANDOFF_NAMES),$(LANE_BUILD)/views/mir_lane_$(name).sdc $(TOP_VIEWS)/mir_engine_$(name).sdc)
 
 .PHONY: handoff-sdc
 handoff-sdc: $(HANDOFF_SDC_FILES)
 
-# $(1) level folder (lane, top), $(2) mode, $(3) output
+# $(1) level folder (lane, top), $(2) MODE_CORNER, $(3) output
 define handoff_sdc
 	@$(call require,$(call results,$(1))/6_final.odb,make final-$(1))
-	@$(foreach corner,slow fast,$(call require,$(FLOW_BUILD)/$(1)/final/$(design_$(1))_$(corner).spef,make final-$(1));)
+	@$(call require,$(FLOW_BUILD)/$(1)/final/$(design_$(1))_$(lastword $(subst _, ,$(2))).spef,make final-$(1))
 	mkdir -p $(dir $(3))
 	rm -f $(3)
-	HANDOFF_DESIGN=$(design_$(1)) HANDOFF_MODE=$(2) \
-	HANDOFF_LIBS_slow='$($(call upper,$(1))_LIBS_slow)' HANDOFF_LIBS_fast='$($(call upper,$(1))_LIBS_fast)' \
+	HANDOFF_DESIGN=$(design_$(1)) HANDOFF_MODE=$(firstword $(subst _, ,$(2))) HANDOFF_CORNER=$(lastword $(subst _, ,$(2))) \
+	HANDOFF_LIBS='$($(call upper,$(1))_LIBS_$(lastword $(subst _, ,$(2))))' \
 	HANDOFF_DB=$(call results,$(1))/6_final.odb \
-	HANDOFF_SPEF_slow=$(FLOW_BUILD)/$(1)/final/$(design_$(1))_slow.spef \
-	HANDOFF_SPEF_fast=$(FLOW_BUILD)/$(1)/final/$(design_$(1))_fast.spef \
+	HANDOFF_SPEF=$(FLOW_BUILD)/$(1)/final/$(design_$(1))_$(lastword $(subst _, ,$(2))).spef \
 	HANDOFF_SDC=$(PROJECT_ROOT)/constraints/$(design_$(1)).sdc HANDOFF_GENERATOR='$(HANDOFF_GENERATOR)' HANDOFF_OUT=$(3) \
 	$(call run_check_tcl,$(PROJECT_ROOT)/flow/handoff_sdc.tcl,$(dir $(3))handoff_$(2).log)
 	grep "^reference" $(dir $(3))handoff_$(2).log
@@ -41,14 +42,14 @@ $(TOP_VIEWS)/mir_engine_%.sdc: FORCE
 
 # Views for chip integration
 # Each level gets a folder of its own. The constraints are the standalone
-# files of each mode.
+# files of each mode and corner.
 VIEWS_DIR ?= $(PROJECT_ROOT)/build/views
 VIEW_FILES_mir_lane = $(LANE_BUILD)/final/mir_lane.gds $(LANE_BUILD)/views/mir_lane.lef \
     $(foreach corner,$(VIEW_CORNERS),$(LANE_BUILD)/views/mir_lane_$(corner).lib $(LANE_BUILD)/final/mir_lane_$(corner).spef) \
-    $(LANE_BUILD)/final/mir_lane.v $(foreach mode,$(HANDOFF_MODES),$(LANE_BUILD)/views/mir_lane_$(mode).sdc)
+    $(LANE_BUILD)/final/mir_lane.v $(foreach name,$(HANDOFF_NAMES),$(LANE_BUILD)/views/mir_lane_$(name).sdc)
 VIEW_FILES_mir_engine = $(TOP_BUILD)/final/mir_engine.gds $(TOP_VIEWS)/mir_engine.lef \
     $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/mir_engine_$(corner).lib $(TOP_BUILD)/final/mir_engine_$(corner).spef) \
-    $(TOP_BUILD)/final/mir_engine.v $(foreach mode,$(HANDOFF_MODES),$(TOP_VIEWS)/mir_engine_$(mode).sdc) \
+    $(TOP_BUILD)/final/mir_engine.v $(foreach name,$(HANDOFF_NAMES),$(TOP_VIEWS)/mir_engine_$(name).sdc) \
     $(addprefix $(PROJECT_ROOT)/doc/,integration.rst integration_ports.rst)
 
 views-collect: handoff-sdc
@@ -159,21 +160,23 @@ port-timing-fault:
 # Hand-off constraints against the design's port timing
 # A fresh session for each level, mode and corner reads only the collected
 # views (netlists and their parasitics), the kit's cell and SRAM Liberty and
-# the level's standalone file. The top repeats its port timing from the
-# file's reference pins, and every group's figures must be within 3 ps of
-# the design's, counted from the mean over the top's registers. The lane,
+# the level's standalone file of that mode and corner. The top repeats its
+# port timing at slow, typical and fast from the file's reference pins, and
+# every group's figures must be within 3 ps of the design's, counted from the mean over the top's registers. The lane,
 # which has no port timing of its own, holds its reference pin within 3 ps
 # of the mean over its registers.
 HANDOFF_DIR ?= $(CHECKS_BUILD)/handoff
 HANDOFF_SDC_DIR ?= $(VIEWS_DIR)
 HANDOFF_TOLERANCE = 0.003
-HANDOFF_RUNS = $(foreach level,top lane,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(PORT_CORNERS),$(level)-$(mode)-$(corner))))
+HANDOFF_RUNS = $(foreach level,top lane,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(level)-$(mode)-$(corner))))
 HANDOFF_FIGURES = $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_DIR)/$(run).figures)
-HANDOFF_STANDALONE = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_DIR)/mir_engine/mir_engine_$(mode).sdc \
-    $(HANDOFF_SDC_DIR)/mir_lane/mir_lane_$(mode).sdc)
+HANDOFF_STANDALONE = $(foreach name,$(HANDOFF_NAMES),$(HANDOFF_SDC_DIR)/mir_engine/mir_engine_$(name).sdc \
+    $(HANDOFF_SDC_DIR)/mir_lane/mir_lane_$(name).sdc)
 HANDOFF_LIBS_top_slow = $(PORT_LIBS_slow)
+HANDOFF_LIBS_top_typ = $(PORT_LIBS_typ)
 HANDOFF_LIBS_top_fast = $(PORT_LIBS_fast)
 HANDOFF_LIBS_lane_slow = $(LANE_LIBS_slow)
+HANDOFF_LIBS_lane_typ = $(LANE_LIBS_typ)
 HANDOFF_LIBS_lane_fast = $(LANE_LIBS_fast)
 HANDOFF_NETLISTS_top = $(VIEWS_DIR)/mir_engine/mir_engine.v $(VIEWS_DIR)/mir_lane/mir_lane.v
 HANDOFF_NETLISTS_lane = $(VIEWS_DIR)/mir_lane/mir_lane.v
@@ -191,7 +194,7 @@ $(HANDOFF_FIGURES): $(HANDOFF_DIR)/%.figures: FORCE
 	@$(foreach file,$(HANDOFF_NETLISTS_$(call handoff_word,1)) \
 	    $(VIEWS_DIR)/$(design_$(call handoff_word,1))/$(design_$(call handoff_word,1))_$(call handoff_word,3).spef \
 	    $(VIEWS_DIR)/mir_lane/mir_lane_$(call handoff_word,3).spef \
-	    $(HANDOFF_SDC_DIR)/$(design_$(call handoff_word,1))/$(design_$(call handoff_word,1))_$(call handoff_word,2).sdc,\
+	    $(HANDOFF_SDC_DIR)/$(design_$(call handoff_word,1))/$(design_$(call handoff_word,1))_$(call handoff_word,2)_$(call handoff_word,3).sdc,\
 	    $(call require,$(file),make views-collect);)
 	mkdir -p $(@D)
 	rm -f $@
@@ -201,35 +204,35 @@ $(HANDOFF_FIGURES): $(HANDOFF_DIR)/%.figures: FORCE
 	HANDOFF_SPEF=$(VIEWS_DIR)/$(design_$(call handoff_word,1))/$(design_$(call handoff_word,1))_$(call handoff_word,3).spef \
 	HANDOFF_LANE_SPEF=$(VIEWS_DIR)/mir_lane/mir_lane_$(call handoff_word,3).spef \
 	HANDOFF_LANES='$(HANDOFF_LANES_$(call handoff_word,1))' \
-	HANDOFF_SDC=$(HANDOFF_SDC_DIR)/$(design_$(call handoff_word,1))/$(design_$(call handoff_word,1))_$(call handoff_word,2).sdc \
+	HANDOFF_SDC=$(HANDOFF_SDC_DIR)/$(design_$(call handoff_word,1))/$(design_$(call handoff_word,1))_$(call handoff_word,2)_$(call handoff_word,3).sdc \
 	HANDOFF_WORK=$(@D) HANDOFF_FIGURES=$@ \
 	$(call run_check_tcl,$(SCRIPTS)/handoff_timing.tcl,$(HANDOFF_DIR)/$*.log) || { echo FAIL; exit 1; }
 
-handoff-sdc-repeat: $(PORT_DIR)/slow.figures $(PORT_DIR)/fast.figures $(HANDOFF_FIGURES)
-	$(PYTHON) $(SCRIPTS)/port_timing.py repeat $(foreach corner,$(PORT_CORNERS),--design $(PORT_DIR)/$(corner).figures) \
-	    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(PORT_CORNERS),--handoff $(mode)=$(HANDOFF_DIR)/top-$(mode)-$(corner).figures \
+handoff-sdc-repeat: $(foreach corner,$(HANDOFF_CORNERS),$(PORT_DIR)/$(corner).figures) $(HANDOFF_FIGURES)
+	$(PYTHON) $(SCRIPTS)/port_timing.py repeat $(foreach corner,$(HANDOFF_CORNERS),--design $(PORT_DIR)/$(corner).figures) \
+	    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),--handoff $(mode)=$(HANDOFF_DIR)/top-$(mode)-$(corner).figures \
 	    --lane $(mode)=$(HANDOFF_DIR)/lane-$(mode)-$(corner).figures)) \
 	    $(addprefix --sdc ,$(HANDOFF_STANDALONE)) --tolerance $(HANDOFF_TOLERANCE)
 
-# The faulty copies count the clk budgets of the functional files from the
-# clock pin of an early register: the earliest port register of the top at
+# The faulty copies count the clk budgets of the slow functional files from
+# the clock pin of an early register: the earliest port register of the top at
 # the slow corner, about 0.5 ns before the mean, as a reference picked from
 # the port registers alone would be, and the earliest register of the lane.
-# A second copy of the top's shift file sources the sign-off helper again.
+# A second copy of the top's fast shift file sources the sign-off helper again.
 HANDOFF_FAULT_DIR = $(CHECKS_BUILD)/faults/handoff
 
 handoff-sdc-check-fault: views-collect $(PORT_DIR)/slow.figures $(HANDOFF_DIR)/lane-func-slow.figures
 	rm -rf $(HANDOFF_FAULT_DIR)
 	mkdir -p $(HANDOFF_FAULT_DIR)/sdc/mir_engine $(HANDOFF_FAULT_DIR)/sdc/mir_lane
-	$(foreach level,mir_engine mir_lane,cp $(foreach mode,$(HANDOFF_MODES),$(VIEWS_DIR)/$(level)/$(level)_$(mode).sdc) \
+	$(foreach level,mir_engine mir_lane,cp $(foreach name,$(HANDOFF_NAMES),$(VIEWS_DIR)/$(level)/$(level)_$(name).sdc) \
 	    $(HANDOFF_FAULT_DIR)/sdc/$(level)/;)
 	early=$$(awk '$$1 == "register" && $$3 == "clk" { print $$4, $$2 }' $(PORT_DIR)/slow.figures | sort -n | head -1 | cut -d' ' -f2); \
 	    test -n "$$early" && echo "top reference of clk moved to $$early/CLK" && \
-	    sed -i "/-clock clk -reference_pin/s|get_pins {[^}]*}|get_pins {$$early/CLK}|" $(HANDOFF_FAULT_DIR)/sdc/mir_engine/mir_engine_func.sdc
+	    sed -i "/-clock clk -reference_pin/s|get_pins {[^}]*}|get_pins {$$early/CLK}|" $(HANDOFF_FAULT_DIR)/sdc/mir_engine/mir_engine_func_slow.sdc
 	early=$$(awk '$$1 == "earliest_register" && $$2 == "clk" { print $$3 }' $(HANDOFF_DIR)/lane-func-slow.figures); \
 	    test -n "$$early" && echo "lane reference of clk moved to $$early" && \
-	    sed -i "/-clock clk -reference_pin/s|get_pins {[^}]*}|get_pins {$$early}|" $(HANDOFF_FAULT_DIR)/sdc/mir_lane/mir_lane_func.sdc
-	$(foreach level,mir_engine mir_lane,! cmp -s $(VIEWS_DIR)/$(level)/$(level)_func.sdc $(HANDOFF_FAULT_DIR)/sdc/$(level)/$(level)_func.sdc;)
+	    sed -i "/-clock clk -reference_pin/s|get_pins {[^}]*}|get_pins {$$early}|" $(HANDOFF_FAULT_DIR)/sdc/mir_lane/mir_lane_func_slow.sdc
+	$(foreach level,mir_engine mir_lane,! cmp -s $(VIEWS_DIR)/$(level)/$(level)_func_slow.sdc $(HANDOFF_FAULT_DIR)/sdc/$(level)/$(level)_func_slow.sdc;)
 	$(call expect_failure,$(MAKE) --no-print-directory -C $(PROJECT_ROOT) handoff-sdc-repeat HANDOFF_SDC_DIR=$(HANDOFF_FAULT_DIR)/sdc \
 	    HANDOFF_DIR=$(HANDOFF_FAULT_DIR)/work,$(HANDOFF_FAULT_DIR)/check.log,FAIL  func slow SEM stream setup)
 	grep "FAIL  lane func" $(HANDOFF_FAULT_DIR)/check.log; \
@@ -237,7 +240,7 @@ handoff-sdc-check-fault: views-collect $(PORT_DIR)/slow.figures $(HANDOFF_DIR)/l
 	else echo "the lane's moved reference was not caught, see $(HANDOFF_FAULT_DIR)/check.log"; echo FAIL; exit 1; fi
 	$(foreach level,mir_engine mir_lane,mkdir -p $(HANDOFF_FAULT_DIR)/source/$(level) \
 	    && cp $(VIEWS_DIR)/$(level)/$(level)_*.sdc $(HANDOFF_FAULT_DIR)/source/$(level)/;)
-	sed -i '/^set sdc_mode/a source /opt/signoff/sdc.tcl' $(HANDOFF_FAULT_DIR)/source/mir_engine/mir_engine_shift.sdc
+	sed -i '/^set sdc_mode/a source /opt/signoff/sdc.tcl' $(HANDOFF_FAULT_DIR)/source/mir_engine/mir_engine_shift_fast.sdc
 	$(call expect_failure,$(MAKE) --no-print-directory -C $(PROJECT_ROOT) handoff-sdc-repeat HANDOFF_SDC_DIR=$(HANDOFF_FAULT_DIR)/source \
 	    HANDOFF_DIR=$(HANDOFF_FAULT_DIR)/source_work,$(HANDOFF_FAULT_DIR)/source.log,the hand-off constraints source /opt/signoff/sdc.tcl)
 

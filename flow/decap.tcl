@@ -133,12 +133,30 @@ dict for {inst sites} $padded {
 }
 puts "decap room: $clock_padded clock cells with 7 sites a side,\
       [expr {[dict size $padded] - $clock_padded}] station cells with 4"
+set before {}
+foreach inst [$block getInsts] {
+    dict set before $inst [$inst getLocation]
+}
 detailed_placement
 global_connect
 global_route -end_incremental
 dict for {inst sites} $padded {
     dpl::set_padding_inst $inst 0 0
 }
+
+# Cells the legalizer moved
+set moved 0
+set farthest 0
+dict for {inst location} $before {
+    lassign $location x y
+    lassign [$inst getLocation] new_x new_y
+    set distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
+    if {$distance > 0} {
+        incr moved
+        set farthest [expr {max($farthest, $distance)}]
+    }
+}
+puts "decap room: $moved cells moved, farthest [ord::dbu_to_microns $farthest] um"
 
 # Decap bands beside the SRAMs' supply pins
 # The blockages that held the bands free since the floorplan are lifted.

@@ -72,6 +72,7 @@ puts $report "spare_cells $spares"
 puts $report "spare_area_um2 [format %.1f $spare_area]"
 puts $report "decap_cells $decaps"
 puts $report "decap_area_um2 [format %.1f $decap_area]"
+puts $report "core_area_um2 [format %.1f $core_area]"
 puts $report "util_pct [format %.1f [expr {100 * ($cell_area + $macro_area) / $core_area}]]"
 close $report
 

@@ -1,23 +1,22 @@
-# Standalone hand-off constraints of a level for one mode, from its final layout
+# Standalone hand-off constraints of a level for one mode and corner, from its final layout
 # Settings come from the environment: HANDOFF_DESIGN, HANDOFF_MODE,
-# HANDOFF_LIBS_slow, HANDOFF_LIBS_fast, HANDOFF_DB, HANDOFF_SPEF_slow,
-# HANDOFF_SPEF_fast, HANDOFF_SDC, HANDOFF_GENERATOR and HANDOFF_OUT.
+# HANDOFF_CORNER, HANDOFF_LIBS, HANDOFF_DB, HANDOFF_SPEF, HANDOFF_SDC,
+# HANDOFF_GENERATOR and HANDOFF_OUT.
 
-set corners {slow fast}
-define_corners {*}$corners
-foreach corner $corners {
-    foreach lib $::env(HANDOFF_LIBS_$corner) {
-        read_liberty -corner $corner $lib
-    }
+# One corner a session
+# The mean clock arrival differs between corners by more than any one pin
+# follows it, so each corner gets a file of its own with its own reference.
+set corner $::env(HANDOFF_CORNER)
+define_corners $corner
+foreach lib $::env(HANDOFF_LIBS) {
+    read_liberty -corner $corner $lib
 }
 read_db $::env(HANDOFF_DB)
-foreach corner $corners {
-    read_spef -corner $corner $::env(HANDOFF_SPEF_$corner)
-}
+read_spef -corner $corner $::env(HANDOFF_SPEF)
 
 # The level's own constraints, as sign-off reads them after the tree
-# With both corners loaded, the helper picks the register clock pin that is
-# nearest the mean arrival at both corners at once.
+# With one corner loaded, the helper picks the register clock pin that is
+# nearest the mean arrival at that corner.
 set design $::env(HANDOFF_DESIGN)
 set mode $::env(HANDOFF_MODE)
 set ::clock_tree_built 1
@@ -40,13 +39,21 @@ proc rising_arrival {pin clock corner} {
     expr {($early + $late) / 2}
 }
 
-# The largest distance of a pin's arrival from the mean over the corners
-proc reference_gap {pin clock means} {
-    set gap 0.0
-    dict for {corner mean} $means {
-        set gap [expr {max($gap, abs([rising_arrival $pin $clock $corner] - $mean))}]
+# Clock buffer and inverter outputs, by the clock nets they drive
+proc clock_cell_outputs {} {
+    set outputs {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                lappend outputs [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
     }
-    return $gap
+    return $outputs
 }
 
 set references {}
@@ -59,36 +66,25 @@ foreach clock [lsort -unique [regexp -all -inline {\[at_mean_arrival \w+\]} $tex
         error "the helper gives $clock no reference pin: is the clock tree built?"
     }
     set pin [lindex $words [expr {$at + 1}]]
-    set means {}
-    foreach corner $corners {
-        dict set means $corner [mean_clock_arrival $clock $corner]
-    }
-    # Where no register lies within 2 ps of the mean at both corners (the
-    # lane of release 2.0: 4.1 ps at best), the output of a clock buffer or
-    # inverter of the same tree that lies nearer serves instead: the
-    # reference is a time on the clock tree, not a register.
-    set gap [reference_gap $pin $clock $means]
+    set mean [mean_clock_arrival $clock $corner]
+    # Where no register lies within 2 ps of the mean, the output of a clock
+    # buffer or inverter of the same tree that lies nearer serves instead:
+    # the reference is a time on the clock tree, not a register.
+    set gap [expr {abs([rising_arrival $pin $clock $corner] - $mean)}]
     if {$gap > 0.002} {
-        foreach inst [get_cells -quiet -filter "is_buffer == true || is_inverter == true"] {
-            foreach candidate [get_pins -quiet -of_objects $inst -filter "direction == output"] {
-                if {[catch {reference_gap $candidate $clock $means} candidate_gap]} continue
-                if {$candidate_gap < $gap} {
-                    set gap $candidate_gap
-                    set pin $candidate
-                }
+        foreach candidate [clock_cell_outputs] {
+            if {[catch {expr {abs([rising_arrival $candidate $clock $corner] - $mean)}} candidate_gap]} continue
+            if {$candidate_gap < $gap} {
+                set gap $candidate_gap
+                set pin $candidate
             }
         }
     }
     set name [get_full_name $pin]
-    set figures {}
-    foreach corner $corners {
-        set mean [dict get $means $corner]
-        set arrival [rising_arrival $pin $clock $corner]
-        lappend figures [format "%s %.3f ns" $corner $mean]
-        puts [format "reference %s %s %s mean %.4f pin %.4f" $clock $name $corner $mean $arrival]
-    }
+    set arrival [rising_arrival $pin $clock $corner]
+    puts [format "reference %s %s %s mean %.4f pin %.4f" $clock $name $corner $mean $arrival]
     dict set references $clock $name
-    lappend notes [format "#   %s: %s, within %.1f ps of the mean (%s)" $clock $name [expr {$gap * 1e3}] [join $figures ", "]]
+    lappend notes [format "#   %s: %s, within %.1f ps of the mean (%.3f ns)" $clock $name [expr {$gap * 1e3}] $mean]
 }
 if {![dict size $references]} {
     error "$::env(HANDOFF_SDC) takes no budget from at_mean_arrival"
@@ -108,15 +104,14 @@ set mode_names {func "functional mode" shift "scan shift mode"}
 set constraints [string map [list $::env(PROJECT_ROOT)/ ""] $::env(HANDOFF_SDC)]
 set output [list \
     "# Generated by '$::env(HANDOFF_GENERATOR)' (flow/handoff_sdc.tcl) from $constraints and the final layout of $design. Do not edit." \
-    "# $design, [dict get $mode_names $mode], for chip integration" \
+    "# $design, [dict get $mode_names $mode], for chip integration at the $corner corner" \
     "" \
     "set sdc_mode $mode"]
 foreach line [split $body \n] {
     if {[regexp {^\s*source\s+\S*/sdc\.tcl\s*$} $line]} {
         lappend output \
-            "# Budget reference: the register clock pin nearest that mean at both" \
-            "# corners of the final layout, whose arrival the timer takes at each" \
-            "# corner in turn." \
+            "# Budget reference: the register clock pin nearest that mean at this" \
+            "# corner of the final layout." \
             {*}$notes
         continue
     }
