@@ -67,6 +67,26 @@ foreach clock [lsort -unique [regexp -all -inline {\[at_mean_arrival \w+\]} $tex
     }
     set pin [lindex $words [expr {$at + 1}]]
     set mean [mean_clock_arrival $clock $corner]
+
+    # A spare flop may be rewired by a metal fix, so the nearest working
+    # register stands in for one.
+    if {[string match spare_* [get_full_name $pin]]} {
+        set best {}
+        foreach candidate [get_pins -quiet -of_objects [all_registers -clock $clock] -filter "is_clock == true"] {
+            if {[string match spare_* [get_full_name $candidate]]
+                || [catch {expr {abs([rising_arrival $candidate $clock $corner] - $mean)}} candidate_gap]} {
+                continue
+            }
+            if {$best eq "" || $candidate_gap < $best_gap} {
+                set best $candidate
+                set best_gap $candidate_gap
+            }
+        }
+        if {$best eq ""} {
+            error "no working register on $clock"
+        }
+        set pin $best
+    }
     # Where no register lies within 2 ps of the mean, the output of a clock
     # buffer or inverter of the same tree that lies nearer serves instead:
     # the reference is a time on the clock tree, not a register.

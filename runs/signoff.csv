@@ -1,20 +1,20 @@
 name,figure,value
-mir_engine,bench_iteration_cycles,6956
+mir_engine,bench_iteration_cycles,6957
 mir_engine,bench_terms_per_cycle,3
-mir_engine,cell_area_um2,484516
+mir_engine,cell_area_um2,481130
 mir_engine,core_area_um2,6.92397e+06
 mir_engine,die_area_um2,6.92397e+06
 mir_engine,excepted_endpoints,7126
 mir_engine,exceptions,4
-mir_engine,hold_slack_ns,0.102528
-mir_engine,iteration_cycles_less_readout,4140
+mir_engine,hold_slack_ns,0.095415
+mir_engine,iteration_cycles_less_readout,4141
 mir_engine,max_delays_ns,28.695
 mir_engine,period_ns,8.695
-mir_engine,power_mw,69.6755
-mir_engine,setup_slack_ns,0.137677
-mir_engine,synth_cells,15628
+mir_engine,power_mw,67.5305
+mir_engine,setup_slack_ns,0.266553
+mir_engine,synth_cells,15817
 mir_engine,timed_endpoints,22388
-mir_engine,wire_length_um,2.07783e+06
+mir_engine,wire_length_um,2.06649e+06
 mir_engine_eco,bench_iteration_cycles,6957
 mir_engine_eco,bench_terms_per_cycle,3
 mir_engine_eco,cell_area_um2,428095
@@ -31,17 +31,17 @@ mir_engine_eco,setup_slack_ns,0.134511
 mir_engine_eco,synth_cells,15776
 mir_engine_eco,timed_endpoints,22389
 mir_engine_eco,wire_length_um,2.00438e+06
-mir_lane,bench_iteration_cycles,6956
+mir_lane,bench_iteration_cycles,6957
 mir_lane,bench_terms_per_cycle,3
-mir_lane,cell_area_um2,190862
+mir_lane,cell_area_um2,189160
 mir_lane,core_area_um2,1.00154e+06
 mir_lane,die_area_um2,1.00628e+06
 mir_lane,excepted_endpoints,0
 mir_lane,exceptions,2
-mir_lane,hold_slack_ns,0.092255
+mir_lane,hold_slack_ns,0.050237
 mir_lane,period_ns,8.695
-mir_lane,power_mw,12.0013
-mir_lane,setup_slack_ns,1.07295
+mir_lane,power_mw,11.5035
+mir_lane,setup_slack_ns,1.01921
 mir_lane,synth_cells,8393
 mir_lane,timed_endpoints,9798
-mir_lane,wire_length_um,471862
+mir_lane,wire_length_um,479450
