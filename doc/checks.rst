@@ -44,9 +44,14 @@ tools page (Tools, section Steps and tools).
      - clock insertion and skew over both levels, the broadcast and readout
        latencies, lane utilization and the channels between lanes
      - all figures within the limits of the specification
+   * - ``lane-utilization``
+     - the routed lane's utilization (logic, clock, spare and repair cells
+       and SRAMs over the core, never fill, decap or taps)
+     - it rounds to the specification's 54% to a whole percent
    * - ``views-check``
-     - the top's slow and fast Liberty views against the flat timing of the
-       routed block at its ports
+     - the top's slow, typical and fast Liberty views against the flat
+       timing of the routed block at its ports, each on its own corner's
+       parasitics
      - every setup, hold and output delay of a data port within 20 ps of
        the flat figure
    * - ``handoff-sdc-check``
@@ -219,7 +224,9 @@ the plan is printed as a note.
 
 Lane utilization is the area of the cells and SRAMs in the lane DEF, fill
 aside, over the core. It must lie within three points of the figure in the
-specification (section Floorplan), as in the placement check. The channels
+specification (section Floorplan), as in the placement check. The routed
+lane is held closer by ``lane-utilization``, which reads the flow's final
+figures and wants them to round to the specification's 54%. The channels
 are the gaps between neighbouring lane instances in the top DEF, with the lane
 width taken from its abstract, and must not exceed the channel width of the
 specification.
@@ -240,12 +247,12 @@ Hand-off constraints
 --------------------
 
 The chip's timing reads the standalone constraints that ``make views`` ships,
-one file for each level and mode (integration notes, section Hand-off
-constraints). ``handoff-sdc-check`` collects the views and then reads them as
-the chip would. For each level, mode (``func``, ``shift``) and corner (slow,
-fast) a fresh session of the router's timer reads only the collected
-netlists and parasitics, the kit's cell and SRAM Liberty and the level's file
-for that mode. Tcl's ``source`` is switched off while the file is read, so
+one file for each level, mode and corner (integration notes, section
+Hand-off constraints). ``handoff-sdc-check`` collects the views and then
+reads them as the chip would. For each level, mode (``func``, ``shift``) and
+corner (slow, typ, fast) a fresh session of the router's timer reads only
+the collected netlists and parasitics, the kit's cell and SRAM Liberty and
+the level's file for that mode and corner. Tcl's ``source`` is switched off while the file is read, so
 a file that sources another stops the session. The code of every file, its
 comments aside, must also name no file, path or helper procedure.
 
@@ -260,8 +267,8 @@ are then counted from the reference pin's arrival, midway between early and
 late, and compared with the design's port timing, which reads the flow
 constraints on the routed levels and counts from the mean over the top's
 registers. Input setup and hold and the earliest and latest output change of
-every group with a hold check are compared, at both corners and in both
-modes. The timer keeps the scan inputs' checks under case analysis, so
+every group with a hold check are compared, at slow, typical and fast and
+in both modes. The timer keeps the scan inputs' checks under case analysis, so
 every group has figures in both modes. The scan controls and the resets are
 not compared, because the files hold the former constant and give the latter
 no input delay.
@@ -274,25 +281,23 @@ The tolerance is 3 ps. The figures measured from the clock pin repeat
 exactly, since both sessions read the same netlists, parasitics, libraries
 and derates, so what is left is the reference:
 
-* The helper picks the register clock pin nearest the mean at both corners.
-  On release 1.1's build it lay up to 1.0 ps from the mean (``aclk``, whose
-  121 registers are the sparsest set). On release 2.0's lane no register
-  came within 4.1 ps at both corners, so where the helper's pick lies over
-  2 ps off, the generator takes the output of a clock buffer or inverter of
-  the same tree that lies nearer (``clkbuf_leaf_7__00130_/X`` on the 2.0
-  lane, 2.8 ps off at slow in the check's session).
+* Each file names the working register clock pin nearest the mean at its
+  own corner, which on the routed levels of ``c7c643c`` lies within 0.1 ps
+  (``handoff_sdc_3``). One pin for both corners, as the first files had,
+  came 3.0 ps from the lane's mean at fast on that layout
+  (``signoff_clean_7``), so the files are written one per corner. Where no
+  register lies within 2 ps, the generator takes the output of a clock
+  buffer or inverter of the same tree that lies nearer.
 * The helper's mean counts every edge-triggered register of the level, with
   the lanes as blocks, and the port timing's counts the level's flops in the
   flat netlist. The two agree within a few tenths of a picosecond.
 * Case analysis of the mode moves a figure by up to 0.4 ps (the result data
   at the slow corner), and the figures are rounded to 0.1 ps.
 
-This adds up to about 1.5 ps, and 3 ps leaves as much again for another
-layout; on the 2.0 lane the margin is 0.2 ps. A reference pin that is not
-at the mean moves every figure of its clock by its own distance from the
-mean, which for the earliest port register of the top is about 490 ps. A
-layout whose clock tree has no pin within 3 ps of the mean at both corners
-would fail the check, and would need one file for each corner instead.
+This adds up to under 1 ps, and 3 ps leaves room for another layout. A
+reference pin that is not at the mean moves every figure of its clock by
+its own distance from the mean, which for the earliest port register of the
+top is about 490 ps.
 
 Strict antennas
 ---------------
@@ -358,6 +363,9 @@ target passes only when the check fails there, for the expected reason.
      - the top netlist with the lane station register of broadcast bit 5 of
        ``u_lane0`` bypassed
      - that bit reaches ``u_lane0`` a cycle early, so the latencies disagree
+   * - ``lane-utilization-fault``
+     - the lane's final figures with the utilization set to 53.4%
+     - it rounds to 53%
    * - ``views-check-fault``
      - the fast top view with the hold arc of ``sem_valid`` 50 ps short
      - the SEM stream's hold differs from flat timing by 50 ps
@@ -371,9 +379,9 @@ target passes only when the check fails there, for the expected reason.
        ``s_axi_wvalid`` 0.5 ns longer
      - the AXI write data group tolerates less than 0.8 ns
    * - ``handoff-sdc-check-fault``
-     - the top's functional file with the ``clk`` reference moved to the
-       earliest port register at the slow corner, and the lane's to its
-       earliest register; then the top's shift file with the helper's
+     - the top's slow functional file with the ``clk`` reference moved to
+       the earliest port register at the slow corner, and the lane's to its
+       earliest register; then the top's fast shift file with the helper's
        ``source`` line put back
      - the SEM stream's setup differs from the design's by the moved
        pin's offset (about 490 ps), the lane's reference lies off its

@@ -665,8 +665,8 @@ leaves to drive 1 and hung chains of fanout buffers on them (22 levels on
 the first top built this way); sign-off's electrical check holds their
 slews and loads. Only the net from the reset's driver to the tree's root
 stays free for repair, which buffers it for slew: one buffer after the
-top's reset bypass, and five along the 500 um or so from the lane's
-``rst_n`` pin to its centre. The counts of the built trees are in the run
+top's reset bypass, and a few along the 500 um or so from the lane's
+``rst_n`` pin to its centre (two on the routed lane of ``c7c643c``). The counts of the built trees are in the run
 record of release 2.0.
 
 Floorplan
@@ -963,13 +963,69 @@ them take ``sg13g2_fill_1`` and ``sg13g2_fill_2``. The kit's Metal1 rule M1.b
 stays clean only if the decap goes in before the router. The ECO round
 (``flow/eco.tcl``) takes the decap out with the fill so that new cells find
 room, and puts each decap cell back in its place unless a new, resized or
-moved cell took it; the fill follows after its detailed route. Utilization
+moved cell took it. The fill follows after its detailed route. Utilization
 counts logic, clock, spare and repair cells and macros, never fill, decap or
 taps.
 
+Decap that only fills free space ends up where the logic is sparse. We
+concentrate it in three places, where the supply current peaks.
+
+* Beside the SRAMs' supply pins. Each SRAM's periphery supply (``VDD!``)
+  lands on Metal4 within 47 um of its signal pin edge. The two rows just
+  outside the halo along that edge are held by a placement blockage from the
+  floorplan on (``flow/decap_bands.tcl``), so no logic is placed there, and
+  the decap step lifts the blockage and fills the band. The pin edge is found
+  from the macro's pins.
+* Beside clock cells. Before the decap goes in, every cell that drives a
+  clock net keeps seven free sites on each side, room for one
+  ``sg13g2_decap_8``, and the legalizer moves its neighbours aside.
+* In the lane stations of the top. Every cell of the station fences keeps
+  four free sites on each side, room for one ``sg13g2_decap_4``.
+
+The padding is taken off before the fill, so the decap takes the sites it
+kept. The decap step reports the decap in the bands as a share of their row
+area, and beside each class of cell as the share of the row within 5 um of
+the cell's edges that decap covers. The figures below are from the report
+of the build of ``c7c643c`` before its ECO round (decap_1), against release
+2.0's first build (``d2a84c6``) measured the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Decap share
+     - Lane, before
+     - Lane, decap_1
+     - Top, before
+     - Top, decap_1
+   * - SRAM bands (two rows along each pin edge)
+     - 23.8%
+     - 99.8%
+     - 23.9%
+     - 100.0%
+   * - beside clock cells
+     - 48.3%
+     - 78.5%
+     - 47.3%
+     - 80.5%
+   * - beside lane station fence cells
+     - none
+     - none
+     - 40.7%
+     - 72.3%
+   * - beside all logic cells
+     - 29.9%
+     - 31.2%
+     - 27.1%
+     - 29.4%
+   * - all rows
+     - 67.7%
+     - 68.1%
+     - 68.4%
+     - 68.3%
+
 The kit's Liberty gives no capacitance for its decap cells. By the kit's
 netlist a ``sg13g2_decap_8`` holds 2.84 um2 of thin-oxide gate and a
-``sg13g2_decap_4`` 1.42 um2.
+``sg13g2_decap_4`` 1.42 um2. The routed levels of decap_1 hold:
 
 .. list-table::
    :header-rows: 1
@@ -978,29 +1034,14 @@ netlist a ``sg13g2_decap_8`` holds 2.84 um2 of thin-oxide gate and a
      - Decap cells
      - Area
      - Gate area
-     - Run
-   * - lane, routed
-     - 32,126 ``decap_8`` and 1,879 ``decap_4``
-     - 421,662.9 um2
-     - 93,906 um2
-     - final_lane_spares_7
-   * - top, placed
-     - 116,090 ``decap_8`` and 4,199 ``decap_4``
-     - 1,504,910.5 um2
-     - 335,658 um2
-     - decap_top_placed_2
-
-The decap fills what the cells leave, so it is spread by free space rather
-than placed where the supply needs it most. In tiles of 20 um, as the decap
-step reports it before the ECO round, decap covers 68.0% of the lane's row
-area, 40.8% in tiles that hold a clock buffer (the buffers and registers of
-the tree crowd them), 67.2% within 20 um of an SRAM (whose halo keeps every
-cell 5 um from its supply pins) and 71.6% in the port registers' fence. At the
-placed top it covers 70.9% of the row area, 38.7% within 20 um of an SRAM or
-lane and 47.0% in the lane stations' fences; the top's clock tree was not
-built for this count. The plan's wish for decap beside clock buffers, SRAM
-supply pins and the lane stations is therefore not met: there is less decap
-beside each of them than on average.
+   * - lane
+     - 32,475 ``decap_8`` and 1,623 ``decap_4``
+     - 424,237.6 um2
+     - 94,534 um2
+   * - top
+     - 111,727 ``decap_8`` and 3,908 ``decap_4``
+     - 1,447,385.0 um2
+     - 322,854 um2
 
 Metal-only fixes
 ----------------

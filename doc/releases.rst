@@ -32,20 +32,23 @@ repository, so this list names the commits.
        ``mir_lane``, the 1.0 ``mir_engine`` and ``mir_engine_eco``
        (``runs/signoff_clean.rst``)
    * - 2.0
-     - ``d2a84c6`` (the commits after it change no script, constraint, RTL
-       or setting; they add the release's records, pictures and the
-       integration notes that ``make views`` copies)
+     - ``782983f`` (the commits after it change no script, constraint, RTL
+       or setting). A first build of 2.0, ``d2a84c6`` (``signoff_clean_6``,
+       ``release_3``, ``views_4``), was signed off with its decap spread by
+       free space and one hand-off file per mode; it is superseded and is
+       not for hand-off.
      - New base of both levels from RTL: the 1.1 port registers folded into
        ``rtl/``, 0.8 ns of neighbour skew at every data port in the
        constraints themselves, spare clusters and decap in both levels, the
        top's clock tree and both levels' reset trees built to the
        specification's plan, the ECO rounds on the sign-off's extraction,
-       and hand-off constraints that stand alone.
-     - ``signoff_clean_6`` (of ``d2a84c6``, whose design, layout and
-       scripts are the same): ``SIGNOFF PASS`` for ``mir_lane`` and
-       ``mir_engine`` and every project check; ``release_3`` for the release
-       bars and ``views_4`` for the hand-off views
-       (``runs/signoff_clean.rst``)
+       decap concentrated beside the SRAMs' supply pins, clock cells and
+       lane stations, and hand-off constraints that stand alone, one file
+       per mode and corner.
+     - ``signoff_clean_8`` (of ``782983f``): ``SIGNOFF PASS`` for
+       ``mir_lane`` and ``mir_engine`` and every project check, exit 0
+       (``runs/signoff_clean.rst``); the release bars and views of this
+       build were started after it
 
 Building a release
 ------------------

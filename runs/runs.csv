@@ -121,3 +121,11 @@ port_timing_5,2026-12-24,mir_engine,port timing,,,,,,,,,"make port-timing on the
 release_3,2026-12-24,both,release,0.1377,,0.1025,,0,484516,,,"make release on the build of signoff_clean_6: SIGNOFF PASS for mir_lane and mir_engine; exit 0 in 41 min; lane mutants 26 of 30 and 15 of 20; top 27 of 30 and 16 of 20; top coverage 99.7% and 99.5%"
 drc_extra_4,2026-12-24,mir_engine,extra DRC,,,,,0,,,,"signoff run signoff/mir_engine_drc.toml --only drc -j 3 on the 2.0 top (b36e5a8 layout; GDS md5 51f2b2ebdd6f): every deck ended with no marker (extra0 in 7252 s); PASS; exit 0 in 197 min"
 ci_2_0_2,2026-12-24,both,CI,,,,,,,,,".ci/run on a fresh clone of 35488ba with an empty HOME: make test passed, exit 0 in 433 s"
+decap_1,2026-12-24,both,routing,0.114,0.000,0.095,,0,,54.2,,"build of c7c643c: decap bands along the SRAMs' pin edges (lane 99.8%, top 100.0% decap), decap beside clock cells 78.5% (lane) and 80.5% (top), beside lane stations 72.3%, against 29 to 31% beside all logic; lane util 54.2%; top setup slow / hold fast from the flow's report; lane +1.012 / +0.056 ns; port-skew passes, least group 0.84 ns (scan chains)"
+decap_2,2026-12-24,both,routing,0.003,,0.093,,0,,54.3,,"experiment, not taken: decap padding also on fixed clock cells (half the gap to a fixed neighbour) and at the tree's legalization; top flow setup fell from +0.114 to +0.003 ns (ref_ready output), lane hold fast +0.039 ns"
+signoff_clean_7,2026-12-24,both,clean sign-off,0.2666,,0.0954,,0,481130,54.2,,"make signoff on a fresh clone of c7c643c: SIGNOFF FAIL for both levels on the record alone (power moved by the decap layout: lane 11.50 against 12.00 mW, top 67.53 against 69.68 mW; the top's levels item follows the lane), handoff-sdc-check failed (lane reference 3.0 ps from the mean at fast), every other check passed; exit 2"
+record_lane,2026-12-24,mir_lane,sign-off record,1.0192,,0.0502,,,189160,,,"signoff run --record --only bench,size,placement,routing,power,slack,constrained,exceptions on the build of c7c643c (routed DEF equal to signoff_clean_7's)"
+record_top2,2026-12-24,mir_engine,sign-off record,0.2666,,0.0954,,,481130,,,"signoff run --record --only of the same checks and goals on the build of c7c643c; the partial run gives the top cells' 21.52 mW, so the power line is the sum with four lanes (67.53 mW), as signoff_clean_7's full run measured"
+handoff_sdc_3,2026-12-24,both,hand-off constraints,,,,,,,,,"one file per mode and corner on the build of c7c643c: every reference pin within 0.1 ps of its corner's mean; repeat check within 0.4 ps of the design's port timing, lane within 0.5 ps; the fault copies fail as they must"
+drc_extra_5,2026-12-24,mir_engine,extra DRC,,,,,0,,,,"signoff run signoff/mir_engine_drc.toml --only drc -j 3 on the top of c7c643c (GDS md5 72d0cbeb3bc6; routed DEF equal to signoff_clean_8's): every deck ended with no marker; PASS in 147 min"
+signoff_clean_8,2026-12-24,both,clean sign-off,0.2666,,0.0954,,0,481130,54.2,,"make signoff on a fresh clone of 782983f with build/ empty: SIGNOFF PASS for mir_lane and mir_engine, every project check passed, exit 0 in 50 min; flat +0.142 / +0.088 ns; skew 0.627 / 0.309 ns; least port group 0.84 ns (scan chains); routed DEFs equal to the development build's"

@@ -290,3 +290,38 @@ checks at 06:59 UTC, passed for both levels and exited 0 after 41 minutes:
 With each level's own bench alone the lane's mutants stood at 26 of 30 and
 15 of 20 (100% of lines and branches), and the top's at 27 of 30 and 16 of
 20 (99.7% of lines, 99.5% of branches).
+
+Release 2.0 with concentrated decap (signoff_clean_7 and signoff_clean_8)
+--------------------------------------------------------------------------
+
+The decap layout of ``c7c643c`` was first run clean as ``signoff_clean_7``.
+Every sign-off item passed except the record, since the layout moved the
+power (lane 11.50 against 12.00 mW recorded, top 67.53 against 69.68 mW), and
+the top's levels item, which follows the lane's verdict. One project check
+failed::
+
+   FAIL  lane func fast clk: reference bc_data_q[14]$_DFF_PN0_/CLK at 0.4981 ns against the mean of 1610 registers 0.5011 ns, within 3 ps (-3.0 ps)
+
+No single pin of that lane lies within 3 ps of the mean at both corners, so
+the hand-off constraints became one file per mode and corner (``fa66144``),
+and the record was renewed by ``signoff run --record --only`` on the same
+layout (``782983f``). A fresh clone of ``782983f`` with ``build/`` empty then
+ran ``make signoff`` from 12:41 to 13:31 UTC (``signoff_clean_8``), exit
+status 0::
+
+   SIGNOFF PASS mir_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS mir_engine: 31 passed; not applicable: frozen, rebuilt, faults
+   FIGURE flat_setup_wns_ns_slow 0.142
+   FIGURE flat_hold_wns_ns_fast 0.088
+   pass  slow: skew 0.627 ns over both clocks (u_lane0/u_hist1/u_ram0/u_macro/A_CLK to u_lane3/u_hist0/u_ram0/u_macro/B_CLK) within 0.8 ns
+   pass  fast: skew 0.309 ns over both clocks (u_result/data_q[51]$_DFFE_PP0P_/CLK to u_lane3/u_hist0/u_ram0/u_macro/B_CLK) within 0.8 ns
+   FIGURE port_skew_fast_scan_chains_ns 0.839
+   0 markers, 0 within the allowance of 220 on Ant.b, 0 over it or on another rule
+
+Its routed DEFs equal those of the development build of ``c7c643c``
+(lane ``df41e09f74a5``, top ``16ef808385a8``). The skew over both levels
+at slow rose from 0.391 ns on the first 2.0 build to 0.627 ns, between
+lane 0's and lane 3's SRAM clock pins, within the 0.8 ns limit. The extra DRC
+rules ran on the same routed layout (``drc_extra_5``): every deck ended
+with no marker in 147 minutes. ``make release`` and ``make views`` on this
+build were started after this record was written.
