@@ -573,3 +573,87 @@ and the delay cells that hold the lanes' input budgets in place
 release 2.0 (``signoff_clean_6``): sign-off's electrical, slack and clocks
 checks, and the project's flat timing, clock and lane-budget checks. No
 reviewer worked cases through them.
+
+Fifth review: the flow changes after the fourth review
+------------------------------------------------------
+
+A reviewer with no part in them read the requirements, the specification,
+the integration notes, the project checks and the scripts of the changes
+listed above, with the decap concentration of ``c7c643c`` and the
+``lane-utilization`` check, and worked cases through them with the timer on
+the final parasitics of the development build of ``c7c643c`` and a count of
+the reset trees in its DEFs. The flow, sign-off, DRC and the hand-off
+generator were not run in the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 31 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Outcome or Fix
+     - Covered by
+   * - R1
+     - One reference pin for both corners: the lane's best register lay
+       3.06 ps from the mean at fast, past the check's 3 ps, and the clock
+       buffer fallback found nothing nearer. The fallback also searched
+       buffers on data nets.
+     - medium
+     - Fixed in ``fa66144`` and ``782983f``: one file per mode and corner,
+       the working register nearest that corner's mean, the fallback only
+       over cells that drive a clock net.
+     - ``handoff-sdc-check`` in ``signoff_clean_8`` (every pin within
+       0.5 ps) and ``handoff-sdc-check-fault``
+   * - R2
+     - The decap padding skips fixed clock cells, so the trunk's ``buf_16``
+       and ``buf_8`` and the clock gates get no room.
+     - low
+     - Open. Padding them (half the gap to a fixed neighbour) with padding
+       at the tree's legalization took the top's flow setup to +0.003 ns
+       (decap_2), so it was not taken.
+     - the decap step's report
+   * - R3
+     - The "beside" figure measures the room kept: one ``decap_8`` a side
+       gives 67% of the window, and the decap added near clock cells is
+       about 0.8% of the total.
+     - low
+     - Stated in the specification's section Decap and the README; the
+       report is written before the ECO rounds.
+     - the decap step's report
+   * - R4
+     - The padding legalizes after the tree and repair and moved lane cells
+       by up to 221 um.
+     - low
+     - The decap step now reports the moved cells (lane 1,251 up to
+       221 um, top 4,015 up to 61 um). Padding earlier was tried in
+       decap_2 and not taken. The ECO rounds and sign-off's clocks and
+       slack checks cover the timing.
+     - ``signoff_clean_8``
+   * - R5
+     - ``lane-utilization`` rounded a figure that was already rounded.
+     - low
+     - Fixed in ``fa66144``: the check computes the utilization from the
+       areas (54.23%).
+     - ``lane-utilization`` and its fault
+   * - R6
+     - The tools notes said the zero-skew bound reports CTS-0920; the 2.0
+       top's log reports CTS-0957.
+     - low
+     - Tools notes corrected (``c0674af``).
+     - the tree step's log, ``clock-report``
+   * - R7
+     - The specification gave five buffers on the lane's reset root net;
+       the built lane has two.
+     - low
+     - Specification corrected.
+     - the reset census in the run record
+
+Cases that held: reset trees of four levels with at most 8 loads per net and
+recovery and removal met at both corners (worst removal 0.34 ns at fast), the
+port registers within the 0.5 ns window, every port group at 0.84 ns or more
+of neighbour skew at fast, lane budget cells with +6.44 ns of setup at slow,
+decap placed before detailed routing in both the flow and the ECO rounds,
+SRAM pin access beside the bands, every spare cluster placed clear of them,
+the clock root outside the bands, and the station fences taking their
+padding without a legalizer error.
