@@ -47,8 +47,8 @@ repository, so this list names the commits.
        per mode and corner.
      - ``signoff_clean_8`` (of ``782983f``): ``SIGNOFF PASS`` for
        ``mir_lane`` and ``mir_engine`` and every project check, exit 0
-       (``runs/signoff_clean.rst``); the release bars and views of this
-       build were started after it
+       (``runs/signoff_clean.rst``); ``release_4`` for the release bars
+       and ``views_5`` for the hand-off views
 
 Building a release
 ------------------

@@ -130,3 +130,5 @@ handoff_sdc_3,2026-12-24,both,hand-off constraints,,,,,,,,,"one file per mode an
 drc_extra_5,2026-12-24,mir_engine,extra DRC,,,,,0,,,,"signoff run signoff/mir_engine_drc.toml --only drc -j 3 on the top of c7c643c (GDS md5 72d0cbeb3bc6; routed DEF equal to signoff_clean_8's): every deck ended with no marker; PASS in 147 min"
 signoff_clean_8,2026-12-24,both,clean sign-off,0.2666,,0.0954,,0,481130,54.2,,"make signoff on a fresh clone of 782983f with build/ empty: SIGNOFF PASS for mir_lane and mir_engine, every project check passed, exit 0 in 50 min; flat +0.142 / +0.088 ns; skew 0.627 / 0.309 ns; least port group 0.84 ns (scan chains); routed DEFs equal to the development build's"
 port_timing_6,2026-12-24,mir_engine,port timing,,,,,,,,,"make port-timing on the build of signoff_clean_8 (782983f): every group with a hold check at 0.84 ns or more of neighbour skew at fast (AXI 1.00 to 1.16, SEM 0.87, reference 0.87, result 0.92, scan chains 0.84)"
+release_4,2026-12-24,both,release,0.2666,,0.0954,,0,481130,,,"make release on the build of signoff_clean_8 (782983f): SIGNOFF PASS for mir_lane and mir_engine; exit 0 in 30 min; lane mutants 26 of 30 and 15 of 20; top 27 of 30 and 16 of 20; top coverage 99.7% and 99.5%"
+views_5,2026-12-24,both,hand-off views,,,,,,,,,"make views on the build of signoff_clean_8: both levels' GDS, LEF, Liberty and SPEF per corner, netlists, standalone SDC per mode and corner, lane budgets, integration notes"

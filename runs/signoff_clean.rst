@@ -323,5 +323,12 @@ Its routed DEFs equal those of the development build of ``c7c643c``
 at slow rose from 0.391 ns on the first 2.0 build to 0.627 ns, between
 lane 0's and lane 3's SRAM clock pins, within the 0.8 ns limit. The extra DRC
 rules ran on the same routed layout (``drc_extra_5``): every deck ended
-with no marker in 147 minutes. ``make release`` and ``make views`` on this
-build were started after this record was written.
+with no marker in 147 minutes. ``make release`` on this build ran from
+14:18 to 14:47 UTC and exited 0 (``release_4``)::
+
+   SIGNOFF PASS mir_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS mir_engine: 31 passed; not applicable: frozen, rebuilt, faults
+
+with the lane's mutants at 26 of 30 and 15 of 20 and the top's at 27 of 30
+and 16 of 20, and ``make views`` then collected both levels' views with
+twelve standalone constraint files (``views_5``).
