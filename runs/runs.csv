@@ -132,3 +132,4 @@ signoff_clean_8,2026-12-24,both,clean sign-off,0.2666,,0.0954,,0,481130,54.2,,"m
 port_timing_6,2026-12-24,mir_engine,port timing,,,,,,,,,"make port-timing on the build of signoff_clean_8 (782983f): every group with a hold check at 0.84 ns or more of neighbour skew at fast (AXI 1.00 to 1.16, SEM 0.87, reference 0.87, result 0.92, scan chains 0.84)"
 release_4,2026-12-24,both,release,0.2666,,0.0954,,0,481130,,,"make release on the build of signoff_clean_8 (782983f): SIGNOFF PASS for mir_lane and mir_engine; exit 0 in 30 min; lane mutants 26 of 30 and 15 of 20; top 27 of 30 and 16 of 20; top coverage 99.7% and 99.5%"
 views_5,2026-12-24,both,hand-off views,,,,,,,,,"make views on the build of signoff_clean_8: both levels' GDS, LEF, Liberty and SPEF per corner, netlists, standalone SDC per mode and corner, lane budgets, integration notes"
+ci_2_0_3,2026-12-24,both,CI,,,,,,,,,".ci/run on a fresh clone of c69d224 with an empty HOME: make test passed, exit 0 in 476 s"
