@@ -1,53 +1,14 @@
-# Spare flops on the tree
+# Spare flops on a branch of their own
 # Spare flops that were kept off the clock while the tree was built (the
-# lane's; the top's have a branch of their own) join it here. Each
-# cluster now gets a clock buffer of its own beside its flops, driven from
-# the nearest net of the tree that has room under the kit's fanout limit of
-# eight, lies behind no clock gate and carries the clock's own phase. A leaf
-# with room lies too far from most clusters: joined to one directly, the
-# flops saw 230 ps of clock slew. The global routes of the touched nets are
-# updated.
+# lane's; the top's have a branch of their own from its root) join the clock
+# here, on a branch of their own from the level's clock port: a root buffer
+# beside the port, a group buffer at the middle of each group of clusters,
+# and a clock buffer beside each cluster's flops. Hung instead on the nearest
+# tree net with room, the clusters' buffers loaded weak inner nets ahead of
+# an SRAM with up to 780 um of wire and clocked it about 0.5 ns late at the
+# slow corner; on a branch of their own they load no net of the tree but the
+# port's. The global routes of the new nets are added.
 set block [ord::get_db_block]
-
-proc clock_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return {}
-}
-
-# Number of inverters between a net and the clock port, or -1 behind a gate
-proc clock_inversions {net} {
-    set inversions 0
-    for {set depth 0} {$depth < 32} {incr depth} {
-        if {[llength [$net getBTerms]]} {
-            return $inversions
-        }
-        set driver [clock_driver $net]
-        if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName] -> kind]} {
-            return -1
-        }
-        if {$kind eq "inv"} {
-            incr inversions
-        }
-        set net [[$driver findITerm A] getNet]
-    }
-    return -1
-}
-
-set taps {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] || [clock_inversions $net] % 2 != 0} {
-        continue
-    }
-    set points {}
-    foreach iterm [$net getITerms] {
-        lappend points [[$iterm getInst] getLocation]
-    }
-    lappend taps [list $net $points [expr {[llength $points] - 1}]]
-}
 
 set flops {}
 foreach inst [$block getInsts] {
@@ -57,45 +18,135 @@ foreach inst [$block getInsts] {
     }
 }
 
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
-global_route -start_incremental
-dict for {cluster members} $flops {
-    lassign [[lindex $members 0] getLocation] x y
-    set best -1
-    set best_distance 0
-    for {set i 0} {$i < [llength $taps]} {incr i} {
-        lassign [lindex $taps $i] net points loads
-        if {$loads >= 8} {
+if {[dict size $flops]} {
+    set clock_port [$block findBTerm $::env(SPARE_CLOCK_PORT)]
+    if {$clock_port eq "NULL"} {
+        error "spare clock: no port $::env(SPARE_CLOCK_PORT)"
+    }
+    set port_net [$clock_port getNet]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+    # Clusters in groups of at most six (the kit's fanout limit is eight),
+    # taken in order of x and then y, so that each group is a band of columns
+    set clusters [lsort -command {apply {{a b} {
+        lassign $a - ax ay
+        lassign $b - bx by
+        expr {$ax != $bx ? $ax - $bx : $ay - $by}
+    }}} [lmap cluster [dict keys $flops] {
+        concat [list $cluster] [[lindex [dict get $flops $cluster] 0] getLocation]
+    }]]
+    set group_count [expr {([llength $clusters] + 5) / 6}]
+    set groups {}
+    for {set g 0} {$g < $group_count} {incr g} {
+        set first [expr {$g * [llength $clusters] / $group_count}]
+        set last [expr {($g + 1) * [llength $clusters] / $group_count - 1}]
+        lappend groups [lrange $clusters $first $last]
+    }
+
+    global_route -start_incremental
+    proc spare_buffer {block master name input location} {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+        set net [odb::dbNet_create $block [string map {clkbuf_ clknet_} $name]]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm X] connect $net
+        $buffer setLocation {*}$location
+        $buffer setPlacementStatus PLACED
+        return $net
+    }
+
+    # Root buffer beside the port, two rows inside the core
+    set port_box [$clock_port getBBox]
+    set core [$block getCoreArea]
+    set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+    set root_y [expr {min(max([$port_box yMin], [$core yMin] + 2 * $row_height), [$core yMax] - 3 * $row_height)}]
+    set root_net [spare_buffer $block sg13g2_buf_16 clkbuf_spare_root $port_net [list $root_x $root_y]]
+
+    set g 0
+    foreach group $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach member $group {
+            lassign $member - x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set center [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+        set group_net [spare_buffer $block sg13g2_buf_8 clkbuf_spare_group_$g $root_net $center]
+        foreach member $group {
+            lassign $member cluster x y
+            set leaf [spare_buffer $block sg13g2_buf_2 clkbuf_$cluster $group_net [list $x [expr {$y + 2 * $row_height}]]]
+            foreach flop [dict get $flops $cluster] {
+                [$flop findITerm CLK] connect $leaf
+            }
+        }
+        puts "spare clock: group $g of [llength $group] clusters, buffer at\
+              [ord::dbu_to_microns [lindex $center 0]] [ord::dbu_to_microns [lindex $center 1]] um"
+        incr g
+    }
+    puts "spare clock: [dict size $flops] clusters joined a branch of $group_count groups from port [$clock_port getName]"
+
+    # Delay at the branch's root, so that the spare flops are clocked with
+    # the working registers and a fix can use one without a clock offset:
+    # stages ahead of the root buffer for the gap between the two means at
+    # the slow corner on placement estimates, the largest first, each taken
+    # only where it overshoots by under 0.06 ns (as the top's clock
+    # rebalance picks them).
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    proc spare_mean {pins} {
+        set arrivals [lmap pin $pins {
+            with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
+            if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+                error "spare clock: no arrival of clk at [get_full_name $pin]"
+            }
+            expr {($early + $late) / 2}
+        }]
+        expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}
+    }
+    set working {}
+    set spare {}
+    foreach inst [$block getInsts] {
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [[$inst getMaster] isBlock] || [regexp {gcp} [[$inst getMaster] getName]]} {
             continue
         }
-        set distance [tcl::mathfunc::min {*}[lmap point $points {
-            expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}
-        }]]
-        if {$best < 0 || $distance < $best_distance} {
-            set best $i
-            set best_distance $distance
+        if {[string match spare_* [$inst getName]]} {
+            lappend spare [get_pins [$inst getName]/CLK]
+        } else {
+            lappend working [get_pins [$inst getName]/CLK]
         }
     }
-    if {$best < 0} {
-        error "no clock net has room for $cluster"
+    set gap [expr {[spare_mean $working] - [spare_mean $spare]}]
+    set head [get_pins clkbuf_spare_root/A]
+    set root_location [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]]
+    set stages {}
+    set remaining $gap
+    while {$remaining > 0.06 && [llength $stages] < 8} {
+        set picked {}
+        foreach {cell delay} {sg13g2_dlygate4sd3_1 0.62 sg13g2_dlygate4sd2_1 0.30 sg13g2_dlygate4sd1_1 0.22 sg13g2_buf_2 0.11} {
+            if {$delay <= $remaining + 0.06} {
+                set picked [list $cell $delay]
+                break
+            }
+        }
+        if {$picked eq ""} {
+            break
+        }
+        lassign $picked cell delay
+        set name clkbuf_spare_delay_[llength $stages]
+        set inst [insert_buffer -buffer_cell $cell -load_pins $head -location $root_location \
+            -buffer_name $name -net_name [string map {clkbuf_ clknet_} $name]]
+        $inst rename $name
+        [[$inst findITerm X] getNet] rename [string map {clkbuf_ clknet_} $name]
+        set head [get_pins $name/A]
+        lappend stages $cell
+        set remaining [expr {$remaining - $delay}]
     }
-    lassign [lindex $taps $best] net points loads
-
-    set buffer [odb::dbInst_create $block $buffer_master clkbuf_$cluster]
-    set leaf [odb::dbNet_create $block clknet_$cluster]
-    $leaf setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $leaf
-    foreach flop $members {
-        [$flop findITerm CLK] connect $leaf
-    }
-    $buffer setLocation $x [expr {$y + [$buffer_master getHeight] * 2}]
-    $buffer setPlacementStatus PLACED
-    lset taps $best 1 [linsert $points end [list $x $y]]
-    lset taps $best 2 [expr {$loads + 1}]
-    puts "spare clock: $cluster from [$net getName], [ord::dbu_to_microns $best_distance] um from its nearest pin"
+    puts [format "spare clock: flops %.3f ns ahead of the working registers at slow, stages {%s}" $gap $stages]
+} else {
+    global_route -start_incremental
 }
-puts "spare clock: [dict size $flops] clusters joined the tree"
 
 # Room for decap beside clock cells and lane stations
 # Every cell that drives a clock net (tree buffers and inverters, clock gates,

@@ -65,6 +65,7 @@ puts $report "clock_arrival_ns [format %.3f [lindex $arrivals 0]] [format %.3f [
 # The mean over the registers that work, which the top balances its own
 # registers against
 puts $report "clock_mean_ns [format %.3f [expr {[tcl::mathop::+ {*}$working] / double([llength $working])}]]"
+puts $report "clock_registers [llength $working]"
 puts $report "cells $cells"
 puts $report "cell_area_um2 [format %.1f $cell_area]"
 puts $report "macro_area_um2 [format %.1f $macro_area]"

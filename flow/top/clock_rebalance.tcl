@@ -11,6 +11,11 @@
 # lanes' registers and the top's are brought together in the same way, by
 # stages at the trunk's head or at the register tree's, and aclk's registers
 # to clk's by stages behind the aclk pin.
+# The two port branches are left out of the latest branch and brought last
+# to the block's mean, over the lanes' registers and the top's, since the
+# port budgets count from that mean. Counted among the branches, a port
+# branch whose stage came out 0.06 ns longer than its table delay became the
+# latest, and every other branch followed it, 0.05 ns past the lanes.
 set ::rebalance_tolerance 0.06
 set ::rebalance_count [llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] { $inst getName }] clk_rebalance*]]
 set ::rebalance_stages {
@@ -46,14 +51,20 @@ proc rebalance_mean {sinks corner} {
     expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}
 }
 
-proc rebalance_lane_latency {} {
+proc rebalance_lane_figure {name} {
     set report [open $::env(FLOW_BUILD)/lane/final/figures_slow.rpt]
     set text [read $report]
     close $report
-    if {![regexp {clock_mean_ns ([0-9.]+)} $text -> value]} {
-        error "clock rebalance: no clock_mean_ns in the lane's slow figures"
+    if {![regexp "$name (\[0-9.\]+)" $text -> value]} {
+        error "clock rebalance: no $name in the lane's slow figures"
     }
     return $value
+}
+proc rebalance_lane_latency {} {
+    rebalance_lane_figure clock_mean_ns
+}
+proc rebalance_lane_registers {} {
+    rebalance_lane_figure clock_registers
 }
 
 # Stages ahead of a pin for a gap at the slow corner; returns the delay added
@@ -83,11 +94,35 @@ proc rebalance_add {head gap name location} {
     list $total $added
 }
 
+# The cell that a branch began with, behind the stages of the tree step
+# (clk_branchN_delay_M) and of earlier rounds (clk_rebalance*)
+proc rebalance_origin {head} {
+    set cell [get_cells -of_objects $head]
+    while {[regexp {^clk_(rebalance|branch[0-9]+_delay_)} [get_full_name $cell]]} {
+        set out [get_pins -of_objects $cell -filter "direction == output"]
+        set loads [get_pins -of_objects [get_nets -of_objects $out] -filter "direction == input"]
+        if {[llength $loads] != 1} {
+            error "clock rebalance: stage [get_full_name $cell] drives [llength $loads] pins"
+        }
+        set cell [get_cells -of_objects [lindex $loads 0]]
+    }
+    get_full_name $cell
+}
+
 set branches {}
+set port_branches {}
 foreach head [concat [get_pins -of_objects [get_nets clk_core] -filter "direction == input"] [get_pins clk_spare_buf/A]] {
     set out [get_pins -of_objects [get_cells -of_objects $head] -filter "direction == output"]
     set sinks [rebalance_sinks [get_nets -of_objects $out]]
-    dict set branches [get_full_name $head] [list $head [rebalance_mean $sinks slow] [rebalance_mean $sinks fast] [llength $sinks]]
+    set branch [list $head [rebalance_mean $sinks slow] [rebalance_mean $sinks fast] [llength $sinks]]
+    if {[string match clk_ports_* [rebalance_origin $head]]} {
+        dict set port_branches [get_full_name $head] $branch
+    } else {
+        dict set branches [get_full_name $head] $branch
+    }
+}
+if {[dict size $port_branches] != 2} {
+    error "clock rebalance: [dict size $port_branches] port branches found, 2 expected"
 }
 set latest [tcl::mathfunc::max {*}[lmap {name branch} $branches { lindex $branch 1 }]]
 
@@ -112,13 +147,32 @@ set lanes [expr {[tcl::mathop::+ {*}[lmap index {0 1 2 3} { rebalance_arrival [g
     + [rebalance_lane_latency]}]
 set trunk_box [[[ord::get_db_block] findInst clk_trunk_buf] getBBox]
 set trunk_location [list [ord::dbu_to_microns [$trunk_box xMin]] [ord::dbu_to_microns [$trunk_box yMin]]]
+set core_delay 0
 if {$lanes < $registers} {
     lassign [rebalance_add [get_pins clk_trunk_buf/A] [expr {$registers - $lanes}] clk_rebalance_trunk $trunk_location] delay added
+    set lanes [expr {$lanes + $delay}]
 } else {
     lassign [rebalance_add [get_pins clk_core_buf/A] [expr {$lanes - $registers}] clk_rebalance_core $location] delay added
     set registers [expr {$registers + $delay}]
+    set core_delay $delay
 }
 puts [format "clock rebalance: lanes %.3f ns, registers %.3f ns at slow, stages {%s}" $lanes $registers $added]
+
+# Port branches to the block's mean: the lanes' working registers and the
+# top's registers, each at its arrival after the stages above
+set lane_count 0
+foreach index {0 1 2 3} {
+    incr lane_count [rebalance_lane_registers]
+}
+set mean [expr {($lanes * $lane_count + $registers * $count) / double($lane_count + $count)}]
+dict for {name branch} $port_branches {
+    lassign $branch head slow fast sinks
+    set slow [expr {$slow + $core_delay}]
+    lassign [rebalance_add $head [expr {$mean - $slow}] clk_rebalance$index $location] delay added
+    puts [format "clock rebalance port branch %s: %.3f / %.3f ns (slow / fast), %.3f ns ahead of the block's mean at slow, stages {%s}" \
+        $name $slow $fast [expr {$mean - $slow}] $added]
+    incr index
+}
 
 # aclk against clk
 proc rebalance_axi_arrival {pin} {
