@@ -605,9 +605,19 @@ The balance works from the leaves up, at the slow corner, in two places:
    out that much earlier than planned), so the branches, the lanes against
    the registers and ``aclk`` against ``clk`` are measured and balanced
    again in the same way, with stages picked by their delay in place; the
-   second round corrects the first one's stages as routed. The two rounds
-   after them repair setup and hold on the routes of those stages, and the
-   last only trims (Flow margins).
+   second round corrects the first one's stages as routed. The two port
+   branches are left out of that alignment and come last, brought to the
+   mean of the top's registers, from which sign-off and the hand-off
+   constraints count the port budgets. Counted with the others, a port
+   branch whose stage came out 0.06 ns longer than its table delay became
+   the latest branch, every other branch followed it, and the top's
+   registers ended 0.05 ns after the lanes', which took the reference
+   stream's output below zero in flat timing (run record of the spare clock
+   branch). A stage only adds delay, so a port branch that a round leaves
+   late stays late; the log gives each port branch's distance from the
+   top's mean and from the block's. The two rounds after them repair setup
+   and hold on the routes of those stages, and the last only trims (Flow
+   margins).
 
 Every stage is shared by all the registers behind it, and the tree keeps no
 chain of small buffers at a leaf for balance. Balanced at the slow corner,
@@ -934,19 +944,33 @@ from one buffer family in three builds out of four: the insertion rose from
 1.01 to 1.27 ns to as much as 1.90 to 2.32 ns, and the routed lane grew by
 2,800 to 3,400 um2 besides the spares (final_lane_spares_1 and _3 against
 final_lane_base_1). The spare flops are therefore taken off the clock before
-the tree is built (``flow/spare_flops.tcl``). Before detailed routing
-(``flow/decap.tcl``) each cluster gets a clock buffer of its own
-(``clkbuf_spare_NNN``, ``sg13g2_buf_2``) beside its flops, driven from the
-nearest net of the tree that has room under the fanout limit, lies behind no
-clock gate and carries the clock's own phase. Joined straight to the nearest
-ungated leaf with room, up to 517 um away, the lane's spare flops saw 230 ps
-of clock slew against the 150 ps that sign-off allows
-(mir_lane.spares_timing_1). With their own buffers the buffer inputs lie up to
-358 um from the tree, and the spare flops' clock arrives early, from 0.27 ns
-at the slow corner where the registers' arrivals start at 0.91 ns; held in
-reset they have no timed path (final_lane_spares_7). A fix that uses a spare
-flop must time its new paths with that arrival, or move its clock buffer onto
-a leaf.
+the tree is built (``flow/spare_flops.tcl``), and before detailed routing
+(``flow/decap.tcl``) they join a branch of their own from the lane's clock
+port, which loads no net of the built tree:
+
+* a root buffer (``clkbuf_spare_root``, ``sg13g2_buf_16``) beside the
+  ``clk`` port, behind delay stages (``clkbuf_spare_delay_N``) picked at
+  the slow corner for the gap between the spare flops' mean arrival and the
+  working registers', as the top's clock balance picks them (one
+  ``sg13g2_dlygate4sd3_1`` for a gap of 0.58 ns on placement estimates);
+* a group buffer (``clkbuf_spare_group_N``, ``sg13g2_buf_8``) at the middle
+  of each group of at most six clusters, the clusters taken in order of x,
+  so that each group is a band of columns (three groups in the lane);
+* a clock buffer of its own beside each cluster's flops
+  (``clkbuf_spare_NNN``, ``sg13g2_buf_2``).
+
+Release 2.0 first hung each cluster's buffer on the nearest net of the tree
+with room under the fanout limit. Those nets were mostly the inner nets of
+the SRAMs' subtree, driven by ``sg13g2_buf_1`` and ``sg13g2_inv_2``: seven
+cluster buffers and up to 780 um of wire on two of them clocked one SRAM of
+each lane 0.5 ns after the others (3.13 against 2.53 to 2.65 ns at the
+slow corner, in flat timing), which set the block's skew at 0.627 ns, and
+the spare flops' arrivals spread from 1.98 to 3.15 ns. On the branch of
+their own, the lane's SRAM clocks lie within 0.10 ns of each other and the
+spare flops arrive with the working registers (2.62 to 2.73 ns, against
+2.52 to 2.75 ns, in flat timing on the flow's extraction; run record of the
+spare clock branch). Held in reset they have no timed path; a fix that uses
+one times its new paths with that arrival.
 
 The top's 460 spare flops hang on a branch of their own from the clock
 root (section Clock tree). In the workload run of release 2.0 that branch's

@@ -12,8 +12,8 @@
 # stages at the trunk's head or at the register tree's, and aclk's registers
 # to clk's by stages behind the aclk pin.
 # The two port branches are left out of the latest branch and brought last
-# to the block's mean, over the lanes' registers and the top's, since the
-# port budgets count from that mean. Counted among the branches, a port
+# to the mean of the top's registers, from which sign-off and the hand-off
+# constraints count the port budgets. Counted among the branches, a port
 # branch whose stage came out 0.06 ns longer than its table delay became the
 # latest, and every other branch followed it, 0.05 ns past the lanes.
 set ::rebalance_tolerance 0.06
@@ -158,20 +158,16 @@ if {$lanes < $registers} {
 }
 puts [format "clock rebalance: lanes %.3f ns, registers %.3f ns at slow, stages {%s}" $lanes $registers $added]
 
-# Port branches to the block's mean: the lanes' working registers and the
-# top's registers, each at its arrival after the stages above
-set lane_count 0
-foreach index {0 1 2 3} {
-    incr lane_count [rebalance_lane_registers]
-}
-set mean [expr {($lanes * $lane_count + $registers * $count) / double($lane_count + $count)}]
+# Port branches to the top's registers
+set lane_count [expr {4 * [rebalance_lane_registers]}]
+set block_mean [expr {($lanes * $lane_count + $registers * $count) / double($lane_count + $count)}]
 dict for {name branch} $port_branches {
     lassign $branch head slow fast sinks
     set slow [expr {$slow + $core_delay}]
-    lassign [rebalance_add $head [expr {$mean - $slow}] clk_rebalance$index $location] delay added
-    puts [format "clock rebalance port branch %s: %.3f / %.3f ns (slow / fast), %.3f ns ahead of the block's mean at slow, stages {%s}" \
-        $name $slow $fast [expr {$mean - $slow}] $added]
-    incr index
+    regexp {clk_ports_(west|east)} [rebalance_origin $head] -> side
+    lassign [rebalance_add $head [expr {$registers - $slow}] clk_rebalance_ports_$side $location] delay added
+    puts [format "clock rebalance port branch %s (%s): %.3f / %.3f ns (slow / fast), %.3f ns ahead of the top's registers and %.3f ns ahead of the block's mean at slow, stages {%s}" \
+        $name $side $slow $fast [expr {$registers - $slow}] [expr {$block_mean - $slow}] $added]
 }
 
 # aclk against clk
