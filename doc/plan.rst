@@ -970,7 +970,14 @@ their own, the lane's SRAM clocks lie within 0.10 ns of each other and the
 spare flops arrive with the working registers (2.62 to 2.73 ns, against
 2.52 to 2.75 ns, in flat timing on the flow's extraction; run record of the
 spare clock branch). Held in reset they have no timed path; a fix that uses
-one times its new paths with that arrival.
+one times its new paths with that arrival. The branch parts from the tree
+at the lane's clock port, so the timer credits no common path below it. A
+fix that captures a working register's output in a lane spare flop must
+then find about 0.24 ns of hold at the fast corner in its own wiring (0.14
+ns of skew between the earliest working register and the latest spare flop,
+0.05 ns of uncertainty and about 0.05 ns of derate on the unshared clock
+paths), and a lane cluster holds no delay cell, so the fix takes the
+cluster's buffer and inverters as delay.
 
 The top's 460 spare flops hang on a branch of their own from the clock
 root (section Clock tree). In the workload run of release 2.0 that branch's

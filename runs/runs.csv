@@ -43,7 +43,7 @@ route_top_8,2026-12-23,mir_engine,final,0.579,0.000,0.119,0,0,396261.3,72.5,2306
 flat_timing_2,2026-12-23,both,flat timing,0.580,0.000,0.082,,,,,,route_top_8 with the lane of route_lane_6 from the flow's final folders; every bus and lane timed
 route_top_9,2026-12-23,mir_engine,final,-0.051,,0.130,0,0,,72.6,23818,each lane's 138 station registers and reset synchronizer fenced above its port gap; the tree reached the fenced stations at 2.86 to 3.30 ns (2.42 to 2.89 before) and the loader registers on ref_valid now sat 0.28 ns before the mean arrival; hold delay on ref_valid pushed u_loader win_wdata_q to -0.05 ns
 route_top_10,2026-12-23,mir_engine,final,0.049,,0.130,0,0,,72.6,23856,ECO repairs setup before hold on the extracted parasitics
-route_top_11,2026-12-23,mir_engine,final,0.309,0.000,0.125,0,0,,72.6,23682,reference stream takes 0.3 ns of neighbour skew (SEM and result 0.4, AXI 0.8)
+route_top_11,2026-12-23,mir_engine,final,0.309,0.000,0.125,0,0,,72.6,23682,"reference stream takes 0.3 ns of neighbour skew (SEM and result 0.4, AXI 0.8)"
 mutants_lane_4,2026-12-23,mir_lane,mutants,,,,,,,,,lane configuration without its extra bench (as at a release): 25 of 30 general and 14 of 20 control caught; general short of 26
 mutants_lane_5,2026-12-23,mir_lane,mutants,,,,,,,,,top bench with the test_mode run and no extra bench: 26 of 30 and 15 of 20; lines and branches 100%
 mutants_top_3,2026-12-23,mir_engine,mutants,,,,,,,,,top bench with the test_mode run: 26 of 30 and 16 of 20; lines 99.7% and branches 99.5%
@@ -133,3 +133,7 @@ port_timing_6,2026-12-24,mir_engine,port timing,,,,,,,,,"make port-timing on the
 release_4,2026-12-24,both,release,0.2666,,0.0954,,0,481130,,,"make release on the build of signoff_clean_8 (782983f): SIGNOFF PASS for mir_lane and mir_engine; exit 0 in 30 min; lane mutants 26 of 30 and 15 of 20; top 27 of 30 and 16 of 20; top coverage 99.7% and 99.5%"
 views_5,2026-12-24,both,hand-off views,,,,,,,,,"make views on the build of signoff_clean_8: both levels' GDS, LEF, Liberty and SPEF per corner, netlists, standalone SDC per mode and corner, lane budgets, integration notes"
 ci_2_0_3,2026-12-24,both,CI,,,,,,,,,".ci/run on a fresh clone of c69d224 with an empty HOME: make test passed, exit 0 in 476 s"
+spare_probe_1,2026-12-24,mir_lane,probe,,,,,,,,,"scratch session of signoff_clean_8's routed lane (782983f) on placement estimates: with the 17 spare cluster buffers disconnected, u_hist0/u_ram0's clock at slow moves from 2.020 to 1.140 ns and the four SRAMs lie within 0.07 ns (1.073 to 1.140 ns)"
+spare_branch_1,2026-12-24,both,routing,0.022,,0.101,,0,486236,54.2,27874,"build of the lane's spare clock branch (no delay stage): lane flow setup +1.483 ns; top re-rolled, its port branch became the latest in the rebalance, top registers 0.05 ns after the lanes; flat timing on the flow's extraction -0.014 ns at ref_ready (slow)"
+spare_branch_2,2026-12-24,both,routing,0.141,,0.101,,0,486381,54.2,27885,"port branches left out of the rebalance's latest branch and brought to the mean last: flat +0.097 / +0.099 ns on the flow's extraction, skew 0.396 / 0.217 ns; lane spare flops 0.58 ns before the working registers (2.03 to 2.18 ns at slow)"
+spare_branch_3,2026-12-24,both,routing,0.109,,0.101,,0,485831,54.2,27646,"6057bce: a dlygate4sd3 ahead of the spare branch's root: lane spare flops 2.615 to 2.730 ns against working registers 2.523 to 2.746 ns at slow; flat +0.100 / +0.101 ns on the flow's extraction; skew 0.378 / 0.163 ns; least port group 0.87 ns; 938a55e renames the port stages, same layout"
