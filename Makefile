@@ -44,9 +44,9 @@ early-top-synth: synth-top
 # Whole sign-off
 # The lane's run comes first because the top reads its verdict, and the
 # project's own checks follow. The placed lane's check leaves the netlist that
-# the lane's equivalence check reads. A run that ends in FAIL fails the target
+# the lane's equivalence check reads, and the placed top's counts its spares. A run that ends in FAIL fails the target
 # after the rest has run.
-signoff: place-lane final-lane lane-views final-top top-views
+signoff: place-lane final-lane lane-views check-top final-top top-views
 	status=0; \
 	for config in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$config.toml -j 8 --out $(BUILD)/signoff/$$config || status=1; \
