@@ -102,8 +102,8 @@ itself is judged by the flat timing check, not here.
 Measured
 --------
 
-Every table below names the run that made it. Run ``bus_plan_2`` measured
-the routed top of the clean sign-off run, with the flat timing taken from the
+Every table below names the run that made it. Run ``bus_plan_3`` measured
+the routed top of release 2.0's clean sign-off run (``signoff_clean_9``), with the flat timing taken from the
 sign-off runs of both levels on that build. The first line of the generated
 fragment gives the flow stamp and the sources of the timing.
 
@@ -114,9 +114,9 @@ Stations
 
 Each lane's stations and its reset synchronizer are fenced into the band
 right above the lane's port gap (``flow/top/stations.tcl``), 90.7 um tall and
-as wide as the gap less the macro halo. In run ``bus_plan_2`` every station
+as wide as the gap less the macro halo. In run ``bus_plan_3`` every station
 bit of every lane lies above its own lane. The broadcast trunk has no fence
-and spreads along the band between x = 785 and 2,215 um, west of the die
+and spreads along the band between x = 840 and 2,212 um, west of the die
 center, next to the neighborhood unit that launches it. An earlier top
 without the fence (``bus_plan_1``) had the readout and request stations of
 lanes 0, 1 and 3 next to the entropy unit, so lane 0's items crossed 1.5 mm
@@ -126,21 +126,21 @@ Broadcast
 ~~~~~~~~~
 
 The trunk's tree to the four lane stations takes most of the broadcast wire,
-about 269 mm, on Metal5 (57%) and Metal3 (36%) as planned. From each station
+about 267 mm, on Metal5 (58%) and Metal3 (36%) as planned. From each station
 the drops to the lane pins run on Metal3, Metal4 and Metal5 in about equal
 parts, 11 to 13 mm a lane. The cycle count is 3 in every lane against the
-limit of 4, and the worst setup slack is +4.38 ns (lane 3, the farthest from
+limit of 4, and the worst setup slack is +4.71 ns (lane 3, the farthest from
 the trunk).
 
 Readout
 ~~~~~~~
 
 Lanes 0 and 3 have the longest legs from their stations to the entropy unit
-near the die center, about 42 to 46 mm of wire each, mostly on Metal5 and
+near the die center, about 39 to 48 mm of wire each, mostly on Metal5 and
 Metal3. The legs from the lane pins up to the stations are short. The count
 is 4 in every lane against the limit of 5, and the setup slack is at least
-+5.39 ns. The worst hold of all buses, +0.138 ns at the fast corner, is lane
-3's read data into its station.
++5.28 ns. The worst hold of all buses, +0.105 ns at the fast corner, is lane
+1's station into the entropy unit.
 
 Configuration and requests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -149,7 +149,7 @@ The trial words run from ``u_search`` to each lane's station on Metal3 and
 Metal5, and from the station to the lane pins on Metal3 and Metal4 with some
 Metal5. Planned on Metal3, they take Metal3 and Metal5 about equally.
 Both buses take 2 register stages in every lane, and their setup slack is at
-least +5.19 ns.
+least +5.02 ns.
 
 Lane reset
 ~~~~~~~~~~
@@ -157,7 +157,7 @@ Lane reset
 Each synchronizer sits in its lane's station fence, and its output
 reaches the lane's ``rst_n`` through the test-mode multiplexer in under
 400 um of wire. The release takes 2 stages in every lane. The worst hold at
-the fast corner, +0.162 ns, is between the two synchronizer stages.
+the fast corner, +0.158 ns, is between the two synchronizer stages.
 
 Feedthrough
 ~~~~~~~~~~~
@@ -166,7 +166,7 @@ No bus needs a feedthrough. Every bus reaches a lane only through its own
 pins, and no bus wire runs over a lane or an SRAM. The lane abstract blocks
 Metal1 to TopMetal1 over the whole outline, so no signal of the top crosses a
 lane at all, and only the top's TopMetal2 power straps run over the lanes.
-The SRAM abstracts block Metal1 to Metal4. In run ``bus_plan_2`` the router
+The SRAM abstracts block Metal1 to Metal4. In run ``bus_plan_3`` the router
 ran a few of the top's signal and clock nets, none of them a bus, over the
 three window memories on Metal5 and TopMetal1 (table above).
 

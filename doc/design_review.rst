@@ -657,3 +657,80 @@ decap placed before detailed routing in both the flow and the ECO rounds,
 SRAM pin access beside the bands, every spare cluster placed clear of them,
 the clock root outside the bands, and the station fences taking their
 padding without a legalizer error.
+
+Sixth review: the lane's spare clock branch
+-------------------------------------------
+
+The lane's spare flops got a clock branch of their own and the top's
+routed rebalance took its port branches out of the latest-branch alignment
+(``6057bce``). A reviewer with no part in the change read the requirements,
+the specification, the change and the build results of ``6057bce``, and
+worked cases through it with the timer on the final lane netlist and its
+parasitics at all three corners and with the kit's Liberty. The flow and
+sign-off were not run in the review, and sign-off's verdict of that build
+was not yet written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 31 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Outcome or Fix
+     - Covered by
+   * - S1
+     - A rebalance stage only adds delay, so a port branch that a round
+       leaves late stays late. After the second round the west port branch
+       sat 0.074 ns and the east one 0.056 ns after the block's mean at
+       slow, and its registers 0.106 ns after the flat mean, against
+       0.016 ns before it on ``782983f``. ``ref_ready`` fell from +0.142 to
+       +0.100 ns of setup in flat timing.
+     - medium
+     - Open. The rounds now log each port branch's distance from the top's
+       registers and from the block's mean. On ``a21a45f`` the west branch
+       ends 0.037 ns after the top's registers, and ``ref_ready`` keeps
+       +0.121 ns in flat timing on the sign-off's extraction.
+     - ``flat-timing``, ``port-skew`` and sign-off's slack in
+       ``signoff_clean_9``
+   * - S2
+     - The port branches were aimed at the block's mean (lanes and top),
+       but sign-off and the hand-off constraints count the port budgets
+       from the mean of the top's registers alone. With the lanes and the
+       top 0.058 ns apart, inside the stage tolerance, the two means
+       differ by 0.047 ns.
+     - medium
+     - Fixed in ``938a55e``: the port branches are brought to the mean of
+       the top's registers. The two means still differ by up to 0.05 ns
+       while the lanes and the top agree only to the smallest stage.
+     - ``handoff-sdc-check`` and ``flat-timing`` in ``signoff_clean_9``
+   * - S3
+     - The port branches' stages were named after a loop index that an
+       earlier loop had left behind, so they took the names of register
+       branches' stages.
+     - low
+     - Fixed in ``938a55e``: ``clk_rebalance_ports_west_N`` and
+       ``clk_rebalance_ports_east_N``.
+     - the ECO round's log
+   * - S4
+     - The spare branch shares no clock path with the tree below the lane's
+       clock port. A fix that captures a working register's output in a
+       lane spare flop needs about 0.24 ns of hold at fast from its own
+       wiring, and lane clusters hold no delay cell.
+     - low
+     - Stated in the specification, section Spare flops.
+     - a metal fix's own sign-off
+
+Cases that held: the lane's clock pin grew from 0.0237 to 0.0258 pF, which
+the top's drop buffer does not notice; the spare branch's worst clock slew
+is 144 ps at slow (94 ps at typical) at the root buffer's input, where
+sign-off holds 150 ps at typical, and the spare flops' clock pins see at
+most 77 ps; every net of the branch
+keeps within the fanout limit of 8 (port 2, root 3, groups 5, 6 and 6);
+the delay stage puts the spare flops within the working registers' spread
+at slow and 4 ps past it at fast; the five new clock cells are padded for
+decap and the lane stays at 54.2%; the lanes' register count in the
+rebalance includes the eight clock gates, which moves the mean by about
+3 ps; the walk from a branch head through earlier stages found both port
+branches, and the rebalance stops with an error if it does not; and the
+floorplan check and scan stitching run before the branch exists.

@@ -53,17 +53,19 @@ these over both levels with the project's insertion and skew script.
      - Fast (1.32 V, -40 C)
    * - largest insertion, either clock, both levels
      - 5.1 ns
-     - 3.16 ns
-     - 1.30 ns
+     - 2.73 ns
+     - 1.17 ns
    * - skew, either clock, both levels
      - 0.8 ns
-     - 0.39 ns
-     - 0.21 ns
+     - 0.37 ns
+     - 0.17 ns
 
 The insertion and skew come from the flat timing of the clean sign-off run
-of release 2.0, ``signoff_clean_6`` (see ``runs/``), with both levels routed
+of release 2.0, ``signoff_clean_9`` (see ``runs/``), with both levels routed
 and extracted. The spare flops are left out: they are held in reset and
-time nothing until a metal fix uses one. The
+time nothing until a metal fix uses one. The lane's spare flops arrive
+among its working registers (2.61 to 2.72 ns against 2.51 to 2.73 ns at the
+slow corner), the top's among its own (2.59 to 2.69 ns). The
 mean arrival at the port registers, which every port budget counts from, is
 given with the port timing below.
 
@@ -251,11 +253,11 @@ clock, and in functional use both are tied to 0.
 
 .. include:: integration_ports.rst
 
-In ``port_timing_5`` every group with a hold check tolerates more than the
-0.8 ns that the chip may allow at the fast corner: the AXI groups 1.02 to
-1.13 ns, the SEM stream 0.93 ns, the reference stream 0.93 ns, the result
-stream 0.96 ns and the scan chains 0.92 ns. ``make port-skew`` fails if any
-of them falls below 0.8 ns. The scan controls tolerate 0.16 ns, which
+In ``port_timing_7`` every group with a hold check tolerates more than the
+0.8 ns that the chip may allow at the fast corner: the AXI groups 1.01 to
+1.15 ns, the SEM stream 0.89 ns, the reference stream 0.91 ns, the result
+stream 0.94 ns and the scan chains 0.87 ns. ``make port-skew`` fails if any
+of them falls below 0.8 ns. The scan controls tolerate 0.13 ns, which
 matters only if the tester changes them within a clock edge of the block,
 since they are constant in every mode.
 
@@ -295,7 +297,7 @@ Scan
      - 121
 
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, 9,873 flops in all,
-so a full load takes 1,127 shift cycles (``signoff_clean_6``, scan shift
+so a full load takes 1,127 shift cycles (``signoff_clean_9``, scan shift
 check on release 2.0's top). Spare flops are on no chain.
 
 The scan ports (``scan_en``, ``test_mode``, ``scan_in[11:0]`` and
@@ -330,16 +332,16 @@ between them.
      - Measured
    * - lane (``mir_lane``)
      - 1.5%
-     - 0.111% (1.33 mV)
+     - 0.061% (0.73 mV)
    * - top (``mir_engine``)
      - 1.5%
-     - 0.076% (0.91 mV)
+     - 0.058% (0.70 mV)
 
-Both figures come from ``signoff_clean_6``. The sign-off feeds each grid at
+Both figures come from ``signoff_clean_9``. The sign-off feeds each grid at
 its own supply pins with ideal sources (the lane at its TopMetal1 pins, the
-top at its TopMetal2 pins), so the two drops add to about 0.19%. The drop is
-computed at the power of the testbench's workload run: 12.0 mW for one lane
-and 69.7 mW for the whole block, the four lanes included.
+top at its TopMetal2 pins), so the two drops add to about 0.12%. The drop is
+computed at the power of the testbench's workload run: 11.6 mW for one lane
+and 68.0 mW for the whole block, the four lanes included.
 
 What was not checked
 --------------------

@@ -916,11 +916,11 @@ top the farthest point inside the grid is half a diagonal, 70.7 um, so the
 bar is 75 um. Points inside macros, in the lane channels and over the SRAMs
 get no cluster.
 
-The floorplan check (``make place-lane``, ``make place-top``) fails if a
-cluster is incomplete or not fixed, if there are fewer clusters than 17 in
-the lane or 230 at the top, if the lane has no cluster in the port gap, or if
-the centre of any register lies farther than the reach bar from the centre
-of its nearest cluster. ``make spares-lane-fault`` runs it on the placed
+The floorplan check (``make place-lane``, ``make place-top``, both run by
+``make signoff``) fails if a cluster is incomplete or not fixed, if there
+are fewer clusters than 17 in the lane or 230 at the top, if the lane has
+no cluster in the port gap, or if the centre of any register lies farther
+than the reach bar from the centre of its nearest cluster. ``make spares-lane-fault`` runs it on the placed
 lane with cluster 8 removed, where it must fail.
 
 Spare flops
@@ -967,8 +967,8 @@ each lane 0.5 ns after the others (3.13 against 2.53 to 2.65 ns at the
 slow corner, in flat timing), which set the block's skew at 0.627 ns, and
 the spare flops' arrivals spread from 1.98 to 3.15 ns. On the branch of
 their own, the lane's SRAM clocks lie within 0.10 ns of each other and the
-spare flops arrive with the working registers (2.62 to 2.73 ns, against
-2.52 to 2.75 ns, in flat timing on the flow's extraction; run record of the
+spare flops arrive with the working registers (2.61 to 2.72 ns, against
+2.51 to 2.73 ns, in flat timing of ``signoff_clean_9``; run record of the
 spare clock branch). Held in reset they have no timed path; a fix that uses
 one times its new paths with that arrival. The branch parts from the tree
 at the lane's clock port, so the timer credits no common path below it. A

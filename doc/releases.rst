@@ -32,23 +32,26 @@ repository, so this list names the commits.
        ``mir_lane``, the 1.0 ``mir_engine`` and ``mir_engine_eco``
        (``runs/signoff_clean.rst``)
    * - 2.0
-     - ``782983f`` (the commits after it change no script, constraint, RTL
-       or setting). A first build of 2.0, ``d2a84c6`` (``signoff_clean_6``,
-       ``release_3``, ``views_4``), was signed off with its decap spread by
-       free space and one hand-off file per mode; it is superseded and is
-       not for hand-off.
+     - ``a21a45f`` (the commits after it change no script, constraint, RTL
+       or setting). Two earlier builds of 2.0 were signed off and are
+       superseded, not for hand-off: ``d2a84c6`` (``signoff_clean_6``,
+       ``release_3``, ``views_4``), with its decap spread by free space and
+       one hand-off file per mode, and ``782983f`` (``signoff_clean_8``,
+       ``release_4``, ``views_5``), whose lane spare flops loaded the lanes'
+       SRAM clock subtree and clocked one SRAM of each lane 0.5 ns late.
      - New base of both levels from RTL: the 1.1 port registers folded into
        ``rtl/``, 0.8 ns of neighbour skew at every data port in the
        constraints themselves, spare clusters and decap in both levels, the
        top's clock tree and both levels' reset trees built to the
-       specification's plan, the ECO rounds on the sign-off's extraction,
-       decap concentrated beside the SRAMs' supply pins, clock cells and
-       lane stations, and hand-off constraints that stand alone, one file
-       per mode and corner.
-     - ``signoff_clean_8`` (of ``782983f``): ``SIGNOFF PASS`` for
-       ``mir_lane`` and ``mir_engine`` and every project check, exit 0
-       (``runs/signoff_clean.rst``); ``release_4`` for the release bars
-       and ``views_5`` for the hand-off views
+       specification's plan, the lane's spare flops on a clock branch of
+       their own, the ECO rounds on the sign-off's extraction, decap
+       concentrated beside the SRAMs' supply pins, clock cells and lane
+       stations, and hand-off constraints that stand alone, one file per
+       mode and corner.
+     - ``signoff_clean_9`` (of ``a21a45f``): ``SIGNOFF PASS`` for
+       ``mir_lane`` and ``mir_engine`` and every project check, exit CLEAN_RC
+       (``runs/signoff_clean.rst``); RELEASE_RUN for the release bars and
+       VIEWS_RUN for the hand-off views
 
 Building a release
 ------------------

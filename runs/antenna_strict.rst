@@ -213,3 +213,48 @@ away from the lanes, where the router's antenna repair works to the same
 limit. A place is not a net, so a boundary net that runs further than
 40 um from the lane's edge is counted with the rest of the top; the worst
 of those is 199.3 at most.
+
+Release 2.0 margin again (``antenna_probe_3``)
+----------------------------------------------
+
+The same probe ran on the final 2.0 top, the layout of ``a21a45f`` (GDS of
+the development build, md5 ``c68b32e75b5d``, whose routed DEF equals
+``signoff_clean_9``'s), with two threads, in 1,529 s. It marked 2,954 gate
+shapes over 100 and none over 200, sorted by place as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strict ratio
+     - Top, within 40 um above a lane
+     - Top, elsewhere
+     - Lane cell
+     - SRAM cells
+   * - 100 to 140
+     - 201
+     - 1,047
+     - 328
+     - 36
+   * - 140 to 180
+     - 128
+     - 610
+     - 210
+     - 0
+   * - 180 to 200
+     - 41
+     - 237
+     - 116
+     - 0
+   * - over 200
+     - 0
+     - 0
+     - 0
+     - 0
+
+The worst ratio near the lane boundary was 195.9 in the top's cell and
+199.7 in the lane's cell within 40 um of its north edge, against 185.4 and
+190.3 on the layout of ``b36e5a8``. That worst gate is the input of an
+output port buffer (``output706`` to ``output708`` stand there, 24 um below
+the edge in the port gap), on a net that stays inside the lane, which the
+lane's own antenna repair works to the limit of 200. The worst on the
+top's own logic was 197.9.

@@ -120,32 +120,35 @@ Before and after
 Release 1.1 was rebuilt from ``884f918`` on this machine for the before
 column (its lane and ECO top, with the clock census and the clock power
 script of this commit run on them; ``clock_power_1_1``). The after column
-is the clean build of release 2.0 (``signoff_clean_5``). The census counts
-cells from the ``clk`` pin (``make clock-census-top``,
-``make clock-census-lane``); insertion and skew come from the flat timing
-of both levels on the sign-off's extraction; the clock network's power is
-that of the cells in the sign-off power run's clock group, in the workload
-run at the typical corner (``scripts/clock_power.py``).
+is the clean build of release 2.0 (``signoff_clean_9``, ``a21a45f``); the
+first 2.0 build (``signoff_clean_5``) is given beside it where it differs
+much. The census counts cells from the ``clk`` pin (``make
+clock-census-top``, ``make clock-census-lane``); insertion and skew come
+from the flat timing of both levels on the sign-off's extraction; the clock
+network's power is that of the cells in the sign-off power run's clock
+group, in the workload run at the typical corner
+(``scripts/clock_power.py``).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - 1.1 (``884f918``)
-     - 2.0
+     - 2.0 (``a21a45f``)
    * - top clock cells by size
      - 1,221: ``buf_1`` 93, ``buf_2`` 13, ``buf_4`` 88, ``buf_8`` 46,
        ``buf_16`` 7, ``inv_1`` 31, ``inv_2`` 125, ``inv_4`` 561, ``inv_8``
        234, ``inv_16`` 14, delay cells 4, clock gates 5
-     - 899: ``buf_1`` 1, ``buf_2`` 42, ``buf_4`` 2, ``buf_8`` 29,
-       ``buf_16`` 100, ``inv_1`` 11, ``inv_2`` 22, ``inv_4`` 359, ``inv_8``
-       235, ``inv_16`` 72, delay cells 21, clock gates 5
+     - 1,028: ``buf_1`` 5, ``buf_2`` 45, ``buf_4`` 10, ``buf_8`` 44,
+       ``buf_16`` 104, ``inv_1`` 17, ``inv_2`` 167, ``inv_4`` 347, ``inv_8``
+       212, ``inv_16`` 52, delay cells 20, clock gates 5 (899 in the first
+       build)
    * - cells from ``clk`` to the top's registers
      - 30 to 38
-     - 17 to 20 (the 460 spare flops 17)
+     - 15 to 19, the 460 spare flops included
    * - to the top's SRAM clock pins
      - 29
-     - 19
+     - 17
    * - to the lane clock pins
      - 20
      - 7
@@ -155,38 +158,43 @@ run at the typical corner (``scripts/clock_power.py``).
    * - lane clock cells
      - 361 (``inv_4`` 166, ``inv_8`` 102, 15 each of ``buf_1``, ``buf_4``,
        ``buf_8``, ``inv_2``), 11 to 14 cells to its registers
-     - 383 (``buf_4`` 144, ``buf_8`` 125, ``buf_2`` 80, ``buf_1``
-       23, ``buf_16`` 3, clock gates 8), 11 to 12 cells to its working
-       registers and 4 to 12 to its 17 spare flops
+     - 376 (``inv_4`` 191, ``inv_8`` 82, ``buf_2`` 27, ``buf_8`` 27,
+       ``buf_1`` 11, ``buf_4`` 11, ``inv_2`` 9, ``buf_16`` 5, ``inv_1`` 3,
+       ``inv_16`` 1, one delay cell, clock gates 8), 4 to 15 cells to its
+       1,610 registers, the 17 spare flops at 4 on their own branch
    * - insertion over both levels, slow
      - 2.537 to 3.200 ns (``signoff_clean_4``)
-     - 2.768 to 3.159 ns for ``clk``, 2.825 to 2.841 ns for ``aclk``
+     - 2.365 to 2.732 ns for ``clk``, 2.584 to 2.603 ns for ``aclk``
    * - insertion over both levels, fast
      - 1.128 to 1.351 ns
-     - 1.094 to 1.301 ns for ``clk``, 1.185 to 1.190 ns for ``aclk``
+     - 1.005 to 1.171 ns for ``clk``, 1.096 to 1.109 ns for ``aclk``
    * - skew over both levels, slow / fast
      - 0.663 / 0.223 ns
-     - 0.391 / 0.207 ns
+     - 0.367 / 0.166 ns (0.391 / 0.207 ns in the first build, 0.627 /
+       0.309 ns on ``782983f``)
    * - clock network power, top / lane
      - 5.542 / 2.176 mW
-     - 7.288 / 2.759 mW
+     - 7.649 / 2.347 mW
    * - top core reset
      - 647 buffers (``buf_1`` 475, ``buf_2`` 162, ``buf_4`` 10), 4 to 19
        buffers to a reset pin
-     - 484 buffers (``buf_2`` 414, ``buf_4`` 62, ``buf_8`` 7, ``buf_16``
-       1), 5 to every reset pin
+     - 484 buffers (``buf_2`` 413, ``buf_4`` 60, ``buf_8`` 9, ``buf_16``
+       1, ``buf_1`` 1), 5 to every reset pin
    * - lane reset
      - 287 buffers (``buf_1`` 148, ``buf_2`` 132), 3 to 14
-     - 235 buffers (``buf_2`` 198, ``buf_4`` 30, ``buf_8`` 5, ``buf_1``
-       2), 9 to every reset pin
+     - 232 buffers (``buf_2`` 196, ``buf_4`` 31, ``buf_8`` 5), 6 to every
+       reset pin
 
-The top's tree has 322 fewer cells and half the depth, and its balance is
-about 45 shared stages (21 delay cells and 24 ``buf_2``) at the heads of
+The top's tree has 193 fewer cells and half the depth, and its balance is
+about 40 shared stages (20 delay cells and 20 ``buf_2``) at the heads of
 the branches, of the register tree, of the trunk and after the ``aclk``
 pin, with no per-leaf chain. Its power is higher, not lower: the branch of
-the 460 clocked spare flops takes about 2.5 mW (109 cells), and the trunk
-and branch heads are ``buf_16`` (100 of them, against 7). Without the spare
-branch the top's clock network would draw about 4.8 mW. The lane's tree
-came out of the same tree builder with the same settings as in 1.1 but in
-buffers rather than inverters, and with the spare flops' 17 clock buffers;
-its depth to the working registers is 11 to 12 cells, against 11 to 14.
+the 460 clocked spare flops took about 2.5 mW in the first build (109
+cells), and the trunk and branch heads are ``buf_16`` (104 of them,
+against 7). Without the spare branch the top's clock network would draw
+about 5 mW. The leaves came out with more ``inv_2`` than in the first
+build (167 against 22); the decap bands, new since that build, change the
+placement that the tree builder starts from. The lane's tree came out of
+the same tree builder with the same settings as in 1.1, and the spare
+flops' branch adds five cells (a delay cell, a root buffer and three group
+buffers) ahead of the 17 clusters' own ``buf_2``.

@@ -137,3 +137,8 @@ spare_probe_1,2026-12-24,mir_lane,probe,,,,,,,,,"scratch session of signoff_clea
 spare_branch_1,2026-12-24,both,routing,0.022,,0.101,,0,486236,54.2,27874,"build of the lane's spare clock branch (no delay stage): lane flow setup +1.483 ns; top re-rolled, its port branch became the latest in the rebalance, top registers 0.05 ns after the lanes; flat timing on the flow's extraction -0.014 ns at ref_ready (slow)"
 spare_branch_2,2026-12-24,both,routing,0.141,,0.101,,0,486381,54.2,27885,"port branches left out of the rebalance's latest branch and brought to the mean last: flat +0.097 / +0.099 ns on the flow's extraction, skew 0.396 / 0.217 ns; lane spare flops 0.58 ns before the working registers (2.03 to 2.18 ns at slow)"
 spare_branch_3,2026-12-24,both,routing,0.109,,0.101,,0,485831,54.2,27646,"6057bce: a dlygate4sd3 ahead of the spare branch's root: lane spare flops 2.615 to 2.730 ns against working registers 2.523 to 2.746 ns at slow; flat +0.100 / +0.101 ns on the flow's extraction; skew 0.378 / 0.163 ns; least port group 0.87 ns; 938a55e renames the port stages, same layout"
+record_2_0_3,2026-12-24,both,sign-off --record,0.2036,,0.0965,,0,485831,54.2,,"signoff run --record, whole runs of both levels, on the build of 6057bce (top rebuilt at 938a55e, same layout): SIGNOFF PASS for mir_lane (setup +1.484, hold +0.097 ns, 11.56 mW) and mir_engine (setup +0.204, hold +0.097 ns, 68.03 mW counted with the lanes by the whole run); make -k checks passed: flat +0.121 / +0.097 ns, skew 0.367 / 0.166 ns, least port group 0.87 ns, strict antennas 0 markers"
+signoff_clean_9,2026-12-24,both,clean sign-off,0.2036,,0.0965,,0,485831,54.2,,"make signoff on a fresh clone of a21a45f with build/ empty: SIGNOFF PASS for mir_lane and mir_engine (records compared), every project check passed, both floorplan checks included, exit 0 in 67 min; flat +0.121 / +0.097 ns; skew 0.367 / 0.166 ns; least port group 0.87 ns (scan chains); strict antennas 0 markers; routed DEFs equal to record_2_0_3's"
+port_timing_7,2026-12-24,mir_engine,port timing,,,,,,,,,"make port-timing on the build of signoff_clean_9 (a21a45f): every group with a hold check at 0.87 ns or more of neighbour skew at fast (AXI 1.01 to 1.15, SEM 0.89, reference 0.91, result 0.94, scan chains 0.87); scan controls 0.13 ns, constant in every mode"
+bus_plan_3,2026-12-24,mir_engine,bus plan,,,,,,,,,"make bus-plan on the build of signoff_clean_9: every station above its lane, broadcast 3 and readout 4 cycles in every lane, least bus setup +4.71 ns, least bus hold +0.105 ns (lane 1 readout into the entropy unit), no bus wire over a lane or SRAM"
+antenna_probe_3,2026-12-24,mir_engine,probe,,,,,,,,,"stricter antenna deck with Ant.b at 100 on a scratch copy, top GDS of a21a45f's layout (md5 c68b32e75b5d), 2 threads, 1529 s: 2954 gate shapes over 100, none over 200; worst 195.9 in the top within 40 um above a lane, 199.7 in the lane within 40 um of its north edge (an output buffer's input, a net inside the lane)"

@@ -332,3 +332,34 @@ with no marker in 147 minutes. ``make release`` on this build ran from
 with the lane's mutants at 26 of 30 and 15 of 20 and the top's at 27 of 30
 and 16 of 20, and ``make views`` then collected both levels' views with
 twelve standalone constraint files (``views_5``).
+
+Release 2.0 with the lane's spare clock branch (signoff_clean_9)
+-----------------------------------------------------------------
+
+On ``782983f`` the lane's spare clusters hung their clock buffers on the
+SRAMs' clock subtree, which clocked one SRAM of each lane 0.5 ns late
+(``runs/spare_clock_branch.rst``). The fix gave the spare flops a clock
+branch of their own and brought the top's port branches to the mean of its
+registers last. The development build signed off both levels with
+``--record`` in whole runs (``record_2_0_3``), so the top's power figure is
+now the whole run's own, and every project check passed. ``make signoff``
+now also runs the placed top's floorplan check. A fresh clone of
+``a21a45f`` with ``build/`` empty then ran ``make signoff`` from 16:37
+to 17:44 UTC (``signoff_clean_9``), exit status 0::
+
+   pass  230 spare clusters, at least 230 planned
+   pass  every register within 70.6 um of a spare cluster (farthest u_search/best_score_q[21]$_DFFE_PP0P_), at most 75 um planned
+   SIGNOFF PASS mir_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS mir_engine: 31 passed; not applicable: frozen, rebuilt, faults
+   FIGURE flat_setup_wns_ns_slow 0.121
+   FIGURE flat_hold_wns_ns_fast 0.097
+   pass  slow: skew 0.367 ns over both clocks (u_lane0/u_hist0/u_ram1/u_macro/B_CLK to u_neigh/window_word_q[1][48]$_DFF_PP0_/CLK) within 0.8 ns
+   pass  fast: skew 0.166 ns over both clocks (u_result/data_q[31]$_DFFE_PP0P_/CLK to u_lane3/bc_data_q[48]$_DFF_PN0_/CLK) within 0.8 ns
+   FIGURE port_skew_fast_scan_chains_ns 0.869
+   0 markers, 0 within the allowance of 220 on Ant.b, 0 over it or on another rule
+
+Its routed DEFs equal those of the development build (lane
+``37b76b5822e1``, top ``a820538a77d7``). The run took 67 minutes, the
+top's floorplan check included. The skew at slow now runs from a lane SRAM
+to a top register, 0.367 ns, where on ``782983f`` it ran between two lanes'
+SRAMs at 0.627 ns.

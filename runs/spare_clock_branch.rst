@@ -65,28 +65,35 @@ stage above).
 
    * - Figure
      - ``782983f`` (``signoff_clean_8``)
-     - spare_branch_3
+     - ``a21a45f`` (``signoff_clean_9``)
    * - lane SRAM clock pins, slow
      - 2.528 to 3.155 ns
-     - 2.377 to 2.476 ns
+     - 2.365 to 2.464 ns
    * - lane working registers, slow
      - 2.539 to 2.917 ns
-     - 2.523 to 2.746 ns
+     - 2.510 to 2.730 ns
    * - lane spare flops, slow / fast
      - 1.975 to 3.147 / 0.872 to 1.301 ns
-     - 2.615 to 2.730 / 1.132 to 1.180 ns
+     - 2.608 to 2.720 / 1.129 to 1.176 ns
    * - skew over both levels, slow / fast
      - 0.627 / 0.309 ns
-     - 0.378 / 0.163 ns
+     - 0.367 / 0.166 ns
    * - flat timing, setup slow / hold fast
      - +0.142 / +0.088 ns
-     - +0.100 / +0.101 ns
-   * - lane flow slack, setup slow / hold fast
-     - +1.012 / +0.056 ns
-     - +1.481 / +0.100 ns
+     - +0.121 / +0.097 ns
+   * - lane sign-off slack, setup slow / hold fast
+     - +1.019 / +0.050 ns
+     - +1.484 / +0.097 ns
+   * - top sign-off slack, setup slow / hold fast
+     - +0.267 / +0.095 ns
+     - +0.204 / +0.097 ns
    * - least port group tolerance, fast
      - 0.84 ns (scan chains)
      - 0.87 ns (scan chains)
 
-The ``782983f`` column is flat timing on the sign-off's extraction and the
-spare_branch_3 column flat timing on the flow's extraction.
+Both columns are flat timing on the sign-off's extraction and the
+sign-off's own slack. The lane gained 0.47 ns of setup and ends with 32
+fewer cells, the branch's five new ones included. The top lost 0.06 ns of setup to the new lane views, which re-rolled
+its placement. The top's port branches can still end late, since a stage
+only adds delay: the west one ends 0.04 ns after the top's registers at
+slow (sixth design review, S1).
