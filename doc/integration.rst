@@ -217,8 +217,8 @@ The figures are then moved to the block's mean clock arrival at its port
 registers (the registers next to the stream and AXI ports), so that they read
 against the edge that the chip balances its neighbours to. The constraints
 take their reference from the mean over all of the top's registers, which the
-clock table gives beside. In ``port_timing_5`` the two means of ``clk`` are
-0.02 ns apart at the slow corner and 0.09 ns at the fast one, because the
+clock table gives beside. In ``port_timing_7`` the two means of ``clk`` are
+0.05 ns apart at the slow corner and 0.09 ns at the fast one, because the
 port registers' branches of the tree drift a little against the rest
 between the corners (specification, section Clock tree), and those of
 ``aclk`` are equal.
@@ -230,7 +230,7 @@ not its clock uncertainty.
 * Input setup is how long before the mean edge an input must be steady. With
   a neighbour clocked right at the mean, the time left outside the block is
   the period less this figure. At the slow corner the SEM stream needs
-  3.34 ns, which leaves 5.36 ns against its 3.5 ns budget (``port_timing_5``).
+  3.26 ns, which leaves 5.43 ns against its 3.5 ns budget (``port_timing_7``).
 * Input hold is how long after the mean edge an input must stay. A negative
   figure means the input may already change that long before the edge.
 * Output earliest and latest are when an output starts and stops changing
@@ -242,7 +242,7 @@ not its clock uncertainty.
   the smaller of the two.
 
 For example, at the fast corner the SEM stream inputs may change from
-0.93 ns before the mean ``clk`` edge (``port_timing_5``). An image pipe whose
+0.89 ns before the mean ``clk`` edge (``port_timing_7``). An image pipe whose
 launching flop is clocked 0.8 ns before that mean edge therefore needs no
 delay between its flop and the block's pin beyond its own clock-to-output.
 
@@ -402,11 +402,11 @@ and collects everything into ``build/views/mir_lane/`` and
      - ``integration.rst``, ``integration_ports.rst``
      - these notes with the port timing (top only)
 
-In place, no lane uses more than 1.75 ns of its 3.5 ns budgets at the slow
-corner (the readout outputs of ``u_lane3``), and the least delay outside is
-0.065 ns or more at the fast corner (the request inputs of ``u_lane3``), so
-every placement keeps within the one set of budgets (``signoff_clean_6``,
-``views_4``). The top's ECO rounds hold the lanes' broadcast and
+In place, no lane uses more than 1.94 ns of its 3.5 ns budgets at the slow
+corner (the readout outputs of ``u_lane1``), and the least delay outside is
+0.05 ns or more at the fast corner (the broadcast inputs of ``u_lane0``), so
+every placement keeps within the one set of budgets (``signoff_clean_9``,
+``views_6``). The top's ECO rounds hold the lanes' broadcast and
 configuration inputs at least 0.05 ns after each lane's mean arrival with a
 delay cell where needed.
 
@@ -465,7 +465,7 @@ arrival for a ``-max`` delay and its early one for a ``-min`` delay, as
 sign-off does with the helper's pin. The pins are found on the final layout,
 one corner a session. A single pin for all corners, as release 2.0's first
 build used, came no nearer than 3.0 ps to the lane's mean at fast on the
-present layout (``signoff_clean_7``), which the check below does not allow.
+layout of ``c7c643c`` (``signoff_clean_7``), which the check below does not allow.
 
 .. list-table::
    :header-rows: 1
@@ -478,28 +478,28 @@ present layout (``signoff_clean_7``), which the check below does not allow.
    * - ``mir_engine``
      - ``clk``
      - slow / typ / fast
-     - ``bc_station_data_q[0][63]$_DFF_PP0_/CLK`` /
-       ``u_neigh/tile_addr_q[2]$_DFFE_PP0P_/CLK`` /
-       ``cfg_station_q[0][23]$_DFF_PP0_/CLK``
-     - 2.692 / 1.694 / 1.143 ns
+     - ``u_entropy/g_term[0].u_mul/carry_q[18]$_DFF_PP0_/CLK`` /
+       ``u_entropy/steer_count[2][2]$_DFF_PP0_/CLK`` /
+       ``bc_trunk_data_q[69]$_DFF_PP0_/CLK``
+     - 2.678 / 1.682 / 1.132 ns
    * - ``mir_engine``
      - ``aclk``
      - slow / typ / fast
-     - ``u_axi/u_status_sync/sync_stage2_q[0]$_DFF_PN0_/CLK`` /
-       ``u_axi/iter_limit_q[0]$_DFFE_PP0P_/CLK`` /
-       ``u_axi/step_q[3]$_DFFE_PP0P_/CLK``
-     - 2.718 / 1.709 / 1.159 ns
+     - ``u_axi/iter_limit_q[3]$_DFFE_PP0P_/CLK`` /
+       ``u_axi/shift_x_q[6]$_DFFE_PP0P_/CLK`` /
+       ``u_axi/snap_shift_x_q[3]$_DFFE_PN0P_/CLK``
+     - 2.632 / 1.650 / 1.115 ns
    * - ``mir_lane``
      - ``clk``
      - slow / typ / fast
-     - ``u_hist1/capture_bin_q[4]$_DFF_PN0_/CLK`` /
-       ``u_hist1/past2_data_q[11]$_DFF_PN0_/CLK`` /
-       ``u_interp1/row_sem_q[2]$_DFF_PN0_/CLK``
-     - 1.194 / 0.755 / 0.511 ns
+     - ``u_marg1/count_q[6][12]$_DFFE_PN0P_/CLK`` /
+       ``u_marg0/count_q[7][10]$_DFFE_PN0P_/CLK`` /
+       ``u_marg1/count_q[30][6]$_DFFE_PN0P_/CLK``
+     - 1.168 / 0.740 / 0.503 ns
 
-Every pin lies within 0.1 ps of its mean. These come from the hand-off
-generator on the routed levels of ``c7c643c`` (``handoff_sdc_3``), and a new
-layout brings new pins. The means include the delay of the constraints'
+Every pin lies within 0.3 ps of its mean. These come from the hand-off
+generator on the routed levels of ``a21a45f`` (``signoff_clean_9``), and a
+new layout brings new pins. The means include the delay of the constraints'
 ``sg13g2_buf_8`` clock driver. A reference pin only works with propagated
 clocks, and the chip's own latency to the block's clock pins adds to its
 arrival as it does to every register's. The mean counts every register of
@@ -514,6 +514,6 @@ timing views.
 The project's ``handoff-sdc-check`` reads each file with the collected views
 alone, one session for each mode and corner, and repeats the top's port
 timing from the reference pins at slow, typical and fast. In
-``handoff_sdc_3`` every group's setup, hold and output figures came within
+``signoff_clean_9`` every group's setup, hold and output figures came within
 0.4 ps of the design's port timing, and the lane's reference pin within
-0.5 ps of its mean (project checks, section Hand-off constraints).
+0.8 ps of its mean (project checks, section Hand-off constraints).

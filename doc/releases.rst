@@ -49,9 +49,9 @@ repository, so this list names the commits.
        stations, and hand-off constraints that stand alone, one file per
        mode and corner.
      - ``signoff_clean_9`` (of ``a21a45f``): ``SIGNOFF PASS`` for
-       ``mir_lane`` and ``mir_engine`` and every project check, exit CLEAN_RC
-       (``runs/signoff_clean.rst``); RELEASE_RUN for the release bars and
-       VIEWS_RUN for the hand-off views
+       ``mir_lane`` and ``mir_engine`` and every project check, exit 0
+       (``runs/signoff_clean.rst``); ``release_5`` for the release bars and
+       ``views_6`` for the hand-off views
 
 Building a release
 ------------------
@@ -70,5 +70,5 @@ the release bars on the lane and the ECO's top, and hand off the ECO's top;
 the 1.0 top is rebuilt in every such run because the ECO starts from its
 database. From 2.0 on, the port registers are in ``rtl/``, the ECO's files
 are gone, and the commands build, sign off, judge and hand off the two
-levels of that commit alone. Release 2.0's clean run took about an hour
-for ``make signoff`` on this machine, with eight threads a step.
+levels of that commit alone. Release 2.0's clean run took 67 minutes for
+``make signoff`` on this machine, with eight threads a step.

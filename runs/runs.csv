@@ -142,3 +142,5 @@ signoff_clean_9,2026-12-24,both,clean sign-off,0.2036,,0.0965,,0,485831,54.2,,"m
 port_timing_7,2026-12-24,mir_engine,port timing,,,,,,,,,"make port-timing on the build of signoff_clean_9 (a21a45f): every group with a hold check at 0.87 ns or more of neighbour skew at fast (AXI 1.01 to 1.15, SEM 0.89, reference 0.91, result 0.94, scan chains 0.87); scan controls 0.13 ns, constant in every mode"
 bus_plan_3,2026-12-24,mir_engine,bus plan,,,,,,,,,"make bus-plan on the build of signoff_clean_9: every station above its lane, broadcast 3 and readout 4 cycles in every lane, least bus setup +4.71 ns, least bus hold +0.105 ns (lane 1 readout into the entropy unit), no bus wire over a lane or SRAM"
 antenna_probe_3,2026-12-24,mir_engine,probe,,,,,,,,,"stricter antenna deck with Ant.b at 100 on a scratch copy, top GDS of a21a45f's layout (md5 c68b32e75b5d), 2 threads, 1529 s: 2954 gate shapes over 100, none over 200; worst 195.9 in the top within 40 um above a lane, 199.7 in the lane within 40 um of its north edge (an output buffer's input, a net inside the lane)"
+release_5,2026-12-24,both,release,0.2036,,0.0965,,0,485831,,,"make release on the build of signoff_clean_9 (a21a45f): SIGNOFF PASS for mir_lane and mir_engine; exit 0 in 38 min; lane mutants 26 of 30 and 15 of 20, coverage 100%; top 27 of 30 and 16 of 20, coverage 99.7% and 99.5%"
+views_6,2026-12-24,both,hand-off views,,,,,,,,,"make views on the build of signoff_clean_9: both levels' GDS, LEF, Liberty and SPEF per corner, netlists, standalone SDC per mode and corner, lane budgets (at most 1.94 of 3.5 ns used, least 0.05 ns outside), integration notes; exit 0"

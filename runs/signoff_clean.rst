@@ -363,3 +363,13 @@ Its routed DEFs equal those of the development build (lane
 top's floorplan check included. The skew at slow now runs from a lane SRAM
 to a top register, 0.367 ns, where on ``782983f`` it ran between two lanes'
 SRAMs at 0.627 ns.
+
+``make release`` on this build ran from 17:51 to 18:29 UTC and exited 0
+(``release_5``)::
+
+   SIGNOFF PASS mir_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS mir_engine: 31 passed; not applicable: frozen, rebuilt, faults
+
+with the lane's mutants at 26 of 30 and 15 of 20 and the top's at 27 of 30
+and 16 of 20, and ``make views`` then collected both levels' views with
+twelve standalone constraint files (``views_6``).
