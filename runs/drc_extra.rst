@@ -162,3 +162,50 @@ minutes, at 07:40 UTC. For the first time every extra deck of the top ran
 to its end, extra0 and
 extra4 among them, on three threads beside the two clean runs. A deck's
 time here is its wall time while the clean runs and CI shared the machine.
+
+Release 2.0's final top (``drc_extra_6``)
+-----------------------------------------
+
+``signoff run signoff/mir_engine_drc.toml --only drc -j 3`` on the top of
+``938a55e`` (GDS md5 ``c68b32e75b5d``; its routed DEF equals that of
+``signoff_clean_9`` of ``a21a45f``), from a copy of that commit and its
+final files, started at 16:16 UTC with patience 12, once the layout was
+final and before the development sign-off's top run. Two earlier starts
+were stopped: one at 15:29 on a layout that the spare branch's delay stage
+then changed, and one at 15:33 on the layout of ``6057bce``, whose DEF
+differs from the final one only in the names of two rebalance stages
+(``drc_extra_5`` covered the layout of ``782983f``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Decks
+     - Ended
+     - Markers
+   * - extra4
+     - yes, in 46 minutes
+     - 0
+   * - extra1
+     - yes, in 56 minutes
+     - 0
+   * - extra2, extra3
+     - yes, in 71 and 76 minutes
+     - 0
+   * - extra0
+     - yes, in 2 hours 0 minutes
+     - 0
+   * - extra5
+     - yes, in 39 minutes
+     - 0
+   * - wells, front end
+     - yes, in 8 and 37 minutes
+     - 0
+   * - back end
+     - yes, in 31 minutes
+     - 0
+
+The run passed (``PASS drc``, 862 KLayout rules, 0 shapes of the database
+missing from the GDS) and exited 0 after 194 minutes (11,614 s), at 19:30
+UTC. Every deck ended with no marker, extra0 and extra4 among them. A
+deck's time here is its wall time beside the development
+and clean sign-off runs, the release bars and CI.

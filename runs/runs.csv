@@ -144,3 +144,5 @@ bus_plan_3,2026-12-24,mir_engine,bus plan,,,,,,,,,"make bus-plan on the build of
 antenna_probe_3,2026-12-24,mir_engine,probe,,,,,,,,,"stricter antenna deck with Ant.b at 100 on a scratch copy, top GDS of a21a45f's layout (md5 c68b32e75b5d), 2 threads, 1529 s: 2954 gate shapes over 100, none over 200; worst 195.9 in the top within 40 um above a lane, 199.7 in the lane within 40 um of its north edge (an output buffer's input, a net inside the lane)"
 release_5,2026-12-24,both,release,0.2036,,0.0965,,0,485831,,,"make release on the build of signoff_clean_9 (a21a45f): SIGNOFF PASS for mir_lane and mir_engine; exit 0 in 38 min; lane mutants 26 of 30 and 15 of 20, coverage 100%; top 27 of 30 and 16 of 20, coverage 99.7% and 99.5%"
 views_6,2026-12-24,both,hand-off views,,,,,,,,,"make views on the build of signoff_clean_9: both levels' GDS, LEF, Liberty and SPEF per corner, netlists, standalone SDC per mode and corner, lane budgets (at most 1.94 of 3.5 ns used, least 0.05 ns outside), integration notes; exit 0"
+ci_2_0_4,2026-12-24,both,CI,,,,,,,,,".ci/run on a fresh clone of 6022cff with an empty HOME: make test passed, exit 0 in 480 s, beside the extra DRC run"
+drc_extra_6,2026-12-24,mir_engine,extra DRC,,,,,0,,,,"signoff run signoff/mir_engine_drc.toml --only drc -j 3 on the top of 938a55e (GDS md5 c68b32e75b5d; routed DEF equal to signoff_clean_9's): every deck ended with no marker (extra0 in 2 h 0 min); PASS; exit 0 in 194 min"
