@@ -1081,31 +1081,108 @@ A release that fixes release 2.0 in metal keeps every cell of release 2.0 in
 its place, fill and decap included, and changes only the wiring from Via1
 up. Activ through Metal1 are the base layers and stay as they are. The fix
 rewires spares: it connects the spare's inputs, in place of their tie cells,
-and its output, and a spare flop's ``RESET_B``. The flow's incremental route
-does this on the final database of release 2.0:
+its output, and a spare flop's ``RESET_B``, ``SCD`` and ``SCE``. Release 2.1
+is the first such fix, and its method is the one we keep:
 
-#. ``global_route -start_incremental``;
-#. reconnect the spare pins and the nets of the fix in the database;
-#. ``odb::dbWire_destroy`` on the wire of every net whose pins changed;
-#. ``global_route -end_incremental``, then ``detailed_route``, with the
-   level's routing layers.
+#. The fix is written as a patch with one line per spare pin (instance, pin,
+   net), and a script applies it to release 2.0's final DEF. It finds every
+   object by name and stops on any that is missing.
+#. Every net whose pins change loses its wires. Every other net is made a
+   special net, with its wires as special wires, so the router cannot move
+   it. The incremental route on its own moves neighbours and clock trunks
+   to make way.
+#. Global and detailed routing run on the patch's nets alone, from Metal2
+   up, so no wire of the fix lies on Metal1.
+#. The patch's nets, with their new wires, are copied into release 2.0's
+   DEF, and the stock flow's final steps write the database, netlist,
+   parasitics and GDS from it.
 
-The ECO round of ``flow/eco.tcl`` follows the same steps. Such a release's
-sign-off configuration will carry a ``[frozen]`` table against release 2.0's
-final DEF, for example for the lane:
+A spare's output that another net's Metal2 covers has no access point once
+that net is held. The router reports it (``DRT-0073``), and the patch takes
+another spare of the same kind.
+
+The fix's sign-off configuration carries a ``[frozen]`` table against
+release 2.0's final DEF:
 
 .. code-block:: toml
 
    [frozen]
-   start = "build/release_2_0/mir_lane.def"
+   start = "build/flow/top/final/mir_engine.def"
    keep = ["base_layers", "pins", "pin_order", "outline"]
-   layers = ["Metal1"]
-   except = ["spare_*"]
-   reason = "the fix rewires spare cells; their places and the base layers stay"
 
-``base_layers`` holds every cell to its place (fill too), ``layers`` holds
-the wires and fill on Metal1, and ``except`` names the spares, whose
-connections change.
+``base_layers`` holds every cell to its place (fill too). Metal1 is not held
+under ``layers``, because holding a layer holds the cuts above it, and Metal1
+there would hold every Via1, which the fix must add and remove at each pin
+that it joins. A comparison of the two GDS, layer by layer, shows instead
+that nothing below Via1 differs. The fix's own targets are no cell added,
+removed, resized or moved, and as many nets rerouted as the patch has
+routed signal nets.
+
+Release 2.1: abort
+------------------
+
+Release 2.1 gives the driver an abort (``CTRL`` bit 1, see the interface
+description) as a metal-only fix of release 2.0's top. The lanes are release
+2.0's. The RTL change is ``eco/rtl.patch``, and ``eco/abort.eco`` maps it
+onto 31 spare cells of ten top clusters with one line per pin, and moves
+the clock pin of one more. The flops are the
+RTL's new registers, and the gates are the changed next-state cones as
+synthesis of the patched RTL gives their function:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spares (cluster)
+     - Joins
+   * - Abort write decode
+     - two NAND2, NOR2, A21OI (225); delay cells (225, 226, 216, 215, 206),
+       inverter pair (216); NOR2 (215)
+     - write handshake and address decode of the write path, write strobe 0
+       and data bits 0 and 1 behind their hold delays
+   * - ``aclk`` toggle
+     - flop, XOR2 (215)
+     - ``clknet_leaf_5_aclk``, the synchronized core reset in ``aclk``,
+       chain 11
+   * - Synchronizer
+     - delay cell and inverter pair (205), two flops (163)
+     - core reset tree, a ``clk`` chain
+   * - Last-seen copy and abort flag
+     - flops (161, 162), XOR2, A21OI, NOR2 (162)
+     - ``busy_q``, the sequencer's commit, core reset tree, a ``clk`` chain
+   * - Final flag and result bits 55 and 62
+     - A21OI and inverter (163, 164), MUX2 (164)
+     - the search's decision state and the old next states
+   * - ``ID`` version 2 (bits 8 and 9)
+     - NOR2 and inverter (225), one tie cell (225)
+     - the ID read decode
+
+Both flops of cluster 215 move to ``clknet_leaf_5_aclk``, an ``aclk`` leaf of
+true polarity with six loads, so they are clocked with the AXI registers
+(the toggle's clock arrives within 5 ps of the start toggle's at both
+corners) and no clock cell changes. The other flops stay on the ``clk``
+spare branch. The inner ``aclk`` nets with room are inverted, and a flop
+there would capture on the falling edge.
+
+The hold delay cells of 2.0's write path sit behind the point where the
+write handshake, address and data join the start decode, and a cluster
+holds one delay cell, so the abort decode takes data bits 0 and 1 and
+strobe 0 behind their own hold delays, and the handshake and address
+decode before them. The decode then passes three delay cells and an
+inverter pair, and data bit 0 one more delay cell, to meet hold at the fast
+corner with the ports' 0.8 ns of minimum input delay. The toggle's path to
+the first synchronizer flop carries the 0.35 ns of hold uncertainty between
+the clocks, and a delay cell with an inverter pair covers it.
+
+The five flops join scan chains in metal: the toggle between
+``u_axi/shift_x_q[7]`` and ``u_axi/shift_x_q[2]`` in chain 11, the
+synchronizer between ``u_seq/pending_step_q[1]`` and ``[4]``, and the copy
+and flag between ``u_seq/busy_q`` and ``u_seq/live_shift_x_q[3]``. Their
+``SCE`` pins join ``scan_en`` leaves with room under the fanout limit.
+
+Six spare outputs that the first patch named were covered by other nets'
+Metal2 once those were held (``DRT-0073``), and other spares of the same
+kind took their place.
 
 Earlier releases
 ----------------
