@@ -1159,8 +1159,8 @@ synthesis of the patched RTL gives their function:
 
 Both flops of cluster 215 move to ``clknet_leaf_5_aclk``, an ``aclk`` leaf of
 true polarity with six loads, so they are clocked with the AXI registers
-(the toggle's clock arrives within 5 ps of the start toggle's at both
-corners) and no clock cell changes. The other flops stay on the ``clk``
+and no clock cell changes. The toggle's clock arrives 2 ps after the start
+toggle's at fast and 26 ps after it at slow (``eco-timing``). The other flops stay on the ``clk``
 spare branch. The inner ``aclk`` nets with room are inverted, and a flop
 there would capture on the falling edge.
 
@@ -1168,7 +1168,7 @@ The hold delay cells of 2.0's write path sit behind the point where the
 write handshake, address and data join the start decode, and a cluster
 holds one delay cell, so the abort decode takes data bits 0 and 1 and
 strobe 0 behind their own hold delays, and the handshake and address
-decode before them. The decode then passes three delay cells and an
+decode before them. The decode then passes four delay cells and an
 inverter pair, and data bit 0 one more delay cell, to meet hold at the fast
 corner with the ports' 0.8 ns of minimum input delay. The toggle's path to
 the first synchronizer flop carries the 0.35 ns of hold uncertainty between

@@ -89,7 +89,8 @@ eco-route-stage:
 # Final steps
 # The spliced DEF becomes the routed database of the ECO's work folder, with
 # release 2.0's routed constraints, and the stock flow's final steps follow.
-ECO_FINAL_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/,abort_eco/load.tcl figures.tcl extraction.tcl top/route.mk)
+ECO_FINAL_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/,abort_eco/load.tcl abort_eco/timing.tcl figures.tcl extraction.tcl top/route.mk) \
+    $(PROJECT_ROOT)/scripts/eco_nets_check.py
 $(ECO_BUILD)/stamps/6_final: $(ECO_BUILD)/stamps/2_route $(LANE_BUILD)/stamps/6_final FORCE
 	$(STAGE) $@ '$(ECO_LAYOUT)/mir_engine.def $(TOP_RESULTS)/5_route.sdc $(ECO_FINAL_INPUTS)' '$(TOOL_VERSIONS)' \
 	    $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk -f $(PROJECT_ROOT)/eco/eco.mk eco-final-stage
@@ -113,9 +114,54 @@ eco-final-stage:
 	    $(call run_pnr_tcl,$(PROJECT_ROOT)/flow/figures.tcl,$(ECO_FINAL)/figures_$$corner.log) || exit 1; \
 	done
 	cat $(ECO_FINAL)/figures_slow.rpt $(ECO_FINAL)/figures_fast.rpt
+	$(PYTHON) $(PROJECT_ROOT)/scripts/eco_nets_check.py --start $(ECO_START_DEF) --final $(ECO_FINAL)/mir_engine.def \
+	    --nets $(ECO_LAYOUT)/nets.txt
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk -f $(PROJECT_ROOT)/eco/eco.mk eco-timing
 
 eco-final-stage: export FIGURES_LIBS_slow = $(TOP_LIBS_slow)
 eco-final-stage: export FIGURES_LIBS_fast = $(TOP_LIBS_fast)
+
+# Timing of the patch's endpoints and of the moved clock pins
+# Each corner in a session of its own, on the final database and its
+# parasitics, in functional mode. The clock pins are the two moved flops', the
+# start toggle's and the other registers' of their aclk leaf.
+ECO_CLOCK_PINS = spare_215_sdfrbpq_1_*/CLK u_axi/start_toggle_q*/CLK u_axi/iter_limit_q*/CLK u_axi/step_q*/CLK
+ECO_TIMING_NETS ?= $(ECO_LAYOUT)/nets.txt
+ECO_TIMING_DIR ?= $(ECO_FINAL)
+.PHONY: eco-timing eco-timing-fault
+eco-timing:
+	$(foreach corner,slow fast,\
+	    ECO_CORNER=$(corner) ECO_LIBS='$(TOP_LIBS_$(corner))' ECO_DB=$(ECO_RESULTS)/6_final.odb \
+	    ECO_SPEF=$(ECO_FINAL)/mir_engine_$(corner).spef ECO_SDC=$(PROJECT_ROOT)/constraints/mir_engine_func.sdc \
+	    ECO_NETS=$(ECO_TIMING_NETS) ECO_CLOCK_PINS='$(ECO_CLOCK_PINS)' ECO_REPORT=$(ECO_TIMING_DIR)/timing_$(corner).rpt \
+	    $(call run_pnr_tcl,$(PROJECT_ROOT)/flow/abort_eco/timing.tcl,$(ECO_TIMING_DIR)/timing_$(corner).log);)
+	grep -h "^corner\|^worst\|^clock" $(ECO_TIMING_DIR)/timing_slow.rpt $(ECO_TIMING_DIR)/timing_fast.rpt
+
+# A net list with one name that the design lacks must stop the timing report.
+eco-timing-fault:
+	mkdir -p $(ECO_BUILD)/faults
+	{ cat $(ECO_LAYOUT)/nets.txt; echo abort_no_such_net; } > $(ECO_BUILD)/faults/nets_bad.txt
+	if $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/flow/flow.mk -f $(PROJECT_ROOT)/eco/eco.mk eco-timing \
+	    ECO_TIMING_NETS=$(ECO_BUILD)/faults/nets_bad.txt ECO_TIMING_DIR=$(ECO_BUILD)/faults > $(ECO_BUILD)/faults/timing.log 2>&1; then \
+	    echo "eco-timing-fault: a missing net passed"; exit 1; \
+	fi
+	grep -h "not in the design" $(ECO_BUILD)/faults/timing.log | head -1
+
+# A DEF of the fix with one via of a held net moved by a track must fail the
+# net comparison.
+.PHONY: eco-nets-check-fault
+eco-nets-check-fault:
+	mkdir -p $(ECO_BUILD)/faults
+	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    at = text.index("\nNETS "); match = re.compile(r"NEW Metal2 \( (\d+) (\d+) \) Via2").search(text, at); \
+	    moved = f"NEW Metal2 ( {int(match.group(1)) + 480} {match.group(2)} ) Via2"; \
+	    open(sys.argv[2], "w").write(text[:match.start()] + moved + text[match.end():])' \
+	    $(ECO_FINAL)/mir_engine.def $(ECO_BUILD)/faults/via_moved.def
+	if $(PYTHON) $(PROJECT_ROOT)/scripts/eco_nets_check.py --start $(ECO_START_DEF) --final $(ECO_BUILD)/faults/via_moved.def \
+	    --nets $(ECO_LAYOUT)/nets.txt > $(ECO_BUILD)/faults/nets_check.log; then \
+	    echo "eco-nets-check-fault: a moved via passed"; exit 1; \
+	fi
+	cat $(ECO_BUILD)/faults/nets_check.log
 
 # The including Makefile keeps its own default goal.
 .DEFAULT_GOAL := $(eco_default_goal)

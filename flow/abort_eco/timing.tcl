@@ -1,21 +1,18 @@
-# Release 2.1: timing of the patched top at one corner, on its own extraction
-# Runs with ECO_LEFS, ECO_LIBS, ECO_DEF, ECO_SDC, ECO_CORNER, ECO_THREADS and
-# ECO_REPORT set by eco/eco.mk. One corner a session, so that the fast
-# corner's delays are not mixed with the slow one's.
+# Release 2.1: timing of the patch's endpoints and moved clock pins at one
+# corner
+# Runs with ECO_LIBS, ECO_DB, ECO_SPEF, ECO_SDC, ECO_CORNER, ECO_NETS,
+# ECO_CLOCK_PINS and ECO_REPORT set by eco/eco.mk, on the final database and
+# its parasitics. One corner a session, so that the fast corner's delays are
+# not mixed with the slow one's.
 
-foreach lef $::env(ECO_LEFS) {
-    read_lef $lef
-}
 foreach lib $::env(ECO_LIBS) {
     read_liberty $lib
 }
-read_def $::env(ECO_DEF)
-set_thread_count $::env(ECO_THREADS)
+read_db $::env(ECO_DB)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
-source $::env(EXTRACTION_TCL)
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+read_spef $::env(ECO_SPEF)
 
 set report [open $::env(ECO_REPORT) w]
 puts $report "corner $::env(ECO_CORNER)"
@@ -31,8 +28,7 @@ close $list
 foreach name $names {
     set net [get_nets -quiet [string map {\\ {}} $name]]
     if {$net eq ""} {
-        puts $report "net $name not found"
-        continue
+        error "ECO: net $name of the patch is not in the design"
     }
     foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
         set cell [get_cells -of_objects $pin]
@@ -47,12 +43,16 @@ foreach name $names {
 
 # Clock arrival of the moved flops against the AXI registers
 foreach pattern $::env(ECO_CLOCK_PINS) {
-    foreach pin [get_pins -quiet $pattern] {
-        puts $report [format "clock %-44s %s rise %.3f" [get_full_name $pin] \
+    set pins [get_pins -quiet $pattern]
+    if {$pins eq ""} {
+        error "ECO: no clock pin matches $pattern"
+    }
+    foreach pin $pins {
+        puts $report [format "clock %-50s %s rise %.3f" [get_full_name $pin] \
             [get_property [lindex [get_property $pin clocks] 0] full_name] [get_property $pin arrival_max_rise]]
     }
 }
 close $report
 
-report_checks -path_delay max -through [get_pins -quiet {spare_2*/* spare_1*/*}] -group_path_count 5 -format full_clock_expanded
-report_checks -path_delay min -through [get_pins -quiet {spare_2*/* spare_1*/*}] -group_path_count 5 -format full_clock_expanded
+report_checks -path_delay min -to [get_pins -of_objects [get_cells spare_*] -filter "direction == input"] \
+    -group_path_count 10 -format end
