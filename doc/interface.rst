@@ -146,13 +146,14 @@ Addresses are byte addresses. Bits 1:0 of an address are ignored. Writes use
    * - 0x00
      - ``ID``
      - R
-     - 0x4D49_01_TT
-     - 7:0 TERMS, 15:8 version (1), 31:16 0x4D49
+     - 0x4D49_02_TT
+     - 7:0 TERMS, 15:8 version (2), 31:16 0x4D49
    * - 0x04
      - ``CTRL``
      - W
      - 0
-     - 0 START: write 1 to start a registration; reads as 0
+     - 0 START: write 1 to start a registration; 1 ABORT: write 1 to end the
+       running registration early; both read as 0
    * - 0x08
      - ``STATUS``
      - R
@@ -204,10 +205,15 @@ they lag the core by two or three ``aclk`` cycles. The core returns to idle,
 and READY rises, only after the final result word has been taken. A core
 reset clears ADJUSTED.
 
+The table is that of release 2.1. Release 2.0 reads version 1 in ``ID`` and
+has no ABORT bit, so a write of ``CTRL`` with only bit 1 set is ignored there
+with ``OKAY``.
+
 Responses: an access to a word above ``ITER`` (byte address 0x18 and up)
 gets ``SLVERR`` (reads return 0). A write to ``ID`` or ``STATUS`` is ignored with ``OKAY``. A write of 1 to
 ``CTRL.START`` while READY is 0 or START_PENDING is 1 gets ``SLVERR`` and has
-no effect. A write of 0 to ``CTRL`` is ignored with ``OKAY``.
+no effect. A write of 0 to ``CTRL`` is ignored with ``OKAY``. An abort write
+always gets ``OKAY``.
 
 The slave raises ``awready`` and ``wready`` together for one cycle in the
 cycle after it sees both ``awvalid`` and ``wvalid`` high, and raises ``bvalid``
@@ -215,6 +221,71 @@ in the cycle after that. It takes no new write until the response is
 accepted. It raises ``arready`` for one cycle in the cycle after it sees
 ``arvalid``, and ``rvalid`` in the cycle after that, and takes no new read
 until the read data is accepted. Every handshake output comes from a flop.
+
+Abort
+-----
+
+Release 2.1 lets software end a registration before its search does. A write
+to ``CTRL`` with byte strobe 0 set, ABORT = 1 and START = 0 sends an abort. A
+write with both bits set is a start write and follows START's rules, and its
+ABORT bit is ignored. So is ABORT in a write whose byte strobe 0 is low.
+
+An abort that reaches the core while a registration runs, from its commit
+until its final word is taken, makes the search's next decision the last. The
+word of that decision has its final flag set and reason bit 6, and every
+other field as the decision gives them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result word bit
+     - Reason bit
+     - Meaning
+   * - 62
+     - 6
+     - ended by abort (release 2.1; always 0 in release 2.0)
+   * - 63
+     - 7
+     - zero
+
+An abort in the load phase therefore ends the run after the first iteration,
+and one that arrives while a word waits for ``res_ready`` ends it after the
+next iteration. Cycle counts and latencies are those of release 2.0, so the
+last word comes exactly when it would have come without the abort.
+
+The abort crosses to the core as a toggle, like the start. The write flips
+the ``aclk`` toggle on the ``aclk`` edge that accepts it. The core passes the
+toggle through a two-flop synchronizer and compares it with its last-seen
+copy, and sets its abort flag on the third ``clk`` edge after the accepting
+edge if a registration is running. The search reads the flag when it
+decides, four ``clk`` edges before ``res_valid`` of that word rises. An abort
+therefore ends the first word whose ``res_valid`` rises eight or more ``clk``
+edges after the accepting ``aclk`` edge. For example, with the write accepted
+on edge 100, a word whose ``res_valid`` rises on edge 108 is the last, while
+a word rising on edge 107 was decided before the flag was set and the word
+after it is the last.
+
+An abort that reaches the core while it is idle, clearing or in reset is
+dropped, and so is one that arrives after the final decision. The flag can
+only be set while the core is busy, and both the core reset and every commit
+clear it, so a dropped abort never ends a later registration. An abort
+written right after a start, as fast as the slave takes writes (three
+``aclk`` cycles after the start), is taken, because it reaches the core one
+cycle after the commit.
+
+Only the core reset, synchronized into ``aclk``, resets the ``aclk`` toggle.
+``aresetn`` leaves it alone, so an AXI reset sends no false abort into a
+running registration even when the toggle stands at 1. The core's end (the
+synchronizer, the last-seen copy and the flag) is reset by the core reset
+alone. An AXI reset asserted in the cycle that accepts an abort write may
+take the abort or drop it, and either outcome leaves the engine working.
+
+A driver sees an abort this way. It writes ABORT and then collects result
+words as usual, and ``STATUS.BUSY`` stays high until the final word is taken.
+The final word tells what happened: with bit 62 set the abort ended the run,
+and with bit 62 clear the run ended on its own before the abort arrived, and
+the abort left nothing behind. Nothing else needs clearing before the next
+start.
 
 Requests that meet
 ------------------
@@ -255,3 +326,31 @@ Requests that meet
      - the result word waits and the next iteration does not begin
    * - core reset while a result word waits
      - ``res_valid`` falls; the word is lost
+   * - abort written in the load phase, accumulation, readout or decision of
+       an iteration (release 2.1)
+     - the first word whose ``res_valid`` rises eight or more ``clk`` edges
+       after the accepting edge is the last, with reason bit 6
+   * - abort while a result word waits for ``res_ready``
+     - that word is unchanged; the next iteration's word is the last, with
+       reason bit 6
+   * - abort written right after a start, as fast as the slave takes writes
+     - taken, because it reaches the core one cycle after the commit; the
+       first word is the last
+   * - ``CTRL`` write with START and ABORT both 1
+     - START's rules apply (a start with ``OKAY``, or ``SLVERR``); the abort
+       is ignored
+   * - ``CTRL`` write with ABORT = 1 and byte strobe 0 low
+     - ignored with ``OKAY``
+   * - abort while idle, in the clear pass or in core reset
+     - dropped with ``OKAY``; the next registration runs whole
+   * - abort after the final decision, for example while the final word
+       waits
+     - dropped; the final word has reason bit 6 clear and the next
+       registration runs whole
+   * - AXI reset in the cycle that accepts an abort write
+     - the abort is taken or dropped; the engine keeps working
+   * - AXI reset during a registration, with the abort toggle at 1
+     - no abort; the registration runs to its end
+   * - core reset after an abort, or with the abort flag set
+     - the flag and both ends of the toggle clear; no abort reaches a later
+       registration

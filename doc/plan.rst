@@ -403,11 +403,12 @@ Result word
    * - 54:47
      - iteration number (1 to 255)
    * - 55
-     - final
+     - final (the decision ended the run, or an abort made it the last)
    * - 63:56
      - reason: bit 0 moved, 1 step halved, 2 ended at the minimum step,
        3 ended at the iteration limit, 4 configuration adjusted at start,
-       5 a trial was clamped, 7:6 zero
+       5 a trial was clamped, 6 ended by abort (release 2.1; zero in
+       release 2.0), 7 zero
 
 Iteration budget
 ----------------

@@ -50,6 +50,7 @@ REASON_MIN_STEP = 1 << 2
 REASON_LIMIT = 1 << 3
 REASON_ADJUSTED = 1 << 4
 REASON_CLAMPED = 1 << 5
+REASON_ABORT = 1 << 6
 
 LOG2_MANTISSA = tuple(round(4096 * math.log2(1 + m / 64)) for m in range(64))
 
@@ -304,11 +305,18 @@ def best_trial(scores):
     return best
 
 
-def registration(tile, window, shift_x, shift_y, step, min_step, iter_limit):
-    """Run one registration from raw register values; one record an iteration."""
+def registration(tile, window, shift_x, shift_y, step, min_step, iter_limit, abort_iteration=None):
+    """Run one registration from raw register values; one record an iteration.
+
+    From release 2.1 an abort makes the decision of abort_iteration the last.
+    An abort_iteration beyond the run's own end changes nothing, as an abort
+    that comes after the final decision is dropped.
+    """
     tile = _check_image(tile, TILE_SIZE, "tile")
     window = _check_image(window, WINDOW_SIZE, "window")
     config = apply_config(shift_x, shift_y, step, min_step, iter_limit)
+    if abort_iteration is not None:
+        abort_iteration = _check_range("abort_iteration", abort_iteration, 1, 255)
 
     current_x, current_y, current_step = config.shift_x, config.shift_y, config.step
     current_score = None
@@ -351,6 +359,10 @@ def registration(tile, window, shift_x, shift_y, step, min_step, iter_limit):
             reason |= REASON_ADJUSTED
         if any(clamped):
             reason |= REASON_CLAMPED
+        if iteration == abort_iteration:
+            reason |= REASON_ABORT
+            final = True
+            decision += ", end by abort"
 
         word = pack_result(scores[best], next_x, next_y, next_step, iteration, final, reason)
         records.append(IterationRecord(
@@ -486,6 +498,22 @@ def read_case(folder):
     return tile, window, decode_registers(*config[:3]), expected
 
 
+def read_abort_words(folder):
+    """Words of abort.hex, where word k ends a run whose abort makes decision k the last."""
+    path = Path(folder) / "abort.hex"
+    if not path.exists():
+        return None
+    values = read_hex(path, 16)
+    if not values or values[0] != len(values) - 1:
+        raise ValueError(f"{path}: count does not match the words")
+    return values[1:]
+
+
+def abort_words(tile, window, arguments, count):
+    """The last word of the run for an abort at each iteration from 1 to count."""
+    return [registration(tile, window, **arguments, abort_iteration=k)[-1].word for k in range(1, count + 1)]
+
+
 def describe(record):
     lines = [
         f"iteration {record.iteration}: shift {record.shift} step {record.step} "
@@ -518,15 +546,24 @@ def run_case(folder, trace=False, out=sys.stdout):
     if expected is None:
         print(f"case {folder}: no expected.hex", file=out)
         return False
-    if words == expected:
-        print(f"case {folder}: {len(words)} words match", file=out)
+    passed = _compare(folder, "", words, expected, out)
+    stored_abort = read_abort_words(folder)
+    if stored_abort is not None:
+        words = abort_words(tile, window, arguments, len(records))
+        passed &= _compare(folder, "abort ", words, stored_abort, out)
+    return passed
+
+
+def _compare(folder, kind, words, stored, out):
+    if words == stored:
+        print(f"case {folder}: {len(words)} {kind}words match", file=out)
         return True
-    print(f"case {folder}: MISMATCH", file=out)
-    for index in range(max(len(words), len(expected))):
+    print(f"case {folder}: {kind.upper()}MISMATCH", file=out)
+    for index in range(max(len(words), len(stored))):
         model = f"{words[index]:016x}" if index < len(words) else "-"
-        stored = f"{expected[index]:016x}" if index < len(expected) else "-"
-        flag = "" if model == stored else "  <-"
-        print(f"  word {index}: model {model} expected {stored}{flag}", file=out)
+        kept = f"{stored[index]:016x}" if index < len(stored) else "-"
+        flag = "" if model == kept else "  <-"
+        print(f"  word {index}: model {model} {kind or 'expected '}{kept}{flag}", file=out)
     return False
 
 

@@ -161,6 +161,52 @@ class Search(unittest.TestCase):
         self.assertTrue(all(record.reason & model.REASON_ADJUSTED for record in adjusted))
 
 
+class Abort(unittest.TestCase):
+
+    def setUp(self):
+        self.tile = flat_image(9, 64)
+        self.window = flat_image(200, 72)
+
+    def run_search(self, abort_iteration=None):
+        return model.registration(self.tile, self.window, 0, 0, 16, 1, 20, abort_iteration=abort_iteration)
+
+    def test_no_abort_keeps_words(self):
+        self.assertEqual([record.word for record in self.run_search()],
+                         [record.word for record in self.run_search(None)])
+
+    def test_abort_makes_decision_last(self):
+        plain = self.run_search()
+        self.assertEqual(len(plain), 6)
+        for iteration in range(1, len(plain) + 1):
+            records = self.run_search(iteration)
+            self.assertEqual(len(records), iteration)
+            self.assertEqual([record.word for record in records[:-1]], [record.word for record in plain[:iteration - 1]])
+            last, same = records[-1], plain[iteration - 1]
+            self.assertTrue(last.final)
+            self.assertEqual(last.reason, same.reason | model.REASON_ABORT)
+            self.assertEqual((last.shift_after, last.step_after), (same.shift_after, same.step_after))
+            self.assertEqual(last.word, same.word | 1 << 55 | 1 << 62)
+
+    def test_abort_in_the_ending_iteration(self):
+        last = self.run_search(6)[-1]
+        self.assertEqual(last.reason, model.REASON_MIN_STEP | model.REASON_ABORT)
+        limited = model.registration(self.tile, self.window, 0, 0, 16, 1, 2, abort_iteration=2)[-1]
+        self.assertEqual(limited.reason, model.REASON_HALVED | model.REASON_LIMIT | model.REASON_ABORT)
+
+    def test_abort_after_the_end_is_dropped(self):
+        plain = [record.word for record in self.run_search()]
+        self.assertEqual([record.word for record in self.run_search(7)], plain)
+        self.assertEqual([record.word for record in self.run_search(255)], plain)
+        with self.assertRaises(ValueError):
+            self.run_search(0)
+
+    def test_reason_bit_six(self):
+        fields = dict(score=-5, shift_x=16, shift_y=0, step=16, iteration=1, final=True, reason=0x41)
+        word = model.pack_result(*fields.values())
+        self.assertEqual(word >> 62 & 3, 1)
+        self.assertEqual(model.unpack_result(word), fields)
+
+
 class Scores(unittest.TestCase):
 
     def test_one_bin_scores_zero(self):
@@ -244,6 +290,20 @@ class CaseFiles(unittest.TestCase):
             model.write_hex(case / "expected.hex", [1, 0x0980C00100000000], 16, "test")
             self.assertTrue(model.run_case(case, out=io.StringIO()))
             model.write_hex(case / "expected.hex", [1, 0x0980C00100000001], 16, "test")
+            self.assertFalse(model.run_case(case, out=io.StringIO()))
+
+    def test_abort_mismatch_fails(self):
+        tile, window = flat_image(203, 64), flat_image(77, 72)
+        words = [record.word for record in model.registration(tile, window, 0, 0, 16, 1, 2)]
+        with tempfile.TemporaryDirectory() as folder:
+            case = Path(folder)
+            model.write_hex(case / "tile.hex", model.pack_tile(tile), 16, "test")
+            model.write_hex(case / "window.hex", model.pack_window(window), 16, "test")
+            model.write_hex(case / "config.hex", [0, 0x0110, 2, 0, 0], 8, "test")
+            model.write_hex(case / "expected.hex", [2] + words, 16, "test")
+            model.write_hex(case / "abort.hex", [2] + [word | 0x4080000000000000 for word in words], 16, "test")
+            self.assertTrue(model.run_case(case, out=io.StringIO()))
+            model.write_hex(case / "abort.hex", [2] + [word | 0x0080000000000000 for word in words], 16, "test")
             self.assertFalse(model.run_case(case, out=io.StringIO()))
 
 
