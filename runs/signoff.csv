@@ -17,20 +17,20 @@ mir_engine,timed_endpoints,22388
 mir_engine,wire_length_um,2.05741e+06
 mir_engine_eco,bench_iteration_cycles,6957
 mir_engine_eco,bench_terms_per_cycle,3
-mir_engine_eco,cell_area_um2,428095
+mir_engine_eco,cell_area_um2,485831
 mir_engine_eco,core_area_um2,6.92397e+06
 mir_engine_eco,die_area_um2,6.92397e+06
-mir_engine_eco,excepted_endpoints,7128
+mir_engine_eco,excepted_endpoints,7136
 mir_engine_eco,exceptions,4
-mir_engine_eco,hold_slack_ns,0.037768
+mir_engine_eco,hold_slack_ns,0.064335
 mir_engine_eco,iteration_cycles_less_readout,4141
 mir_engine_eco,max_delays_ns,28.695
 mir_engine_eco,period_ns,8.695
-mir_engine_eco,power_mw,62.6485
-mir_engine_eco,setup_slack_ns,0.134511
-mir_engine_eco,synth_cells,15776
-mir_engine_eco,timed_endpoints,22389
-mir_engine_eco,wire_length_um,2.00438e+06
+mir_engine_eco,power_mw,68.0289
+mir_engine_eco,setup_slack_ns,0.203561
+mir_engine_eco,synth_cells,15822
+mir_engine_eco,timed_endpoints,22418
+mir_engine_eco,wire_length_um,2.06073e+06
 mir_lane,bench_iteration_cycles,6957
 mir_lane,bench_terms_per_cycle,3
 mir_lane,cell_area_um2,188699
