@@ -273,7 +273,13 @@ def net_of(design, instance, pin, index):
     return index.get((instance, pin))
 
 
-def clock_of(design, masters, index, flop):
+# Cells that a routed level adds on clock and scan paths: the tree's delay
+# stages and the hold repair's inverter pairs and delay cells
+ROUTED_CLOCK_CELLS = r"sg13g2_(buf|inv|clkbuf|clkinv|dlygate\w+)_"
+ROUTED_SCAN_CELLS = {r"sg13g2_buf_": "X", r"sg13g2_inv_": "Y", r"sg13g2_dlygate\w+_": "X"}
+
+
+def clock_of(design, masters, index, flop, routed=False):
     net = net_of(design, flop, "CLK", index)
     for _ in range(32):
         driver = driver_of(design, masters, net) if net else None
@@ -282,7 +288,7 @@ def clock_of(design, masters, index, flop):
         if driver[0] == "port":
             return driver[1]
         master = design["components"][driver[0]]["master"]
-        if re.match(r"sg13g2_(buf|inv|clkbuf|clkinv)_", master):
+        if re.match(ROUTED_CLOCK_CELLS if routed else r"sg13g2_(buf|inv|clkbuf|clkinv)_", master):
             net = net_of(design, driver[0], "A", index)
         elif "gcp" in master:
             net = net_of(design, driver[0], "CLK", index)
@@ -291,8 +297,9 @@ def clock_of(design, masters, index, flop):
     return None
 
 
-def scan_loads(design, index, net, port):
-    """Scan data pins and the scan output that a net reaches through buffers."""
+def scan_loads(design, index, net, port, routed=False):
+    """Scan data pins and the scan output that a net reaches through buffers, and on a routed level through repair cells."""
+    passed = ROUTED_SCAN_CELLS if routed else {r"sg13g2_buf_": "X"}
     scan = []
     ends = False
     nets = [net]
@@ -302,19 +309,28 @@ def scan_loads(design, index, net, port):
                 ends = ends or pin == port
             elif pin == "SCD":
                 scan.append(instance)
-            elif pin == "A" and re.match(r"sg13g2_buf_", design["components"][instance]["master"]):
-                if (instance, "X") in index:
-                    nets.append(index[(instance, "X")])
+            elif pin == "A":
+                master = design["components"][instance]["master"]
+                output = next((out for cell, out in passed.items() if re.match(cell, master)), None)
+                if output and (instance, output) in index:
+                    nets.append(index[(instance, output)])
     return scan, ends
 
 
-def check_chains(report, design, masters, chains):
+def check_chains(report, design, masters, chains, working_spares=(), routed=False):
     index = {}
     for net, terms in design["nets"].items():
         for term in terms:
             index[term] = net
     components = design["components"]
     spare_flops = {n for n, c in components.items() if c["master"].startswith("sg13g2_sdf") and SPARE.match(n)}
+    # Spare flops that a metal fix has put to work are held to a chain like
+    # any working flop, and every other spare still fails where it lies on one.
+    if working_spares:
+        unknown = sorted(set(working_spares) - spare_flops)
+        report.check(not unknown, f"{len(working_spares) - len(unknown)} of {len(working_spares)} named working spares"
+                     " are spare scan flops" + (f" (not: {', '.join(unknown[:5])})" if unknown else ""))
+        spare_flops -= set(working_spares)
     scan_flops = {n for n, c in components.items() if c["master"].startswith("sg13g2_sdf")} - spare_flops
     plain_flops = [n for n, c in components.items() if re.match(r"sg13g2_df", c["master"])]
     report.check(not plain_flops, f"{len(scan_flops)} scan flops, {len(plain_flops)} flops without scan")
@@ -325,7 +341,7 @@ def check_chains(report, design, masters, chains):
         members = []
         ended = False
         while net is not None and len(members) <= len(scan_flops):
-            scan, ends = scan_loads(design, index, net, f"scan_out[{number}]")
+            scan, ends = scan_loads(design, index, net, f"scan_out[{number}]", routed)
             if ends and not scan:
                 ended = True
                 break
@@ -333,7 +349,7 @@ def check_chains(report, design, masters, chains):
                 break
             members.append(scan[0])
             net = index.get((scan[0], "Q"))
-        clocks = {clock_of(design, masters, index, flop) for flop in members}
+        clocks = {clock_of(design, masters, index, flop, routed) for flop in members}
         report.check(ended and members, f"chain {number}: scan_in[{number}] through {len(members)} flops to scan_out[{number}]")
         report.check(clocks == {clock}, f"chain {number}: every flop on {clock} (found {', '.join(sorted(str(c) for c in clocks))})")
         if members:
@@ -346,7 +362,7 @@ def check_chains(report, design, masters, chains):
     on_chain = sorted(spare_flops & seen)
     report.check(not on_chain, f"{len(on_chain)} of {len(spare_flops)} spare flops on a chain"
                  + (f" ({', '.join(on_chain[:5])})" if on_chain else ""))
-    clocks = {flop: clock_of(design, masters, index, flop) for flop in spare_flops}
+    clocks = {flop: clock_of(design, masters, index, flop, routed) for flop in spare_flops}
     unclocked = sorted(flop for flop, clock in clocks.items() if clock not in {c for c, _ in chains})
     report.check(not unclocked, f"{len(spare_flops) - len(unclocked)} of {len(spare_flops)} spare flops on a chain's clock"
                  + (f" (not: {', '.join(unclocked[:5])})" if unclocked else ""))
@@ -431,6 +447,10 @@ def main():
     parser.add_argument("--sizes", required=True, help="sizes.json of scripts/floorplan.py")
     parser.add_argument("--config", required=True, help="the level's config.mk")
     parser.add_argument("--lef", action="append", required=True, help="cell and macro LEFs")
+    parser.add_argument("--routed", action="store_true",
+                        help="the DEF is routed: chains and clocks are traced through repair and delay cells")
+    parser.add_argument("--spare-on-chain", action="append", default=[],
+                        help="spare flop that a metal fix put on a chain; repeat for each")
     args = parser.parse_args()
 
     sizes = json.loads(Path(args.sizes).read_text())
@@ -449,7 +469,7 @@ def main():
         check_lane_pins(report, design, plan, sizes["top"])
         check_port_registers(report, design, plan)
     check_spares(report, design, masters, plan, args.level)
-    check_chains(report, design, masters, chains)
+    check_chains(report, design, masters, chains, args.spare_on_chain, args.routed)
     check_layers(report, settings, flow_dir, args.level, design)
 
     print(f"{report.failures} failed" if report.failures else "all floorplan and scan checks passed")

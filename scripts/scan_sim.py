@@ -213,6 +213,14 @@ def prepare(args):
     # so they are expected on none and fail the check where they are on one.
     scan_flops = {path for path, (cell, _) in trace_flat.cells.items() if netlist.SCAN_FLOP.match(cell)}
     spares = {path for path in scan_flops if SPARE.search(path)}
+    # Spare flops that a metal fix has put to work are named on the command
+    # line. They are held to a chain like any working flop, and every other
+    # spare still fails where it lies on one.
+    working_spares = set(args.spare_on_chain)
+    if working_spares - spares:
+        problems.append(f"{len(working_spares - spares)} flops named as working spares are no spare scan flops,"
+                        f" for example {sorted(working_spares - spares)[0]}")
+    spares -= working_spares
     flops = scan_flops - spares
     plain = [path for path, (cell, _) in trace_flat.cells.items()
              if netlist.FLOP.match(cell) and not netlist.SCAN_FLOP.match(cell)]
@@ -249,11 +257,15 @@ def prepare(args):
     files = [out / "cells.v"] + [Path(path) for path in args.netlist] + [out / "scan_shift_tb.sv"]
     files = [str(path.resolve()) for path in files]
     (out / "files.f").write_text("\n".join(files) + "\n")
-    (out / "chains.json").write_text(json.dumps({"chains": chains, "problems": problems,
-                                                 "scan_flops": len(flops)}, indent=1))
+    record = {"chains": chains, "problems": problems, "scan_flops": len(flops)}
+    if working_spares:
+        record["working_spares"] = sorted(working_spares)
+    (out / "chains.json").write_text(json.dumps(record, indent=1))
     for chain in chains:
         print(f"chain {chain['index']}: {chain['length']} flops, {chain['first']} to {chain['last']}"
               + (", inverted" if chain["inverted"] else ""))
+    if working_spares:
+        print(f"{len(working_spares & on_chains)} of {len(working_spares)} working spares on a chain")
     for problem in problems:
         print(f"trace: {problem}")
     return 0 if chains else 1
@@ -308,6 +320,8 @@ def main():
     parser.add_argument("--exit-code", type=int, default=0)
     parser.add_argument("--name", default="scan")
     parser.add_argument("--expect-chains", type=int)
+    parser.add_argument("--spare-on-chain", action="append", default=[],
+                        help="spare flop that a metal fix put on a chain, for prepare; repeat for each")
     args = parser.parse_args()
     try:
         return prepare(args) if args.step == "prepare" else judge(args)
