@@ -54,8 +54,10 @@ early-top-synth: synth-top
 # The lane's run comes first because the tops read its verdict, and the
 # project's own checks follow. The placed lane's check leaves the netlist that
 # the lane's equivalence check reads, and the placed top's counts its spares.
+# The patched RTL's synthesis is the netlist that release 2.1's logic checks
+# read.
 # A run that ends in FAIL fails the target after the rest has run.
-signoff: place-lane final-lane lane-views check-top final-top top-views eco-base-check eco-final eco-views
+signoff: place-lane final-lane lane-views eco-synth check-top final-top top-views eco-base-check eco-final eco-views
 	status=0; \
 	for config in $(LEVELS) $(ECO_CONFIGS); do \
 	  $(SIGNOFF) run signoff/$$config.toml -j 8 --out $(BUILD)/signoff/$$config || status=1; \

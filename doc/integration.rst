@@ -131,6 +131,33 @@ next start only. The core applies the configuration rules of the
 specification (section Configuration rules at start) when it takes the start,
 and any value that they change sets ``STATUS.ADJUSTED``.
 
+Aborting a registration
+-----------------------
+
+From release 2.1 (``ID`` version 2, ``0x4D49_02_TT``) the driver can stop a
+running registration without the core reset, which the AXI master does not
+own:
+
+#. Write ``CTRL`` with ``ABORT`` (bit 1) set, ``START`` (bit 0) clear and
+   byte strobe 0 set. The write always gets ``OKAY``. A write with both bits
+   set is a start, and its abort bit is ignored.
+#. Keep taking result words. The search's next decision is the last: its
+   word has the final flag and reason bit 6 (ended by abort), and READY
+   returns once it is taken. An abort written while the block loads its
+   tile and window ends the run after the first word. One written while a
+   word waits for ``res_ready`` ends it after the next word.
+#. An abort that reaches the core while it is idle, clearing or in reset,
+   or after the final decision, is dropped. The driver reads that as a final
+   word without reason bit 6. An abort written right after a start is
+   taken.
+
+The abort crosses to the core as a toggle that only the core reset clears,
+so an AXI reset never aborts a running registration. An AXI reset that
+lands in the cycle that accepts an abort write may take or drop that abort.
+A driver that must know which reads the final word's reason bit 6. Release
+2.0 reads ``ID`` version 1, has no abort and reads ``CTRL`` bit 1 as 0 like
+every ``CTRL`` bit.
+
 Streams and port timing
 -----------------------
 
@@ -290,15 +317,19 @@ Scan
    * - 8 to 10
      - top
      - ``clk``
-     - 1,126, 1,127 and 1,127
+     - 1,126, 1,129 and 1,129
    * - 11
      - top
      - ``aclk``
-     - 121
+     - 122
 
-Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, 9,873 flops in all,
-so a full load takes 1,127 shift cycles (``signoff_clean_9``, scan shift
-check on release 2.0's top). Spare flops are on no chain.
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, 9,878 flops in all,
+so a full load takes 1,129 shift cycles (scan shift check on release 2.1's
+top). Release 2.0 had 1,127 and 1,127 flops in chains 9 and 10 and 121 in
+chain 11. The five spare flops that release 2.1 uses are on chains: the
+abort toggle in chain 11, the abort synchronizer in chain 10 and the
+last-seen copy and abort flag in chain 9. The other spare flops are on no
+chain.
 
 The scan ports (``scan_en``, ``test_mode``, ``scan_in[11:0]`` and
 ``scan_out[11:0]``) are on the east edge. In shift mode ``scan_en`` and

@@ -146,3 +146,5 @@ release_5,2026-12-24,both,release,0.2036,,0.0965,,0,485831,,,"make release on th
 views_6,2026-12-24,both,hand-off views,,,,,,,,,"make views on the build of signoff_clean_9: both levels' GDS, LEF, Liberty and SPEF per corner, netlists, standalone SDC per mode and corner, lane budgets (at most 1.94 of 3.5 ns used, least 0.05 ns outside), integration notes; exit 0"
 ci_2_0_4,2026-12-24,both,CI,,,,,,,,,".ci/run on a fresh clone of 6022cff with an empty HOME: make test passed, exit 0 in 480 s, beside the extra DRC run"
 drc_extra_6,2026-12-24,mir_engine,extra DRC,,,,,0,,,,"signoff run signoff/mir_engine_drc.toml --only drc -j 3 on the top of 938a55e (GDS md5 c68b32e75b5d; routed DEF equal to signoff_clean_9's): every deck ended with no marker (extra0 in 2 h 0 min); PASS; exit 0 in 194 min"
+eco_abort_1,2026-12-24,mir_engine,metal-only ECO,0.2036,,0.0643,,0,485831,,,"release 2.1 patch on 2.0's top (d4e3d48 build, top DEF aa76096a): first patch named six spare outputs covered by held Metal2 (DRT-0073), replaced; rdata bits 16/17 patched where ID version sits in 15:8, caught by sign-off equiv and rtl (eco.lt1), fixed to bits 8/9; eco.lt2: logic, timing, layout groups PASS, 0 cells added/removed/resized/moved, 75 nets rerouted, route 0 violations"
+eco_rec_1,2026-12-24,mir_engine,sign-off --record,0.2036,,0.0643,,0,485831,,,"signoff run signoff/mir_engine_eco.toml --record, every group but the decks, on the final 2.1 top (DEF 012437cc): all PASS incl. bench 16/16 and gatesim 24/24 with the abort cases on the routed netlist, mutants 27/30 and 16/20, coverage 99.7%; 68.03 mW"
