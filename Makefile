@@ -88,4 +88,4 @@ clean:
 	rm -rf $(BUILD)/*
 
 # Planted faults of release 2.1's own checks
-checks-faults: eco-layout-faults eco-nets-check-fault eco-timing-fault
+checks-faults: eco-layout-faults eco-nets-check-fault eco-timing-fault eco-checks-faults

@@ -734,3 +734,160 @@ rebalance includes the eight clock gates, which moves the mean by about
 3 ps; the walk from a branch head through earlier stages found both port
 branches, and the rebalance stops with an error if it does not; and the
 floorplan check and scan stitching run before the branch exists.
+
+Seventh review: release 2.1
+---------------------------
+
+Release 2.1 gives the driver an abort as a metal-only fix of release 2.0's
+top (specification, section Release 2.1: abort). The plan of the fix was
+reviewed before any work on it, against release 2.0's specification, RTL,
+constraints and routed top netlist, with nothing run. Its rows C1 to C5
+follow, each with the run or check that covers it. ``signoff_clean_10`` is
+the clean ``make signoff`` of release 2.1 (``runs/release_2_1.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 31 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Outcome or Fix
+     - Covered by
+   * - C1
+     - The top's spare flops hang on 58 leaf buffers of the spare branch
+       (``sg13g2_buf_16``, seven or eight flops each). Moving the leaf
+       nearest the AXI slave onto ``aclk`` would put seven flops of five
+       clusters on ``aclk``, about 300 um and a ``buf_16`` late. The inner
+       ``aclk`` nets with room are inverted, so a flop there captures on
+       the falling edge.
+     - serious
+     - The clock pins of the two flops of cluster 215 move onto
+       ``clknet_leaf_5_aclk``, of true polarity with six loads. No clock
+       cell changes.
+     - ``eco-timing`` in the final stage: the toggle's clock on a rising
+       ``aclk`` edge, 2 ps after the start toggle's at fast and 26 ps at
+       slow; sign-off's fanout and clocks items (``signoff_clean_10``)
+   * - C2
+     - Holding Metal1 under ``[frozen] layers`` holds every Via1, which the
+       fix must add or remove at every pin that it joins. The incremental
+       route also moves neighbours and clock trunks, and the east port
+       branch lies within about 50 um of the changed cones.
+     - serious
+     - ``[frozen]`` keeps ``base_layers``, ``pins``, ``pin_order`` and
+       ``outline``; only the patch's nets are routed, with every other
+       net held as a special net; the specification's section Metal-only
+       fixes is corrected.
+     - the fix's goals (75 nets rerouted, no cell added, removed, resized
+       or moved), ``eco_nets_check.py`` in the final stage (24,643 nets
+       held), ``eco-mask-check`` (no layer below Via1 differs) and
+       ``eco-port-skew``, all in ``signoff_clean_10``
+   * - C3
+     - The GDS header carries its write time, so a rebuilt 2.0 never
+       matches a recorded GDS digest.
+     - serious
+     - ``eco-base-check`` compares the rebuilt DEF by content and the GDS
+       layer by layer with ``eco/release_2_0.json``.
+     - two rebuilds of 2.0 that pass it (``eco_rec_1``'s build and
+       ``signoff_clean_10``), and ``eco-layout-faults``: a DEF with one via
+       moved, and GDS with a Cont or a Via1 cut moved, fail it
+   * - C4
+     - ``aresetn`` clears the write handshake asynchronously and feeds the
+       toggle's input, while the toggle is not reset by ``aresetn``, so an
+       AXI reset in the accept cycle may take or drop the abort.
+     - minor
+     - The interface description and the integration notes state that
+       such an abort may be taken or dropped, and that the engine works on
+       either way.
+     - the bench's AXI reset case on the patched RTL and in gate
+       simulation of the routed 2.1 netlist (``signoff_clean_10``)
+   * - C5
+     - The 2.0 write path into the start toggle carries five delay cells
+       for hold at fast (ten from ``s_axi_wdata[0]``), and a cluster holds
+       one.
+     - minor
+     - The abort decode is taken behind the existing hold delays, and
+       four more delay cells and an inverter pair give the rest.
+     - hold at fast with 0.8 ns of minimum input delay in sign-off's slack
+       (``signoff_clean_10``) and ``eco-timing``'s endpoint report
+
+The finished patch had its own review. A reviewer with no part in the fix
+read the requirements, the specification, the interface description, the
+patch of the RTL and of the layout, the scripts of the fix and its checks,
+and the development build's results (``eco_abort_1``, ``eco_rec_1``), and
+worked cases through the abort's races with a start, the commit, the final
+decision and both resets, the moved clock pins, hold on every new path, the
+scan stitching, equivalence, and the frozen and mask comparisons. The flow
+and sign-off were not run in the review. It found no functional fault. The
+severities below are the project's grading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 31 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Outcome or Fix
+     - Covered by
+   * - R1
+     - The integration notes gave release 2.0's scan chain lengths and
+       shift count, and called the patch's flops spares on no chain.
+     - medium
+     - Fixed: chains 9 and 10 have 1,129 flops and chain 11 has 122, a
+       full load takes 1,129 shift cycles, and the five flops that the fix
+       uses are on chains.
+     - ``eco-scan-sim`` and ``eco-floorplan`` in ``signoff_clean_10``
+   * - R2
+     - Three new hold paths end with less than the flow's 0.1 ns of margin
+       at fast: 0.064, 0.085 and 0.090 ns, the worst from
+       ``u_seq/pending_step_q[1]`` into the synchronizer's scan input.
+     - low
+     - Open. They meet sign-off's hold with its uncertainty. Another
+       inverter pair would change the layout after its extra DRC run had
+       started, so the margins stay as they are.
+     - sign-off's hold slack, +0.064 ns (``signoff_clean_10``)
+   * - R3
+     - The specification said that the toggle's clock arrives within 5 ps
+       of the start toggle's at both corners; it is 26 ps at slow.
+     - low
+     - Fixed: 2 ps at fast and 26 ps at slow, from ``eco-timing``.
+     - ``eco-timing``
+   * - R4
+     - The report of the patch's endpoints skipped a net that the design
+       lacked instead of stopping.
+     - low
+     - Fixed in ``9aa73be``: a missing net stops the report.
+     - ``eco-timing-fault``
+   * - R5
+     - The specification gave three delay cells on the decode path; the
+       patch has four.
+     - low
+     - Fixed: four delay cells and an inverter pair.
+     - ``eco/abort.eco``
+   * - R6
+     - The record of release 2.0 was written from the development build in
+       place, not from the release's own build.
+     - low
+     - The record's top and lane DEF SHA-256 equal those of the clean
+       build of release 2.0, and the top GDS is the one that the extra DRC
+       run of 2.0 read (MD5 ``c68b32e75b5d``, ``drc_extra_6``).
+     - ``eco-base-check`` in ``signoff_clean_10``
+   * - R7
+     - Nothing checked that the nets outside the patch keep 2.0's wiring;
+       the frozen check compares cells and pins.
+     - medium
+     - Fixed in ``9aa73be``: ``eco_nets_check.py`` compares every other
+       net's pins and wiring with 2.0's and fails on a wire of the patch on
+       Metal1.
+     - the final stage, and ``eco-nets-check-fault`` (one via moved)
+   * - R8
+     - The patch script would join a pin twice where two lines of the
+       patch name it.
+     - low
+     - Fixed: the script joins each pin once.
+     - the patch stage's log
+
+In the cases worked, no race of the abort with a start, the commit, the
+final decision or either reset gives an outcome that the interface
+description does not allow.

@@ -163,5 +163,18 @@ eco-nets-check-fault:
 	fi
 	cat $(ECO_BUILD)/faults/nets_check.log
 
+# Picture of the patch on the final 2.1 top, its nets highlighted
+ECO_PICTURE_CELLS = $(sort $(shell awk '$$1 ~ /^spare_/ { print $$1 }' $(ECO_PATCH_FILE)))
+.PHONY: picture-eco
+picture-eco: $(ECO_BUILD)/stamps/6_final
+	mkdir -p $(PROJECT_ROOT)/doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(TOP_LEFS)' PICTURE_DEF=$(ECO_FINAL)/mir_engine.def \
+	PICTURE_NETS=$(ECO_LAYOUT)/nets.txt PICTURE_CELLS='$(ECO_PICTURE_CELLS)' \
+	PICTURE_PNG=$(PROJECT_ROOT)/doc/images/mir_engine_2_1_patch.png \
+	$(OPENROAD) -no_init -threads $(THREADS) -exit $(PROJECT_ROOT)/flow/abort_eco/picture.tcl > $(ECO_FINAL)/picture.log 2>&1 \
+	    || (tail -20 $(ECO_FINAL)/picture.log; exit 1)
+	grep "^ECO" $(ECO_FINAL)/picture.log
+	$(CONVERT) $(PROJECT_ROOT)/doc/images/mir_engine_2_1_patch.png -colors 64 PNG8:$(PROJECT_ROOT)/doc/images/mir_engine_2_1_patch.png
+
 # The including Makefile keeps its own default goal.
 .DEFAULT_GOAL := $(eco_default_goal)
