@@ -236,6 +236,16 @@ eco-views-check: eco-views
 eco-port-skew:
 	$(MAKE) $(ECO_CHECK_ARGS) port-skew $(ECO_PORTS)
 
+# Port timing of the 2.1 top for the integration notes
+# The fragment names its run: make eco-port-timing PORT_RUN=port_timing_N.
+# BUILD_COMMIT names the commit that the build came from where the checkout
+# has moved on since.
+BUILD_COMMIT ?= $(shell git -C $(PROJECT_ROOT) describe --always --dirty)
+.PHONY: eco-port-timing
+eco-port-timing:
+	$(MAKE) $(ECO_CHECK_ARGS) port-timing $(ECO_PORTS) PORT_RUN=$(PORT_RUN) PORT_GENERATOR='make eco-port-timing' \
+	    PORT_BUILD_NAME='commit $(BUILD_COMMIT), release 2.1 top stamp $(shell head -c 12 $(ECO_BUILD)/stamps/6_final 2>/dev/null) and lane $(shell head -c 12 $(LANE_BUILD)/stamps/6_final 2>/dev/null)'
+
 eco-handoff-sdc-check: eco-views-collect
 	$(MAKE) $(ECO_CHECK_ARGS) handoff-sdc-repeat VIEWS_DIR=$(ECO_HANDOFF) HANDOFF_SDC_DIR=$(ECO_HANDOFF) $(ECO_PORTS)
 
