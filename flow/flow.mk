@@ -23,6 +23,8 @@ SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 LANE_SRAM = RM_IHPSG13_2P_512x16_c2_bm_bist
 TOP_SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
 export FLOW_BUILD PROJECT_ROOT SRAM_DIR LANE_SRAM TOP_SRAM
+# The kit scripts of the flow read these from the environment.
+export FLOW_HOME PDK_ROOT
 
 # RTL
 # The file lists name the sources of each level; without them every file of rtl/ is read.
