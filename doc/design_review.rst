@@ -742,7 +742,7 @@ Release 2.1 gives the driver an abort as a metal-only fix of release 2.0's
 top (specification, section Release 2.1: abort). The plan of the fix was
 reviewed before any work on it, against release 2.0's specification, RTL,
 constraints and routed top netlist, with nothing run. Its rows C1 to C5
-follow, each with the run or check that covers it. ``signoff_clean_10`` is
+follow, each with the run or check that covers it. ``signoff_clean_11`` is
 the clean ``make signoff`` of release 2.1 (``runs/release_2_1.rst``).
 
 .. list-table::
@@ -767,7 +767,7 @@ the clean ``make signoff`` of release 2.1 (``runs/release_2_1.rst``).
        cell changes.
      - ``eco-timing`` in the final stage: the toggle's clock on a rising
        ``aclk`` edge, 2 ps after the start toggle's at fast and 26 ps at
-       slow; sign-off's fanout and clocks items (``signoff_clean_10``)
+       slow; sign-off's fanout and clocks items (``signoff_clean_11``)
    * - C2
      - Holding Metal1 under ``[frozen] layers`` holds every Via1, which the
        fix must add or remove at every pin that it joins. The incremental
@@ -781,15 +781,15 @@ the clean ``make signoff`` of release 2.1 (``runs/release_2_1.rst``).
      - the fix's goals (75 nets rerouted, no cell added, removed, resized
        or moved), ``eco_nets_check.py`` in the final stage (24,643 nets
        held), ``eco-mask-check`` (no layer below Via1 differs) and
-       ``eco-port-skew``, all in ``signoff_clean_10``
+       ``eco-port-skew``, all in ``signoff_clean_11``
    * - C3
      - The GDS header carries its write time, so a rebuilt 2.0 never
        matches a recorded GDS digest.
      - serious
      - ``eco-base-check`` compares the rebuilt DEF by content and the GDS
        layer by layer with ``eco/release_2_0.json``.
-     - two rebuilds of 2.0 that pass it (``eco_rec_1``'s build and
-       ``signoff_clean_10``), and ``eco-layout-faults``: a DEF with one via
+     - three rebuilds of 2.0 that pass it (``signoff_clean_10``,
+       ``rebuild_2_0_1`` and ``signoff_clean_11``), and ``eco-layout-faults``: a DEF with one via
        moved, and GDS with a Cont or a Via1 cut moved, fail it
    * - C4
      - ``aresetn`` clears the write handshake asynchronously and feeds the
@@ -800,7 +800,7 @@ the clean ``make signoff`` of release 2.1 (``runs/release_2_1.rst``).
        such an abort may be taken or dropped, and that the engine works on
        either way.
      - the bench's AXI reset case on the patched RTL and in gate
-       simulation of the routed 2.1 netlist (``signoff_clean_10``)
+       simulation of the routed 2.1 netlist (``signoff_clean_11``)
    * - C5
      - The 2.0 write path into the start toggle carries five delay cells
        for hold at fast (ten from ``s_axi_wdata[0]``), and a cluster holds
@@ -809,7 +809,7 @@ the clean ``make signoff`` of release 2.1 (``runs/release_2_1.rst``).
      - The abort decode is taken behind the existing hold delays, and
        four more delay cells and an inverter pair give the rest.
      - hold at fast with 0.8 ns of minimum input delay in sign-off's slack
-       (``signoff_clean_10``) and ``eco-timing``'s endpoint report
+       (``signoff_clean_11``) and ``eco-timing``'s endpoint report
 
 The finished patch had its own review. A reviewer with no part in the fix
 read the requirements, the specification, the interface description, the
@@ -837,7 +837,7 @@ severities below are the project's grading.
      - Fixed: chains 9 and 10 have 1,129 flops and chain 11 has 122, a
        full load takes 1,129 shift cycles, and the five flops that the fix
        uses are on chains.
-     - ``eco-scan-sim`` and ``eco-floorplan`` in ``signoff_clean_10``
+     - ``eco-scan-sim`` and ``eco-floorplan`` in ``signoff_clean_11``
    * - R2
      - Three new hold paths end with less than the flow's 0.1 ns of margin
        at fast: 0.064, 0.085 and 0.090 ns, the worst from
@@ -846,7 +846,7 @@ severities below are the project's grading.
      - Open. They meet sign-off's hold with its uncertainty. Another
        inverter pair would change the layout after its extra DRC run had
        started, so the margins stay as they are.
-     - sign-off's hold slack, +0.064 ns (``signoff_clean_10``)
+     - sign-off's hold slack, +0.064 ns (``signoff_clean_11``)
    * - R3
      - The specification said that the toggle's clock arrives within 5 ps
        of the start toggle's at both corners; it is 26 ps at slow.
@@ -872,7 +872,7 @@ severities below are the project's grading.
      - The record's top and lane DEF SHA-256 equal those of the clean
        build of release 2.0, and the top GDS is the one that the extra DRC
        run of 2.0 read (MD5 ``c68b32e75b5d``, ``drc_extra_6``).
-     - ``eco-base-check`` in ``signoff_clean_10``
+     - ``eco-base-check`` in ``signoff_clean_11``
    * - R7
      - Nothing checked that the nets outside the patch keep 2.0's wiring;
        the frozen check compares cells and pins.

@@ -61,9 +61,14 @@ these over both levels with the project's insertion and skew script.
      - 0.17 ns
 
 The insertion and skew come from the flat timing of the clean sign-off run
-of release 2.0, ``signoff_clean_9`` (see ``runs/``), with both levels routed
-and extracted. The spare flops are left out: they are held in reset and
-time nothing until a metal fix uses one. The lane's spare flops arrive
+of release 2.1, ``signoff_clean_11`` (see ``runs/``), with both levels routed
+and extracted; they equal release 2.0's. The spare flops are left out: they
+are held in reset and time nothing until a metal fix uses one. The check
+finds them by name, so it leaves out the five that release 2.1 put to work
+as well. The abort toggle's clock arrives with the AXI registers of its
+leaf (within 26 ps at slow and 2 ps at fast, from the fix's own timing
+report), and the other four hang on the ``clk`` spare branch, which
+arrives among the top's registers as below. The lane's spare flops arrive
 among its working registers (2.61 to 2.72 ns against 2.51 to 2.73 ns at the
 slow corner), the top's among its own (2.59 to 2.69 ns). The
 mean arrival at the port registers, which every port budget counts from, is
@@ -377,9 +382,9 @@ and 68.0 mW for the whole block, the four lanes included.
 What was not checked
 --------------------
 
-* The kit's extra DRC rules on the whole top, of which two decks had not
-  ended when the release was made (``runs/drc_extra.rst``). The main rules
-  are clean.
+* Nothing further on DRC: the kit's extra rules ran on the final 2.1 top
+  to their end with no marker (``drc_extra_7``, ``runs/drc_extra.rst``),
+  and the main rules are clean.
 * The typical-corner Liberty views against flat timing.
 * The hand-off constraints in any timer other than the router's, and read
   into the chip under an instance path.
@@ -394,9 +399,20 @@ What was not checked
 Hand-off views
 --------------
 
-``make views`` builds both levels, writes the top's abstract and timing views
-and collects everything into ``build/views/mir_lane/`` and
-``build/views/mir_engine/``. It fails if any file is missing or empty.
+``make views`` builds both levels and release 2.1's fix, writes the 2.1
+top's timing views and collects everything for hand-off into
+``build/eco/handoff/mir_lane/`` and ``build/eco/handoff/mir_engine/``. It
+fails if any file is missing or empty. The lane's files are release 2.0's.
+The 2.1 top's abstract is release 2.0's, copied to the byte: the fix moves
+no pin and keeps the outline, and the abstract written from the 2.1 layout
+is checked equal to it. Its Liberty views, netlist, SPEF and constraints are
+new. Release 2.0's top views are still collected into ``build/views/``.
+
+Release 2.1 changes these masks of the top: Via1, Metal2, Via2, Metal3,
+Via3, Metal4, Via4 and Metal5. Every layer below Via1 (Activ, GatPoly,
+Cont, Metal1 and the implants and wells) and every layer above Metal5 is
+release 2.0's (``eco-mask-check``, project checks, section Release 2.1).
+The lanes' masks do not change.
 
 .. list-table::
    :header-rows: 1
@@ -510,16 +526,16 @@ layout of ``c7c643c`` (``signoff_clean_7``), which the check below does not allo
      - ``clk``
      - slow / typ / fast
      - ``u_entropy/g_term[0].u_mul/carry_q[18]$_DFF_PP0_/CLK`` /
-       ``u_entropy/steer_count[2][2]$_DFF_PP0_/CLK`` /
+       ``bc_station_data_q[1][70]$_DFF_PP0_/CLK`` /
        ``bc_trunk_data_q[69]$_DFF_PP0_/CLK``
-     - 2.678 / 1.682 / 1.132 ns
+     - 2.679 / 1.682 / 1.132 ns
    * - ``mir_engine``
      - ``aclk``
      - slow / typ / fast
-     - ``u_axi/iter_limit_q[3]$_DFFE_PP0P_/CLK`` /
-       ``u_axi/shift_x_q[6]$_DFFE_PP0P_/CLK`` /
-       ``u_axi/snap_shift_x_q[3]$_DFFE_PN0P_/CLK``
-     - 2.632 / 1.650 / 1.115 ns
+     - ``u_axi/shift_y_q[2]$_DFFE_PP0P_/CLK`` /
+       ``u_axi/step_q[0]$_DFFE_PP0P_/CLK`` /
+       ``u_axi/u_status_sync/sync_stage1_q[1]$_DFF_PN0_/CLK``
+     - 2.633 / 1.651 / 1.115 ns
    * - ``mir_lane``
      - ``clk``
      - slow / typ / fast
@@ -529,8 +545,11 @@ layout of ``c7c643c`` (``signoff_clean_7``), which the check below does not allo
      - 1.168 / 0.740 / 0.503 ns
 
 Every pin lies within 0.3 ps of its mean. These come from the hand-off
-generator on the routed levels of ``a21a45f`` (``signoff_clean_9``), and a
-new layout brings new pins. The means include the delay of the constraints'
+generator on release 2.1's top and release 2.0's lane (``signoff_clean_11``,
+the build of ``dbca404``), and a new layout brings new pins. Release 2.1
+moved two spare flops onto ``aclk`` and wired three more on ``clk``, which
+moved the means by up to 1 ps and so changed four of the top's pins from
+release 2.0's. The means include the delay of the constraints'
 ``sg13g2_buf_8`` clock driver. A reference pin only works with propagated
 clocks, and the chip's own latency to the block's clock pins adds to its
 arrival as it does to every register's. The mean counts every register of
@@ -544,7 +563,7 @@ timing views.
 
 The project's ``handoff-sdc-check`` reads each file with the collected views
 alone, one session for each mode and corner, and repeats the top's port
-timing from the reference pins at slow, typical and fast. In
-``signoff_clean_9`` every group's setup, hold and output figures came within
-0.4 ps of the design's port timing, and the lane's reference pin within
-0.8 ps of its mean (project checks, section Hand-off constraints).
+timing from the reference pins at slow, typical and fast. On release 2.1's
+top (``signoff_clean_11``) every group's setup, hold and output figures came
+within 0.3 ps of the design's port timing, and the lane's reference pin
+within 0.8 ps of its mean (project checks, section Hand-off constraints).

@@ -1117,7 +1117,10 @@ there would hold every Via1, which the fix must add and remove at each pin
 that it joins. A comparison of the two GDS, layer by layer, shows instead
 that nothing below Via1 differs. The fix's own targets are no cell added,
 removed, resized or moved, and as many nets rerouted as the patch has
-routed signal nets.
+routed signal nets. With these keeps the check finds no change at all, so
+the table needs no ``except`` list; the patch's nets are held to their
+count by the goal, and every other net's pins and wiring are compared with
+release 2.0's by the final stage.
 
 Release 2.1: abort
 ------------------

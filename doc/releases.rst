@@ -51,7 +51,27 @@ repository, so this list names the commits.
      - ``signoff_clean_9`` (of ``a21a45f``): ``SIGNOFF PASS`` for
        ``mir_lane`` and ``mir_engine`` and every project check, exit 0
        (``runs/signoff_clean.rst``); ``release_5`` for the release bars and
-       ``views_6`` for the hand-off views
+       ``views_6`` for the hand-off views. Released figures: final DEF
+       SHA-256 ``aa76096ab3040da2a58f2b0fd82cb0e46233e27d1722a367db70318fe5779093``
+       (top) and ``00765499e0a864b6ad297e39e6890757732a29356096539c0ab3c086f4edd2ad``
+       (lane), and each GDS layer's shape digest in ``eco/release_2_0.json``
+       (the GDS header carries its write time, so the file's own digest
+       changes with every build).
+   * - 2.1
+     - ``dbca404`` (the commits after it change no script, constraint, RTL,
+       patch or setting)
+     - The driver's abort (``CTRL`` bit 1, ``ID`` version 2) as a metal-only
+       fix of the 2.0 top: 31 spare cells of ten clusters rewired and the
+       clock pins of two spare flops moved onto an ``aclk`` leaf, no cell
+       added, removed, resized or moved, 75 nets rerouted. Masks changed:
+       Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5; none
+       below Via1. The lanes are 2.0's.
+     - ``signoff_clean_11`` (of ``dbca404``): ``SIGNOFF PASS`` for
+       ``mir_lane``, ``mir_engine`` (2.0, the start) and
+       ``mir_engine_eco`` (2.1), with the lock compared, and every
+       project check, exit 0 in 103 minutes (``runs/release_2_1.rst``); ``release_6`` for the release bars,
+       ``views_7`` for the hand-off views and ``drc_extra_7`` for the
+       kit's extra DRC rules on the 2.1 top
 
 Building a release
 ------------------
@@ -70,5 +90,12 @@ the release bars on the lane and the ECO's top, and hand off the ECO's top;
 the 1.0 top is rebuilt in every such run because the ECO starts from its
 database. From 2.0 on, the port registers are in ``rtl/``, the ECO's files
 are gone, and the commands build, sign off, judge and hand off the two
-levels of that commit alone. Release 2.0's clean run took 67 minutes for
+levels of that commit alone. From 2.1 on, ``make signoff`` rebuilds release
+2.0 first, checks that it equals the released 2.0 (``eco-base-check``), and
+then applies the metal fix of ``eco/`` to the routed 2.0 top and signs off
+its configuration (``signoff/mir_engine_eco.toml``); ``make release`` judges
+the lane and the 2.1 top, and ``make views`` hands off the 2.1 top with the
+2.0 abstract, in ``build/eco/handoff``. The 2.0 top stays buildable from the
+head as the fix's start, and its views are still collected in
+``build/views``. Release 2.0's clean run took 67 minutes for
 ``make signoff`` on this machine, with eight threads a step.

@@ -209,3 +209,48 @@ missing from the GDS) and exited 0 after 194 minutes (11,614 s), at 19:30
 UTC. Every deck ended with no marker, extra0 and extra4 among them. A
 deck's time here is its wall time beside the development
 and clean sign-off runs, the release bars and CI.
+
+Release 2.1 (drc_extra_7)
+-------------------------
+
+The extra rules ran on the final top of release 2.1 in a configuration of
+its own (``signoff/mir_engine_eco_drc.toml``, equal to the fix's but with
+the extra rules and a patience of 12), as ``signoff run
+signoff/mir_engine_eco_drc.toml --only drc -j 3``, on a copy of the build of
+``signoff_clean_10`` (final DEF ``012437cc...``, equal to
+``signoff_clean_11``'s). A first start on the development build, at 22:47
+UTC on 2026-12-24, ended with its session about an hour later before any
+deck had reported, and the machine was replaced with its log
+(``drc_extra_eco_0``). The second started at 23:48 UTC, beside both clean
+runs, the release bars and CI, with its processes set to be the first that
+the kernel stops if memory runs out. Times are the decks' result files'
+times from the start:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Decks
+     - Ended
+     - Markers
+   * - extra4, extra1
+     - yes, in 42 and 47 minutes
+     - 0
+   * - extra0, extra2
+     - yes, in 1 hour 40 minutes and 1 hour 42 minutes
+     - 0
+   * - wells, extra3
+     - yes, in 1 hour 49 minutes
+     - 0
+   * - extra5
+     - yes, in 2 hours 13 minutes
+     - 0
+   * - front end
+     - yes, in 2 hours 22 minutes
+     - 0
+   * - back end
+     - yes, before the run's end at 2 hours 41 minutes
+     - 0
+
+The run passed (``PASS drc``, 3 of 3 items, 9,659 s in the group) and
+exited 0 after 161 minutes, at 02:29 UTC. extra0 peaked at about 16.8 GB of
+memory.

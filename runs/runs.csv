@@ -148,3 +148,15 @@ ci_2_0_4,2026-12-24,both,CI,,,,,,,,,".ci/run on a fresh clone of 6022cff with an
 drc_extra_6,2026-12-24,mir_engine,extra DRC,,,,,0,,,,"signoff run signoff/mir_engine_drc.toml --only drc -j 3 on the top of 938a55e (GDS md5 c68b32e75b5d; routed DEF equal to signoff_clean_9's): every deck ended with no marker (extra0 in 2 h 0 min); PASS; exit 0 in 194 min"
 eco_abort_1,2026-12-24,mir_engine,metal-only ECO,0.2036,,0.0643,,0,485831,,,"release 2.1 patch on 2.0's top (d4e3d48 build, top DEF aa76096a): first patch named six spare outputs covered by held Metal2 (DRT-0073), replaced; rdata bits 16/17 patched where ID version sits in 15:8, caught by sign-off equiv and rtl (eco.lt1), fixed to bits 8/9; eco.lt2: logic, timing, layout groups PASS, 0 cells added/removed/resized/moved, 75 nets rerouted, route 0 violations"
 eco_rec_1,2026-12-24,mir_engine,sign-off --record,0.2036,,0.0643,,0,485831,,,"signoff run signoff/mir_engine_eco.toml --record, every group but the decks, on the final 2.1 top (DEF 012437cc): all PASS incl. bench 16/16 and gatesim 24/24 with the abort cases on the routed netlist, mutants 27/30 and 16/20, coverage 99.7%; 68.03 mW"
+drc_extra_eco_0,2026-12-24,mir_engine_eco,extra DRC,,,,,,,,,"signoff run signoff/mir_engine_eco_drc.toml --only drc -j 3 on the final 2.1 top of the development build (DEF 012437cc), started 22:47 UTC; ended with the session about an hour later, before any deck had reported; the machine was replaced and its log went with it; no result"
+signoff_clean_10,2026-12-24,all,clean sign-off,0.2036,,0.0643,,0,485831,54.2,,"make signoff on a fresh clone of 6de4c4d with build/ empty, started 23:45 UTC, outside the folder that holds the lock: 2.0 rebuilt equal to the released record (DEF sha256 and 38 GDS layers); SIGNOFF PASS for mir_lane, mir_engine and mir_engine_eco with lock n/a (no lock beside the clone); 2.1 DEF 012437cc; stopped by hand in the 2.0 antenna check to make room for signoff_clean_11"
+rebuild_2_0_1,2026-12-25,both,rebuild of 2.0,,,,,,,,,"make final-lane final-top eco-base-check on 6de4c4d in the working checkout with build/ empty: top DEF aa76096a and lane DEF 00765499 equal to the released record, every GDS layer equal; PASS"
+eco_faults_1,2026-12-25,mir_engine_eco,check faults,,,,,,,,,"make eco-layout-faults eco-nets-check-fault eco-timing-fault eco-checks-faults on the build of rebuild_2_0_1 with eco-final: a DEF with one via moved and GDS with a Cont or a Via1 cut moved fail the base check, the Cont cut fails the mask check and the Via1 cut is listed alone, a moved held via fails the net comparison, a missing net stops the timing report, a spare stitched into a chain fails the scan shift and floorplan checks; exit 0"
+eco_checks_1,2026-12-25,mir_engine_eco,project checks,0.121,,0.064,,,,54.2,,"make -k eco-checks eco-mask-check on the build of signoff_clean_10: equivalence with the patched RTL, scan shift through 12 chains (1,126/1,129/1,129 and 122 at the top, 5 of 5 working spares on chains), no unknowns, flat +0.121 / +0.064 ns, insertion 2.37 to 2.73 / 1.01 to 1.17 ns, skew 0.367 / 0.166 ns, latencies 3 and 4, floorplan and scan of the routed top, views, port skew 0.87 ns or more, hand-off repeat within 0.8 ps, strict antennas 0 markers in 1,320 s, masks Via1 to Metal5 only; exit 0"
+ci_2_1_1,2026-12-25,all,CI,,,,,,,,,".ci/run on a fresh clone of 65284e7 under env -i (PATH and an empty HOME only): the bench, coverage and mutant groups of mir_engine and mir_engine_eco passed (lock n/a), then the lane's ECO step failed without PDK_ROOT in the environment (extraction.tcl); exit 2 after 641 s; the flow now exports FLOW_HOME and PDK_ROOT (9f51783)"
+ci_2_1_2,2026-12-25,all,CI,,,,,,,,,".ci/run on a fresh clone of 9f51783 with an empty HOME, beside signoff_clean_11 and the extra DRC run: model tests, cases, bench, coverage and mutants of mir_lane, mir_engine and release 2.1 on the patched RTL, the lane through placement with its floorplan, scan and equivalence checks, early sign-off of both levels; exit 0 in 688 s"
+release_6,2026-12-25,all,release,0.2036,,0.0643,,0,485831,,,"make release on the build of signoff_clean_11 (dbca404), 01:51 to 02:21 UTC beside its project checks: SIGNOFF PASS for mir_lane and mir_engine_eco; exit 0 in 30 min; lane mutants 26 of 30 and 15 of 20, coverage 100%; 2.1 top 27 of 30 and 16 of 20, coverage 99.7% and 99.6%"
+signoff_clean_11,2026-12-25,all,clean sign-off,0.2036,,0.0643,,0,485831,54.2,,"make signoff on a fresh clone of dbca404 beside the lock with build/ empty, 00:50 to 02:33 UTC: 2.0 rebuilt equal to the released record; SIGNOFF PASS for mir_lane (+1.484/+0.097), mir_engine (+0.204/+0.097) and mir_engine_eco (+0.204/+0.064, 68.03 mW, 0 cells added/removed/resized/moved, 75 nets rerouted), lock compared; 25 project checks passed (2.1: flat +0.121/+0.064, skew 0.367/0.166, scan 1,129/1,129/122, masks Via1 to Metal5 only); exit 0 in 103 min"
+drc_extra_7,2026-12-25,mir_engine_eco,extra DRC,,,,,0,,,,"signoff run signoff/mir_engine_eco_drc.toml --only drc -j 3 on the final 2.1 top of signoff_clean_10 (DEF 012437cc, equal to signoff_clean_11's), from 23:48 UTC: every deck ended with no marker (extra0 in 1 h 40 min, front end last at 2 h 22 min); PASS; exit 0 in 161 min"
+views_7,2026-12-25,all,hand-off views,,,,,,,,,"make views on the build of signoff_clean_11: lane and 2.1 top in build/eco/handoff (2.1 LEF equal to 2.0's byte for byte; new Liberty per corner, netlist, SPEF, 12 standalone SDC per level), lane budgets in place as 2.0's (at most 1.94 of 3.5 ns, least 0.05 ns); 2.0 top views in build/views; exit 0 in 23 s"
+port_timing_8,2026-12-25,mir_engine_eco,port timing,,,,,,,,,"make eco-port-timing on the build of signoff_clean_11 (dbca404): every group with a hold check at 0.87 ns or more of neighbour skew at fast (AXI 1.01 to 1.15, SEM 0.89, reference 0.91, result 0.94, scan chains 0.87), as on 2.0; aclk mean over 123 registers with the two moved spare flops"

@@ -373,3 +373,62 @@ SRAMs at 0.627 ns.
 with the lane's mutants at 26 of 30 and 15 of 20 and the top's at 27 of 30
 and 16 of 20, and ``make views`` then collected both levels' views with
 twelve standalone constraint files (``views_6``).
+
+Release 2.1 (signoff_clean_10, signoff_clean_11)
+------------------------------------------------
+
+``make signoff`` now rebuilds release 2.0, compares it with the record of
+the released 2.0, applies release 2.1's fix to the routed 2.0 top and signs
+off all three configurations, then runs the project's checks of both tops.
+A fresh clone of ``6de4c4d`` with ``build/`` empty ran it from 23:45 UTC on
+2026-12-24 (``signoff_clean_10``). That clone lay outside the folder that
+holds the lock, so sign-off's lock group found no lock and read ``n/a``;
+every other group passed for all three configurations, and the run was
+stopped in the project's checks once it had shown them running, to make
+room for the run below. On its build ``make -k eco-checks eco-mask-check``
+then passed every release 2.1 check (``eco_checks_1``).
+
+A fresh clone of ``dbca404`` beside the lock, with ``build/`` empty, ran
+``make signoff`` from 00:50 UTC on 2026-12-25 (``signoff_clean_11``),
+beside the extra DRC run on the same 2.1 layout and CI::
+
+   mir_engine DEF ... sha256 aa76096ab3040da2a58f2b0fd82cb0e46233e27d1722a367db70318fe5779093 same as release 2.0
+   SIGNOFF PASS mir_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS mir_engine: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS mir_engine_eco: 32 passed; not applicable: rebuilt, faults
+   figures (mir_engine_eco): setup_slack_ns=0.20356 hold_slack_ns=0.064335
+   power_mw=68.029 iteration_cycles_less_readout=4141
+   cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=75
+
+The project's checks of both tops followed in the same run, 25 of them, with
+no failure; those of the 2.1 top::
+
+   equivalent
+   5 of 5 working spares on a chain
+   chain 9: 1129 flops, pass
+   chain 10: 1129 flops, pass
+   chain 11: 122 flops, pass
+   FIGURE flat_setup_wns_ns_slow 0.121
+   FIGURE flat_hold_wns_ns_fast 0.064
+   pass  slow: skew 0.367 ns over both clocks (u_lane0/u_hist0/u_ram1/u_macro/B_CLK to u_neigh/window_word_q[1][48]$_DFF_PP0_/CLK) within 0.8 ns
+   pass  fast: skew 0.166 ns over both clocks (u_result/data_q[31]$_DFFE_PP0P_/CLK to u_lane3/bc_data_q[48]$_DFF_PN0_/CLK) within 0.8 ns
+   FIGURE port_skew_fast_scan_chains_ns 0.869
+   0 markers, 0 within the allowance of 220 on Ant.b, 0 over it or on another rule
+   differing layers: Metal2 10/0, Via1 19/0, Via2 29/0, Metal3 30/0, Via3 49/0, Metal4 50/0, Via4 66/0, Metal5 67/0
+
+The run ended at 02:33 UTC with exit status 0 after 103 minutes.
+``make release`` ran on its build from 01:51 to 02:21 UTC, beside the
+project checks, and exited 0 (``release_6``)::
+
+   SIGNOFF PASS mir_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS mir_engine_eco: 32 passed; not applicable: rebuilt, faults
+
+with the lane's mutants at 26 of 30 and 15 of 20 and the 2.1 top's at 27
+of 30 and 16 of 20. ``make views`` then handed off the lane and the 2.1 top
+in ``build/eco/handoff`` in 23 s (``views_7``): the 2.1 top's abstract
+equals release 2.0's byte for byte, and the lane budgets in place are
+release 2.0's (at most 1.94 of 3.5 ns, least 0.05 ns).
+
+Its final DEFs equal those of ``signoff_clean_10`` and of the development
+build: top 2.0 ``aa76096a...``, lane ``00765499...``, top 2.1
+``012437cc...``.
