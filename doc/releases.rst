@@ -58,8 +58,12 @@ repository, so this list names the commits.
        (the GDS header carries its write time, so the file's own digest
        changes with every build).
    * - 2.1
-     - ``dbca404`` (the commits after it change no script, constraint, RTL,
-       patch or setting)
+     - ``dbca404``. The commits after it change no constraint, RTL,
+       patch, layout script or setting: they add CI's package installs,
+       ``make eco-port-timing``, the flow's export of ``FLOW_HOME`` and
+       ``PDK_ROOT`` with the defaults that this machine's environment
+       already gives (``9f51783``), and records. No full build of the head
+       was run; CI ran on ``9f51783``.
      - The driver's abort (``CTRL`` bit 1, ``ID`` version 2) as a metal-only
        fix of the 2.0 top: 31 spare cells of ten clusters rewired and the
        clock pins of two spare flops moved onto an ``aclk`` leaf, no cell
