@@ -62,8 +62,9 @@ repository, so this list names the commits.
        patch, layout script or setting: they add CI's package installs,
        ``make eco-port-timing``, the flow's export of ``FLOW_HOME`` and
        ``PDK_ROOT`` with the defaults that this machine's environment
-       already gives (``9f51783``), and records. No full build of the head
-       was run; CI ran on ``9f51783``.
+       already gives (``9f51783``), and records. A clean ``make signoff``
+       of ``dea62d0`` (``signoff_clean_12``) repeated every final DEF and
+       passed as ``signoff_clean_11`` did.
      - The driver's abort (``CTRL`` bit 1, ``ID`` version 2) as a metal-only
        fix of the 2.0 top: 31 spare cells of ten clusters rewired and the
        clock pins of two spare flops moved onto an ``aclk`` leaf, no cell

@@ -160,3 +160,4 @@ signoff_clean_11,2026-12-25,all,clean sign-off,0.2036,,0.0643,,0,485831,54.2,,"m
 drc_extra_7,2026-12-25,mir_engine_eco,extra DRC,,,,,0,,,,"signoff run signoff/mir_engine_eco_drc.toml --only drc -j 3 on the final 2.1 top of signoff_clean_10 (DEF 012437cc, equal to signoff_clean_11's), from 23:48 UTC: every deck ended with no marker (extra0 in 1 h 40 min, front end last at 2 h 22 min); PASS; exit 0 in 161 min"
 views_7,2026-12-25,all,hand-off views,,,,,,,,,"make views on the build of signoff_clean_11: lane and 2.1 top in build/eco/handoff (2.1 LEF equal to 2.0's byte for byte; new Liberty per corner, netlist, SPEF, 12 standalone SDC per level), lane budgets in place as 2.0's (at most 1.94 of 3.5 ns, least 0.05 ns); 2.0 top views in build/views; exit 0 in 23 s"
 port_timing_8,2026-12-25,mir_engine_eco,port timing,,,,,,,,,"make eco-port-timing on the build of signoff_clean_11 (dbca404): every group with a hold check at 0.87 ns or more of neighbour skew at fast (AXI 1.01 to 1.15, SEM 0.89, reference 0.91, result 0.94, scan chains 0.87), as on 2.0; aclk mean over 123 registers with the two moved spare flops"
+signoff_clean_12,2026-12-25,all,clean sign-off,0.2036,,0.0643,,0,485831,54.2,,"make signoff on a fresh clone of dea62d0 beside the lock with build/ empty, 02:43 to 04:15 UTC: SIGNOFF PASS for mir_lane, mir_engine and mir_engine_eco, final DEFs equal to signoff_clean_11 (aa76096a, 00765499, 012437cc), 25 project checks passed; exit 0 in 92 min"

@@ -429,6 +429,14 @@ in ``build/eco/handoff`` in 23 s (``views_7``): the 2.1 top's abstract
 equals release 2.0's byte for byte, and the lane budgets in place are
 release 2.0's (at most 1.94 of 3.5 ns, least 0.05 ns).
 
+A fresh clone of ``dea62d0``, whose later commits add CI's package
+installs, ``make eco-port-timing``, the flow's export of ``FLOW_HOME`` and
+``PDK_ROOT``, and records, ran ``make signoff`` from 02:43 to 04:15 UTC
+beside the lock (``signoff_clean_12``). It gave the same three
+``SIGNOFF PASS`` lines, repeated every final DEF (2.0 top ``aa76096a...``,
+lane ``00765499...``, 2.1 top ``012437cc...``), passed all 25 project
+checks and exited 0 after 92 minutes.
+
 Its final DEFs equal those of ``signoff_clean_10`` and of the development
 build: top 2.0 ``aa76096a...``, lane ``00765499...``, top 2.1
 ``012437cc...``.
