@@ -149,7 +149,7 @@ drc_extra_6,2026-12-24,mir_engine,extra DRC,,,,,0,,,,"signoff run signoff/mir_en
 eco_abort_1,2026-12-24,mir_engine,metal-only ECO,0.2036,,0.0643,,0,485831,,,"release 2.1 patch on 2.0's top (d4e3d48 build, top DEF aa76096a): first patch named six spare outputs covered by held Metal2 (DRT-0073), replaced; rdata bits 16/17 patched where ID version sits in 15:8, caught by sign-off equiv and rtl (eco.lt1), fixed to bits 8/9; eco.lt2: logic, timing, layout groups PASS, 0 cells added/removed/resized/moved, 75 nets rerouted, route 0 violations"
 eco_rec_1,2026-12-24,mir_engine,sign-off --record,0.2036,,0.0643,,0,485831,,,"signoff run signoff/mir_engine_eco.toml --record, every group but the decks, on the final 2.1 top (DEF 012437cc): all PASS incl. bench 16/16 and gatesim 24/24 with the abort cases on the routed netlist, mutants 27/30 and 16/20, coverage 99.7%; 68.03 mW"
 drc_extra_eco_0,2026-12-24,mir_engine_eco,extra DRC,,,,,,,,,"signoff run signoff/mir_engine_eco_drc.toml --only drc -j 3 on the final 2.1 top of the development build (DEF 012437cc), started 22:47 UTC; ended with the session about an hour later, before any deck had reported; the machine was replaced and its log went with it; no result"
-signoff_clean_10,2026-12-24,all,clean sign-off,0.2036,,0.0643,,0,485831,54.2,,"make signoff on a fresh clone of 6de4c4d with build/ empty, started 23:45 UTC, outside the folder that holds the lock: 2.0 rebuilt equal to the released record (DEF sha256 and 38 GDS layers); SIGNOFF PASS for mir_lane, mir_engine and mir_engine_eco with lock n/a (no lock beside the clone); 2.1 DEF 012437cc; stopped by hand in the 2.0 antenna check to make room for signoff_clean_11"
+signoff_clean_10,2026-12-24,all,clean sign-off,0.2036,,0.0643,,0,485831,54.2,,"make signoff on a fresh clone of 6de4c4d with build/ empty, started 23:45 UTC, outside the folder that holds the lock: 2.0 rebuilt equal to the released record (DEF sha256 and 38 GDS layers); SIGNOFF PASS for mir_lane, mir_engine and mir_engine_eco with lock n/a (no lock beside the clone); 2.1 DEF 012437cc; stopped in the 2.0 antenna check to make room for signoff_clean_11; its eco-checks then ran alone (eco_checks_1)"
 rebuild_2_0_1,2026-12-25,both,rebuild of 2.0,,,,,,,,,"make final-lane final-top eco-base-check on 6de4c4d in the working checkout with build/ empty: top DEF aa76096a and lane DEF 00765499 equal to the released record, every GDS layer equal; PASS"
 eco_faults_1,2026-12-25,mir_engine_eco,check faults,,,,,,,,,"make eco-layout-faults eco-nets-check-fault eco-timing-fault eco-checks-faults on the build of rebuild_2_0_1 with eco-final: a DEF with one via moved and GDS with a Cont or a Via1 cut moved fail the base check, the Cont cut fails the mask check and the Via1 cut is listed alone, a moved held via fails the net comparison, a missing net stops the timing report, a spare stitched into a chain fails the scan shift and floorplan checks; exit 0"
 eco_checks_1,2026-12-25,mir_engine_eco,project checks,0.121,,0.064,,,,54.2,,"make -k eco-checks eco-mask-check on the build of signoff_clean_10: equivalence with the patched RTL, scan shift through 12 chains (1,126/1,129/1,129 and 122 at the top, 5 of 5 working spares on chains), no unknowns, flat +0.121 / +0.064 ns, insertion 2.37 to 2.73 / 1.01 to 1.17 ns, skew 0.367 / 0.166 ns, latencies 3 and 4, floorplan and scan of the routed top, views, port skew 0.87 ns or more, hand-off repeat within 0.8 ps, strict antennas 0 markers in 1,320 s, masks Via1 to Metal5 only; exit 0"
@@ -161,3 +161,4 @@ drc_extra_7,2026-12-25,mir_engine_eco,extra DRC,,,,,0,,,,"signoff run signoff/mi
 views_7,2026-12-25,all,hand-off views,,,,,,,,,"make views on the build of signoff_clean_11: lane and 2.1 top in build/eco/handoff (2.1 LEF equal to 2.0's byte for byte; new Liberty per corner, netlist, SPEF, 12 standalone SDC per level), lane budgets in place as 2.0's (at most 1.94 of 3.5 ns, least 0.05 ns); 2.0 top views in build/views; exit 0 in 23 s"
 port_timing_8,2026-12-25,mir_engine_eco,port timing,,,,,,,,,"make eco-port-timing on the build of signoff_clean_11 (dbca404): every group with a hold check at 0.87 ns or more of neighbour skew at fast (AXI 1.01 to 1.15, SEM 0.89, reference 0.91, result 0.94, scan chains 0.87), as on 2.0; aclk mean over 123 registers with the two moved spare flops"
 signoff_clean_12,2026-12-25,all,clean sign-off,0.2036,,0.0643,,0,485831,54.2,,"make signoff on a fresh clone of dea62d0 beside the lock with build/ empty, 02:43 to 04:15 UTC: SIGNOFF PASS for mir_lane, mir_engine and mir_engine_eco, final DEFs equal to signoff_clean_11 (aa76096a, 00765499, 012437cc), 25 project checks passed; exit 0 in 92 min"
+release_7,2026-12-25,all,release,0.2036,,0.0643,,0,485831,,,"make release on the build of signoff_clean_12 (dea62d0): SIGNOFF PASS for mir_lane and mir_engine_eco; exit 0 in 25 min"

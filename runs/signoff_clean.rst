@@ -435,7 +435,8 @@ installs, ``make eco-port-timing``, the flow's export of ``FLOW_HOME`` and
 beside the lock (``signoff_clean_12``). It gave the same three
 ``SIGNOFF PASS`` lines, repeated every final DEF (2.0 top ``aa76096a...``,
 lane ``00765499...``, 2.1 top ``012437cc...``), passed all 25 project
-checks and exited 0 after 92 minutes.
+checks and exited 0 after 92 minutes. ``make release`` on its build passed
+for the lane and the 2.1 top in 25 minutes (``release_7``).
 
 Its final DEFs equal those of ``signoff_clean_10`` and of the development
 build: top 2.0 ``aa76096a...``, lane ``00765499...``, top 2.1
