@@ -37,9 +37,10 @@ bench:
 	done
 
 # The lane through global placement with its checks, the equivalence of
-# that netlist with the RTL, and early sign-off of both levels. The top is
-# judged on its synthesized netlist, since CI does not place it.
-ci-flow: place-lane equiv-lane early-lane early-top-synth
+# that netlist with the RTL, early sign-off of both levels and the reset
+# crossings of the synthesized top. The top is judged on its synthesized
+# netlist, since CI does not place it.
+ci-flow: place-lane equiv-lane early-lane early-top-synth reset-crossings
 
 early-top-synth: synth-top
 	$(SIGNOFF) run signoff/mir_engine.toml --early $(BUILD)/flow/top/synth/mir_engine.v --out $(BUILD)/signoff/mir_engine.early

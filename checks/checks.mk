@@ -12,8 +12,8 @@ SIGNOFF_BUILD = $(PROJECT_ROOT)/build/signoff
 .PHONY: checks checks-faults equiv-lane equiv-top equiv-lane-fault scan-sim scan-sim-lane scan-sim-top scan-sim-fault
 .PHONY: xprop-sim xprop-sim-rtl xprop-sim-netlist xprop-sim-fault flat-timing clock-report flat-timing-fault clock-report-fault
 
-checks: equiv-lane equiv-top scan-sim xprop-sim flat-timing clock-report lane-utilization top-free-area views-check port-skew handoff-sdc-check antenna-strict
-checks-faults: spares-lane-fault lane-pins-fault equiv-lane-fault scan-sim-fault scan-sim-spare-fault xprop-sim-fault flat-timing-fault clock-report-fault lane-utilization-fault views-check-fault port-timing-fault handoff-sdc-check-fault bus-plan-fault antenna-strict-fault
+checks: reset-crossings equiv-lane equiv-top scan-sim xprop-sim flat-timing clock-report lane-utilization top-free-area views-check port-skew handoff-sdc-check antenna-strict
+checks-faults: reset-crossings-fault spares-lane-fault lane-pins-fault equiv-lane-fault scan-sim-fault scan-sim-spare-fault xprop-sim-fault flat-timing-fault clock-report-fault lane-utilization-fault views-check-fault port-timing-fault handoff-sdc-check-fault bus-plan-fault antenna-strict-fault
 
 # A missing input fails the check with its name.
 # $(1) file, $(2) what makes it
@@ -53,6 +53,33 @@ $(TOP_PLACED_NETLIST): FORCE
 	mkdir -p $(@D)
 	NETLIST_LEFS='$(TOP_LEFS)' NETLIST_DEF=$(TOP_BUILD)/placed/mir_engine.def NETLIST_OUT=$@ \
 	$(call run_check_tcl,$(SCRIPTS)/write_netlist.tcl,$(@:.v=.log))
+
+# Reset-domain crossings
+# Every register that takes data, through logic, from a register that a reset
+# clears while it does not, needs an entry with its reason in the review file
+# (specification, section Reset crossings). The synthesized top is read with
+# the lanes' synthesized netlist, so that the lanes' registers count too. The
+# faulty copy of the review leaves out the entry of the copy flop.
+.PHONY: reset-crossings reset-crossings-fault
+RDC_REVIEW = $(PROJECT_ROOT)/checks/reset_crossings.toml
+RDC_NETLISTS = $(TOP_BUILD)/synth/mir_engine.v $(LANE_BUILD)/synth/mir_lane.v
+RDC_LIBS = $(SLOW_STDCELL_LIB) $(SRAM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(LANE_SRAM)_slow_1p08V_125C.lib
+
+reset-crossings: synth-top synth-lane
+	$(PYTHON) $(SCRIPTS)/reset_crossings.py --top mir_engine $(addprefix --netlist ,$(RDC_NETLISTS)) \
+	    $(addprefix --liberty ,$(RDC_LIBS)) --review $(RDC_REVIEW)
+
+reset-crossings-fault: synth-top synth-lane
+	mkdir -p $(CHECKS_BUILD)/faults
+	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    entries = text.split("[[crossing]]"); \
+	    kept = [e for e in entries[1:] if "register = \"u_seq/copy_q\"" not in e]; \
+	    assert len(kept) == len(entries) - 2, "no copy_q entry to leave out"; \
+	    open(sys.argv[2], "w").write("[[crossing]]".join([entries[0]] + kept))' \
+	    $(RDC_REVIEW) $(CHECKS_BUILD)/faults/reset_crossings.toml
+	$(call expect_failure,$(MAKE) --no-print-directory -C $(PROJECT_ROOT) reset-crossings \
+	    RDC_REVIEW=$(CHECKS_BUILD)/faults/reset_crossings.toml,\
+	    $(CHECKS_BUILD)/faults/reset_crossings.log,unreviewed: u_seq/copy_q)
 
 # Equivalence
 # The lane's last netlist in CI is the one after global placement and scan

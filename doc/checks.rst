@@ -21,6 +21,12 @@ tools page (Tools, section Steps and tools).
    * - Target
      - What it checks
      - Passes when
+   * - ``reset-crossings``
+     - every register of the synthesized top and its lanes that takes data,
+       through logic, from a register that a reset clears while it does not
+       (specification, section Reset crossings)
+     - each crossing has an entry with its reason in
+       ``checks/reset_crossings.toml``, and each entry matches a crossing
    * - ``equiv-lane``
      - the lane netlist after global placement and scan stitching against the
        lane RTL
@@ -73,6 +79,23 @@ tools page (Tools, section Steps and tools).
 ``make checks`` runs them all, and ``make checks-faults`` runs each check once
 on a faulty copy of its input (section Faulty inputs).
 
+Reset crossings
+---------------
+
+``reset-crossings`` reads the synthesized top with the lanes' synthesized
+netlist linked in, and the slow Liberty of the cells and memories. For each
+register, clock gate and memory it traces the clock pin to ``clk`` or
+``aclk``, the reset pin through logic and the reset synchronizers' flops to
+``rst_n`` and ``aresetn``, and each data pin through logic to the registers,
+memories and input ports behind it. A crossing is a register, a source and a
+reset that clears the source but not the register. Registers without a reset
+are left out for their own clock's reset. Each crossing, named by its
+registers without bit index, must match an entry of the review file, and an
+entry that matches nothing fails the check too, so the file stays true of the
+design. A register whose clock or reset can't be traced, a cell missing from
+the libraries or an unreadable file is a failure. The check runs in CI after
+the top's synthesis.
+
 Equivalence
 -----------
 
@@ -86,8 +109,9 @@ designs.
 ``equiv-top`` takes the synthesized top netlist with the four lanes as black
 boxes, which are compared at their pins. The top has no scan at synthesis, so
 no input is held. Both clocks are named, and with two clocks the checker does
-not look for pulses on clocks and resets. Crossings are left to the sign-off
-crossing check.
+not look for pulses on clocks and resets. Clock-domain crossings are left to
+the sign-off crossing check, and reset-domain crossings to ``reset-crossings``
+below.
 
 Registers are matched by function rather than by name, and the netlist may
 start in any state. Where the reference holds unknown values (an index past
@@ -348,6 +372,9 @@ target passes only when the check fails there, for the expected reason.
    * - Target
      - Faulty copy
      - Failure expected
+   * - ``reset-crossings-fault``
+     - the crossing review without the entry of the sequencer's copy flop
+     - the copy flop's crossings are listed as unreviewed
    * - ``spares-lane-fault``
      - the placed lane with spare cluster 8 taken out
      - 21 spare clusters, fewer than the plan's 22

@@ -110,10 +110,11 @@ write gets ``SLVERR`` and changes nothing.
 
 The core passes the toggle through a two-flop synchronizer. When the
 synchronized toggle differs from the core's last-seen copy and the sequencer is
-idle, the core copies the snapshot into pending registers and drops ready. It
-commits the start three cycles later, unless an AXI reset has been seen in the
-copy cycle or in any of those three cycles; a dropped start leaves the pending
-registers unused. On commit the pending values move into the live
+idle, the core copies the snapshot into pending registers and sets a single
+copy flop, which drops ready in the next cycle. It commits the start three
+cycles after the copy, unless an AXI reset has been seen in the copy cycle or
+in any of those three cycles; a dropped start leaves the pending registers
+unused. On commit the pending values move into the live
 configuration and the registration begins. One cycle after the commit the core
 returns the toggle's value as its acknowledge toggle, which the AXI side
 synchronizes; the start is outstanding while the two toggles differ.
@@ -126,6 +127,40 @@ reset: each side learns of the other side's reset through a reset synchronizer
 of its own clock. A start is therefore never taken twice, never taken from a
 half-reset snapshot, and never taken after a reset alone. A driver that sees a
 start dropped (``STATUS.READY`` again with no result) writes it again.
+
+Reset crossings
+~~~~~~~~~~~~~~~
+
+Either reset asserts asynchronously at any moment, so a register that one
+reset clears can change inside the capture window of a register that the same
+reset does not clear. Where two such registers take one decision they can
+resolve apart. The block therefore takes each decision that one reset's clear
+can change into one flop that alone fans out, or leaves it where every outcome
+is safe:
+
+* The start's transfer end in the core (the toggle's synchronizer, the
+  last-seen copy and the armed flag) is cleared by either reset, the phase
+  machine by the core reset alone. The copy decision reaches the phase
+  machine only through the copy flop, and the commit decision only through
+  the commit flop, so an AXI reset on either edge leaves the start taken or
+  dropped, never half taken: a copy that meets it ends in a commit pass
+  without a commit, and READY returns with no result.
+* The pending configuration is read only by a commit, which an AXI reset at
+  the copy edge prevents, since it clears the armed flag until after the
+  commit edge.
+* The abort toggle takes or drops an abort write that meets an AXI reset, as
+  the interface gives.
+* The AXI write response and read data take the start's status from
+  registers that the core reset clears. Each is one flop a bit: a start
+  written as the core reset arrives may get either response and is dropped
+  either way, and a status read then may show any bit from before or after
+  the reset.
+
+``make reset-crossings`` traces the synthesized top with its lanes and fails
+on every such crossing that has no entry and reason in
+``checks/reset_crossings.toml``. Registers without a reset are left out for
+their own clock's reset, which abandons their data with the rest of the
+domain.
 
 Configuration rules at start
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

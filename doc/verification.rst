@@ -177,6 +177,14 @@ interface document that the run holds the design to.
        and a full registration after it
      - Scan and clock gating, Resets, Readout
 
+The reset runs are zero-delay: every register sees a signal change on one
+side of an edge, so they cannot show registers that take one decision
+resolving apart when a reset lands inside their capture window. Those cases
+are checked on the structure instead: ``make reset-crossings`` (project
+checks, section Reset crossings) lists every register that takes data from a
+register that the other reset clears, and each needs a reason in the
+specification's terms (section Reset crossings).
+
 The dark window is made by the testbench. Its window is all zeros, so every
 reference sample falls in bin 0 and all eight trials tie, and its tile is
 random from the seed. Word 1 moves one step east, and word 2 halves the step
