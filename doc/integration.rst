@@ -486,7 +486,8 @@ corner (the readout outputs of ``u_lane2``), and the least delay outside is
 placement keeps within the one set of budgets (``signoff_clean_13``,
 ``views_8``). The top's ECO rounds hold
 the lanes' broadcast and configuration inputs at least 0.05 ns after each
-lane's mean arrival with a delay cell where needed.
+lane's mean arrival, and the readout outputs' hold requirement at least
+0.05 ns before it, with a delay cell where needed.
 
 Every view of a level comes from one routed database and its corner
 parasitics. Each Liberty view is written with only its own corner loaded,

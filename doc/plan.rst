@@ -523,7 +523,11 @@ corners. The port registers therefore run on the ungated core clock, on
 port branches of their own that the balance steps hold to the mean (section
 Clock tree). Lane ports have 3.5 ns
 outside the lane each way, minimum 0, against the lane's own mean arrival, and
-one set of budgets holds at all four placements.
+one set of budgets holds at all four placements. The top's ECO rounds keep
+0.05 ns of the minimum at the fast corner with a delay cell where needed:
+ahead of a broadcast or configuration input that arrives earlier than that
+after the lane's mean, and ahead of the station registers of a readout
+output whose hold requirement outside lies later than that before it.
 
 Flow margins
 ~~~~~~~~~~~~

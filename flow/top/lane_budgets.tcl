@@ -1,13 +1,20 @@
-# Lane input budgets in place
+# Lane budgets in place
 # Sourced by the top's ECO rounds after their repair. The lane is closed for
-# inputs that arrive no earlier than its own mean clock arrival (a minimum
-# delay of 0 outside, specification section Timing budgets), so that one
-# lane view serves every placement. The top's hold repair meets the view's
-# hold checks, which lie about the lane's hold margin (0.1 ns) ahead of that
-# mean, and so leaves the broadcast and configuration pins within a few ps
-# of the budget at the fast corner, on either side. Each lane data input
-# whose earliest arrival at the fast corner lies less than the margin below
-# here after the lane's mean arrival gets one delay cell ahead of the pin.
+# inputs that arrive no earlier than its own mean clock arrival, and for
+# outputs whose hold requirement outside lies no later than that mean (a
+# minimum delay of 0 outside each way, specification section Timing
+# budgets), so that one lane view serves every placement. The top's hold
+# repair meets the view's hold checks, which lie about the lane's hold
+# margin (0.1 ns) ahead of that mean for inputs and behind the lane's own
+# clock-to-output for outputs, and so can leave the broadcast and
+# configuration pins, and the readout pins whose station registers clock
+# after the lane's mean, within a few ps of the budget at the fast corner,
+# on either side. Each lane data input whose earliest arrival at the fast
+# corner lies less than the margin below here after the lane's mean arrival
+# gets one delay cell ahead of the pin. Each readout output whose hold
+# requirement at the pin (earliest arrival less hold slack) lies less than
+# the margin before that mean gets one delay cell ahead of the registers
+# that it feeds; the pin's antenna diode stays on the pin's own net.
 #
 # The lane's mean arrival is its clock pin's late arrival at the fast corner
 # plus the lane's own mean register arrival there (its final figures), taken
@@ -54,6 +61,7 @@ proc lane_budget_earliest {pin} {
 
 set inner [expr {$lane_budget_derate * [lane_budget_inner_mean]}]
 set lane_budget_added 0
+set lane_budget_added_out 0
 set lane_budget_count [llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] { $inst getName }] lane_budget*]]
 foreach lane_inst [get_cells -filter "ref_name == mir_lane"] {
     set lane [get_full_name $lane_inst]
@@ -75,5 +83,33 @@ foreach lane_inst [get_cells -filter "ref_name == mir_lane"] {
         incr lane_budget_added
         puts [format "lane budgets: %s at %.3f ns from its lane's mean, %s added" [get_full_name $pin] $used $picked]
     }
+    foreach pin [get_pins -quiet $lane/ro_*] {
+        if {[get_property $pin direction] ne "output"} continue
+        set early [lane_budget_earliest $pin]
+        # The pin's hold slack is the least over both corners, the fast one's.
+        set slack [get_property $pin slack_min]
+        if {$early eq "" || ![string is double -strict $slack] || abs($slack) > 1e20} continue
+        set used [expr {$mean - ($early - $slack)}]
+        if {$used >= $lane_budget_margin} continue
+        set loads {}
+        foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+            if {![string match sg13g2_antenna* [get_property [get_cells -of_objects $load] ref_name]]} {
+                lappend loads $load
+            }
+        }
+        if {![llength $loads]} continue
+        set gap [expr {$lane_budget_margin - $used}]
+        set picked ""
+        foreach {cell delay} $lane_budget_cells {
+            set picked $cell
+            if {$delay >= $gap} break
+        }
+        set name lane_budget_[incr lane_budget_count]
+        insert_buffer -buffer_cell $picked -load_pins $loads -buffer_name ${name}_buf -net_name $name
+        incr lane_budget_added_out
+        puts [format "lane budgets: output %s at %.3f ns from its lane's mean, %s added" \
+            [get_full_name $pin] $used $picked]
+    }
 }
 puts "lane budgets: $lane_budget_added delay cells added ahead of lane inputs"
+puts "lane budgets: $lane_budget_added_out delay cells added behind lane outputs"
