@@ -103,10 +103,10 @@ itself is judged by the flat timing check, not here.
 Measured
 --------
 
-Every table below names the run that made it. Run ``bus_plan_4`` measured
-the routed top of release 3.0 (the layout of ``3feb9dd``, which the clean run
-``signoff_clean_13`` rebuilds to the same DEF), with the flat timing taken
-from the sign-off runs of both levels on that build. Release 3.0's band is
+Every table below names the run that made it. Run ``bus_plan_5`` measured
+the routed top of release 3.1 (the layout of ``3ac7bb6``, which the clean run
+``signoff_clean_14`` rebuilds to the same DEF), with the flat timing taken
+from the sign-off runs of both levels on that build. Release 3.x's band is
 219.24 um tall, half of release 2.x's, and the buses were laid out again for
 it: the stations stay above their lanes, and the band's horizontal
 capacity is Metal3 and Metal5 alone. The first line of the generated
@@ -120,9 +120,9 @@ Stations
 Each lane's stations and its reset synchronizer are fenced into the band
 right above the lane's pins (``flow/top/stations.tcl``), 90.7 um tall and
 208.32 um wide, sized from what they hold (specification, section
-Floorplan). In run ``bus_plan_4`` every station bit of every lane lies above
+Floorplan). In run ``bus_plan_5`` every station bit of every lane lies above
 its own lane. The broadcast trunk has no fence and spreads along the band
-between x = 506 and 1,170 um, near the neighborhood unit that launches it. An earlier top
+between x = 466 and 1,171 um, near the neighborhood unit that launches it. An earlier top
 without the fence (``bus_plan_1``) had the readout and request stations of
 lanes 0, 1 and 3 next to the entropy unit, so lane 0's items crossed 1.5 mm
 from its pins to its station in one cycle (``runs/route_top_neighbour_skew.rst``).
@@ -131,24 +131,25 @@ Broadcast
 ~~~~~~~~~
 
 The trunk's tree to the four lane stations takes most of the broadcast wire,
-about 244 mm, on Metal5 (53%) and Metal3 (42%) as planned. From each station
-the drops to the lane pins take 22 to 24 mm a lane, mostly on Metal3, twice
+about 246 mm, on Metal5 (53%) and Metal3 (42%) as planned. From each station
+the drops to the lane pins take 22 to 26 mm a lane, mostly on Metal3, twice
 release 2.x's, because the station is wider than the lane's pin row and its
 registers reach the pins along the band. The cycle count is 3 in every lane
-against the limit of 4, and the worst setup slack is +3.69 ns (lane 3, the
+against the limit of 4, and the worst setup slack is +3.38 ns (lane 3, the
 farthest from the trunk).
 
 Readout
 ~~~~~~~
 
-Lanes 2 and 3 have the longest legs from their stations to the entropy
-unit, about 27 and 55 mm of wire, mostly on Metal5 and Metal3, since the
-entropy unit sits west of lane 2's station. The legs from the lane pins up
-to the stations are short. The count is 4 in every lane against the limit
-of 5, and the setup slack is at least +4.83 ns (lane 3). The worst hold of
-the readout, +0.132 ns at the fast corner, is lane 0's station into the
-entropy unit; the worst of all buses, +0.125 ns, is the broadcast's launch
-into the trunk.
+Lanes 2 and 3 have the longest readout wiring, about 20 and 46 mm, most of
+it on Metal5 and Metal3 from their stations to the entropy unit, which sits
+west of lane 2's station. The legs from the lane pins up to the stations
+are short. The count is 4 in every lane against the limit of 5, and the
+setup slack is at least +5.00 ns (lane 3). The worst hold of the readout,
++0.152 ns at the fast corner, is lane 0's station into the entropy unit.
+The worst hold of all buses, +0.104 ns, is the search's trial word into
+lane 2's configuration station, and the broadcast's launch into the trunk
+has +0.122 ns.
 
 Configuration and requests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -157,15 +158,15 @@ The trial words run from ``u_search`` to each lane's station on Metal3 and
 Metal5, and from the station to the lane pins on Metal3 and Metal4 with some
 Metal5. Planned on Metal3, they take Metal3 and Metal5 about equally.
 Both buses take 2 register stages in every lane, and their setup slack is at
-least +4.27 ns (lane 3's requests).
+least +3.60 ns (lane 0's configuration).
 
 Lane reset
 ~~~~~~~~~~
 
 Each synchronizer sits in its lane's station fence, and its output
 reaches the lane's ``rst_n`` through the test-mode multiplexer in at most
-413 um of wire. The release takes 2 stages in every lane. The worst hold at
-the fast corner, +0.171 ns, is between the two synchronizer stages of lane 2.
+322 um of wire. The release takes 2 stages in every lane. The worst hold at
+the fast corner, +0.176 ns, is between the two synchronizer stages of lane 1.
 
 Feedthrough
 ~~~~~~~~~~~
@@ -174,9 +175,10 @@ No bus needs a feedthrough. Every bus reaches a lane only through its own
 pins, and no bus wire runs over a lane or an SRAM. The lane abstract blocks
 Metal1 to TopMetal1 over the whole outline, so no signal of the top crosses a
 lane at all, and only the top's TopMetal2 power straps run over the lanes.
-The SRAM abstracts block Metal1 to Metal4. In run ``bus_plan_4`` the router
+The SRAM abstracts block Metal1 to Metal4. In run ``bus_plan_5`` the router
 ran a few of the top's signal and clock nets, none of them a bus, over the
-three window memories on Metal5 and TopMetal1 (table above).
+tile memory and the three window memories on Metal5 and TopMetal1 (table
+above).
 
 Limits of the measurement
 ~~~~~~~~~~~~~~~~~~~~~~~~~

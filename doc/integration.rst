@@ -14,14 +14,15 @@ Outline and pins
 ----------------
 
 Release 3.0 has a new outline and new pin positions, so a chip that placed
-a 2.x block must place 3.0 anew. The abstract is ``mir_engine.lef`` of the
-hand-off views, and every pin below stands on the die's edge.
+a 2.x block must place 3.0 anew. Release 3.1 keeps 3.0's outline and every
+pin where 3.0 has it. The abstract is ``mir_engine.lef`` of the hand-off
+views, and every pin below stands on the die's edge.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 3.0
+     - Release 3.0 and 3.1
      - Release 2.x
    * - die
      - 3,840.48 x 1,534.68 um (5,893,908 um2)
@@ -102,18 +103,18 @@ these over both levels with the project's insertion and skew script.
      - Fast (1.32 V, -40 C)
    * - largest insertion, either clock, both levels
      - 5.1 ns
-     - 2.87 ns
-     - 1.24 ns
+     - 2.91 ns
+     - 1.27 ns
    * - skew, either clock, both levels
      - 0.8 ns
-     - 0.22 ns
-     - 0.18 ns
+     - 0.34 ns
+     - 0.17 ns
 
 The insertion and skew come from the flat timing of the clean sign-off run
-of release 3.0, ``signoff_clean_13`` (see ``runs/``), with both levels
+of release 3.1, ``signoff_clean_14`` (see ``runs/``), with both levels
 routed and extracted. The spare flops are left out: they are held in reset
 and time nothing until a metal fix uses one. They arrive among the working
-registers (2.72 to 2.84 ns against 2.64 to 2.87 ns at the slow corner, the
+registers (2.64 to 2.77 ns against 2.57 to 2.91 ns at the slow corner, the
 lanes' and the top's, four clusters of them on ``aclk``). The mean arrival
 at the port registers, which every port budget counts from, is given with
 the port timing below.
@@ -183,7 +184,7 @@ and any value that they change sets ``STATUS.ADJUSTED``.
 Aborting a registration
 -----------------------
 
-From release 2.1 (``ID`` version 2, ``0x4D49_02_TT``; release 3.0 reads the
+From release 2.1 (``ID`` version 2, ``0x4D49_02_TT``; releases 3.0 and 3.1 read the
 same) the driver can stop a running registration without the core reset,
 which the AXI master does not own:
 
@@ -293,11 +294,12 @@ The figures are then moved to the block's mean clock arrival at its port
 registers (the registers next to the stream and AXI ports), so that they read
 against the edge that the chip balances its neighbours to. The constraints
 take their reference from the mean over all of the top's registers, which the
-clock table gives beside. In ``port_timing_9`` the port registers of ``clk``
-sit a little ahead of that mean, by about 0.07 ns at the slow corner and
-0.13 ns at the fast one, because their branches of the tree are balanced at
-the slow corner and drift against the rest between the corners
-(specification, section Clock tree), and those of ``aclk`` are equal.
+clock table gives beside. In ``port_timing_10`` the port registers of
+``clk`` sit 0.09 ns after that mean at the slow corner and 0.07 ns ahead of
+it at the fast one: their branches came out of routing later than the
+balance planned, and a balance stage only adds delay, and they drift against
+the rest between the corners (specification, section Clock tree). Those of
+``aclk`` are equal to their mean.
 
 Here is how to read a group's row. All times are in ns from the block's mean
 clock edge of the group's clock, and the block's 5% derates are included, but
@@ -306,7 +308,7 @@ not its clock uncertainty.
 * Input setup is how long before the mean edge an input must be steady. With
   a neighbour clocked right at the mean, the time left outside the block is
   the period less this figure. At the slow corner the SEM stream needs
-  3.23 ns, which leaves 5.47 ns against its 3.5 ns budget (``port_timing_9``).
+  3.27 ns, which leaves 5.43 ns against its 3.5 ns budget (``port_timing_10``).
 * Input hold is how long after the mean edge an input must stay. A negative
   figure means the input may already change that long before the edge.
 * Output earliest and latest are when an output starts and stops changing
@@ -318,7 +320,7 @@ not its clock uncertainty.
   the smaller of the two.
 
 For example, at the fast corner the SEM stream inputs may change from
-0.92 ns before the mean ``clk`` edge (``port_timing_9``). An image pipe whose
+0.94 ns before the mean ``clk`` edge (``port_timing_10``). An image pipe whose
 launching flop is clocked 0.8 ns before that mean edge therefore needs no
 delay between its flop and the block's pin beyond its own clock-to-output.
 
@@ -329,11 +331,11 @@ clock, and in functional use both are tied to 0.
 
 .. include:: integration_ports.rst
 
-In ``port_timing_9`` every group with a hold check tolerates more than the
-0.8 ns that the chip may allow at the fast corner: the AXI groups 1.01 to
-1.17 ns, the SEM stream 0.92 ns, the reference stream 0.93 ns, the result
-stream 0.96 ns and the scan chains 0.87 ns. ``make port-skew`` fails if any
-of them falls below 0.8 ns. The scan controls tolerate 0.29 ns, which
+In ``port_timing_10`` every group with a hold check tolerates more than the
+0.8 ns that the chip may allow at the fast corner: the AXI groups 1.02 to
+1.10 ns, the SEM and reference streams 0.94 ns, the result stream 1.08 ns
+and the scan chains 0.92 ns. ``make port-skew`` fails if any of them falls
+below 0.8 ns. The scan controls tolerate 0.61 ns, which
 matters only if the tester changes them within a clock edge of the block,
 since they are constant in every mode.
 
@@ -366,15 +368,15 @@ Scan
    * - 8 to 10
      - top
      - ``clk``
-     - 1,128, 1,128 and 1,128
+     - 1,128, 1,128 and 1,129
    * - 11
      - top
      - ``aclk``
      - 122
 
-Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, 9,878 flops in all,
-so a full load takes 1,128 shift cycles (scan shift check of
-``signoff_clean_13``). The spare flops are on no chain.
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, 9,879 flops in all,
+so a full load takes 1,129 shift cycles (scan shift check of
+``signoff_clean_14``). The spare flops are on no chain.
 
 The scan ports (``scan_en``, ``test_mode``, ``scan_in[11:0]`` and
 ``scan_out[11:0]``) are on the east edge. In shift mode ``scan_en`` and
@@ -411,15 +413,16 @@ between them.
      - 0.113% (1.36 mV)
    * - top (``mir_engine``)
      - 1.5%
-     - 0.118% (1.42 mV)
+     - 0.099% (1.19 mV)
 
-Both figures come from ``signoff_clean_13``. Release 2.x's were 0.061% and
-0.058%; the narrower lane has 12 TopMetal1 ``VDD`` straps for 13 and draws
-6% more power, and both drops stay far under their limits. The sign-off feeds each grid at
-its own supply pins with ideal sources (the lane at its TopMetal1 pins, the
-top at its TopMetal2 pins), so the two drops add to about 0.23%. The drop is
-computed at the power of the testbench's workload run: 12.3 mW for one lane
-and 68.4 mW for the whole block, the four lanes included.
+Both figures come from ``signoff_clean_14``. Release 2.x's were 0.061% and
+0.058%; the narrower lane of 3.x has 12 TopMetal1 ``VDD`` straps for 13 and
+draws 6% more power, and both drops stay far under their limits. The
+sign-off feeds each grid at its own supply pins with ideal sources (the lane
+at its TopMetal1 pins, the top at its TopMetal2 pins), so the two drops add
+to about 0.21%. The drop is computed at the power of the testbench's
+workload run: 12.3 mW for one lane and 68.2 mW for the whole block, the
+four lanes included.
 
 What was not checked
 --------------------
@@ -443,7 +446,8 @@ Hand-off views
 
 ``make views`` builds both levels and collects everything for hand-off into
 ``build/views/mir_lane/`` and ``build/views/mir_engine/``. It fails if any
-file is missing or empty. Release 3.0 changes every mask of both levels.
+file is missing or empty. Release 3.0 changes every mask of both levels;
+release 3.1 changes the top's and keeps the lane's.
 
 .. list-table::
    :header-rows: 1
@@ -480,11 +484,11 @@ file is missing or empty. Release 3.0 changes every mask of both levels.
      - ``integration.rst``, ``integration_ports.rst``
      - these notes with the port timing (top only)
 
-In place, no lane uses more than 1.68 ns of its 3.5 ns budgets at the slow
-corner (the readout outputs of ``u_lane2``), and the least delay outside is
-0.09 ns at the fast corner (the broadcast inputs of ``u_lane1``), so every
-placement keeps within the one set of budgets (``signoff_clean_13``,
-``views_8``). The top's ECO rounds hold
+In place, no lane uses more than 1.54 ns of its 3.5 ns budgets at the slow
+corner (the readout outputs of ``u_lane0``), and the least delay outside is
+0.07 ns at the fast corner (the readout outputs of ``u_lane2``), so every
+placement keeps within the one set of budgets (``signoff_clean_14``,
+``views_9``). The top's ECO rounds hold
 the lanes' broadcast and configuration inputs at least 0.05 ns after each
 lane's mean arrival, and the readout outputs' hold requirement at least
 0.05 ns before it, with a delay cell where needed.
@@ -533,7 +537,7 @@ corner it times.
 
 The port budgets count from the block's mean clock arrival over the level's
 registers. That mean moves with the corner: on the top ``clk`` arrives at
-2.69 ns on average at the slow corner and at 1.14 ns at the fast one, so one
+2.82 ns on average at the slow corner and at 1.19 ns at the fast one, so one
 number for both corners would be wrong by 1.5 ns at one of them. The files
 therefore give the budgets of each clock with ``-reference_pin``, naming the
 clock pin of the working register that lies nearest the mean at the file's
@@ -557,17 +561,17 @@ layout of ``c7c643c`` (``signoff_clean_7``), which the check below does not allo
    * - ``mir_engine``
      - ``clk``
      - slow / typ / fast
-     - ``u_entropy/count_q[0][10]$_DFF_PP0_/CLK`` /
-       ``u_entropy/steer_count[0][12]$_DFF_PP0_/CLK`` /
-       ``u_entropy/accumulator[4][21]$_DFF_PP0_/CLK``
-     - 2.794 / 1.751 / 1.174 ns
+     - ``u_entropy/g_term[1].u_nlogn/log2n[11]$_DFF_PP0_/CLK`` /
+       ``u_ref_port/valid_q$_DFF_PP0_/CLK`` /
+       ``u_entropy/accumulator[1][7]$_DFF_PP0_/CLK``
+     - 2.818 / 1.765 / 1.187 ns
    * - ``mir_engine``
      - ``aclk``
      - slow / typ / fast
-     - ``u_axi/rdata_q[10]$_DFFE_PP0P_/CLK`` /
-       ``u_axi/rdata_q[10]$_DFFE_PP0P_/CLK`` /
-       ``u_axi/rdata_q[20]$_DFFE_PP0P_/CLK``
-     - 2.814 / 1.760 / 1.169 ns
+     - ``u_core_rst_aclk_sync/sync_stage1_q$_DFF_PN0_/CLK`` /
+       ``u_axi/shift_y_q[4]$_DFFE_PP0P_/CLK`` /
+       ``u_axi/rdata_q[13]$_DFFE_PP0P_/CLK``
+     - 2.787 / 1.752 / 1.189 ns
    * - ``mir_lane``
      - ``clk``
      - slow / typ / fast
@@ -576,9 +580,9 @@ layout of ``c7c643c`` (``signoff_clean_7``), which the check below does not allo
        ``u_readout0/marg_hold_q[3]$_DFF_PN0_/CLK``
      - 1.544 / 0.972 / 0.658 ns
 
-Every pin lies within 1.5 ps of its mean. These come from the hand-off
-generator on release 3.0's levels (``signoff_clean_13``, the build of
-``446215c``), and a new layout brings new pins. The means include the delay of the constraints'
+Every pin lies within 0.1 ps of its mean. These come from the hand-off
+generator on release 3.1's levels (``signoff_clean_14``), and a new layout
+brings new pins. The means include the delay of the constraints'
 ``sg13g2_buf_8`` clock driver. A reference pin only works with propagated
 clocks, and the chip's own latency to the block's clock pins adds to its
 arrival as it does to every register's. The mean counts every register of
@@ -592,7 +596,7 @@ timing views.
 
 The project's ``handoff-sdc-check`` reads each file with the collected views
 alone, one session for each mode and corner, and repeats the top's port
-timing from the reference pins at slow, typical and fast. On release 3.0's
-top (``signoff_clean_13``) every group's setup, hold and output figures came
-within 1.7 ps of the design's port timing, and the lane's reference pin
-within 0.2 ps of its mean (project checks, section Hand-off constraints).
+timing from the reference pins at slow, typical and fast. On release 3.1's
+top (``signoff_clean_14``) every group's setup, hold and output figures came
+within 0.3 ps of the design's port timing, and the lane's reference pin
+within 0.7 ps of its mean (project checks, section Hand-off constraints).
