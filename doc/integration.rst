@@ -427,9 +427,12 @@ four lanes included.
 What was not checked
 --------------------
 
-* Nothing further on DRC: the kit's extra rules ran on the final 3.0 top
-  to their end with no marker (``drc_extra_8``, ``runs/drc_extra.rst``),
-  and the main rules are clean. Sign-off did not check density.
+* Nothing further on DRC: the kit's extra rules ran on the final 3.1 top
+  to their end with no marker in any extra deck (``drc_extra_9``,
+  ``runs/drc_extra.rst``), and the main rules pass. The back-end deck marks
+  eight 5 nm steps inside the lanes, on the copy of the lanes' edges that
+  sign-off checks, not in the GDS (same record). Sign-off did not check
+  density.
 * The typical-corner Liberty views against flat timing.
 * The hand-off constraints in any timer other than the router's, and read
   into the chip under an instance path.

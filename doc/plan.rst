@@ -671,7 +671,9 @@ The balance works from the leaves up, at the slow corner, in two places:
    the latest port branch plus 0.15 ns where that is later), so that routing
    leaves them early and the rounds add what is missing; the log gives each
    port branch's distance from the top's mean and from the block's, before
-   and after its stages. The two rounds after them repair setup
+   and after its stages. On release 3.1's top, routing took more than that
+   lead, and the port branches end 0.152 ns (east) and 0.108 ns (west)
+   after the block's mean at the slow corner (``signoff_clean_14``). The two rounds after them repair setup
    and hold on the routes of those stages, and the last only trims (Flow
    margins).
 

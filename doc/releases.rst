@@ -96,6 +96,25 @@ repository, so this list names the commits.
        ``drc_extra_8`` for the kit's extra DRC rules on the 3.0 top.
        Released figures: final DEF SHA-256 ``52bbc4131af57e7b7c98168cb3f94aa53d3eaac346b14e17a5e5c0695f192cb2`` (top) and ``4549aae23f01bd59789ca964441592f29be45576a9d2106cde55745955c0d30f``
        (lane).
+   * - 3.1
+     - ``3ac7bb6``. The commits after it change records, documents and the
+       layout picture, nothing that builds a level.
+     - The sequencer takes the start's copy decision into one flop, so an
+       AXI reset on the copy edge can no longer leave the core idle with
+       READY low; ``make reset-crossings`` checks every crossing between
+       the resets' domains against a reviewed reason. The top's ECO rounds
+       also hold the lanes' readout outputs to their minimum budget. The
+       top is laid out again with 3.0's outline and pins; the lane is
+       3.0's. Cycle counts and latencies at the ports are 3.0's.
+     - ``signoff_clean_14`` (of ``3ac7bb6``): ``SIGNOFF PASS`` for
+       ``mir_lane`` and ``mir_engine`` with the lock compared and the die
+       goal met, and every project check, exit 0 in 34 minutes
+       (``runs/release_3_1.rst``); ``release_9`` for the release bars,
+       ``views_9`` for the hand-off views and
+       ``drc_extra_9`` for the kit's extra DRC rules on the 3.1 top.
+       Released figures: final DEF SHA-256 ``c05e28f2e96c59d8fb953c6ca21c822377610f85bb6b5f8b165ac7da39ae093f`` (top)
+       and ``4549aae23f01bd59789ca964441592f29be45576a9d2106cde55745955c0d30f``
+       (lane).
 
 Building a release
 ------------------
@@ -124,7 +143,8 @@ the lane and the 2.1 top, and ``make views`` hands off the 2.1 top with the
 ``build/views`` there. From 3.0 on, the abort is in ``rtl/`` and the fix's
 files (``eco/``, ``flow/abort_eco/``, ``signoff/mir_engine_eco*.toml`` and
 their make rules) are gone, so the commands build, sign off, judge and hand
-off the two levels of that commit alone, into ``build/views``. Release 2.0
+off the two levels of that commit alone, into ``build/views``; so do those
+of 3.1. Release 2.0
 is built from ``a21a45f`` and release 2.1 from ``dbca404`` (which rebuilds
 2.0 first as its start), never from the head. Release 2.0's clean run took 67 minutes for
 ``make signoff`` on this machine, with eight threads a step.

@@ -309,9 +309,11 @@ Sign-off allows twelve runs, so the abort cases ride on four of them:
        each abort run names that folder with ``+abort_cases``, since the
        bench's default is release 2.1's folder)
 
-In release 3.0 the same bench passes all twelve runs on ``rtl/``, with
-27 of 30 general and 16 of 20 control mutants caught and 99.7% of lines
-and 99.6% of branches covered (``signoff_clean_13``, ``release_8``).
+In release 3.1 the same bench passes all twelve runs on ``rtl/``, with the
+sequencer's copy flop, with 26 of 30 general and 16 of 20 control mutants
+caught and 99.7% of lines and 99.6% of branches covered
+(``signoff_clean_14``); release 3.0's RTL gave 27 of 30 and 16 of 20 on
+its own draw (``signoff_clean_13``, ``release_8``).
 In release 2.1, on the patched RTL, the bench passed all twelve runs, with 99.7% of lines
 and 99.6% of branches covered and 27 of 30 general and 16 of 20 control
 mutants caught. The one abort mutant of the draw was caught. Nine mutants of
@@ -408,7 +410,7 @@ shows them, as far as reading the RTL tells.
      - The counter runs 6, 7, 4, 1 instead of 4, 3, 2, 1, so the enable still
        falls on the fourth cycle after done.
    * - top
-     - 22
+     - 23
      - bit 2 of the live iteration limit inverted at its input
      - The bit is loaded inverted at the commit and then toggles every
        cycle. The search reads the limit only two cycles after the commit,

@@ -297,3 +297,49 @@ marker.
 The run passed (``PASS drc``, 3 of 3 items, 8,332 s in the group) and
 exited 0 after 138 minutes, at 11:18 UTC. Sign-off notes that it did not
 check density.
+
+Release 3.1 (drc_extra_9)
+-------------------------
+
+``signoff run signoff/mir_engine_drc.toml --only drc -j 3`` ran on the
+final 3.1 top of the development build (DEF ``c05e28f2``, equal to
+``signoff_clean_14``'s) from 20:21 to 20:41 UTC, beside the clean run's
+project checks and the release bars. Every deck ended, each extra deck with
+no marker:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Decks
+     - Ended (from the start)
+     - Markers
+   * - extra1, extra4
+     - 5 and 6 minutes
+     - 0
+   * - extra2, extra3, wells
+     - 10, 11 and 13 minutes
+     - 0
+   * - extra5, front end
+     - 14 and 16 minutes
+     - 0
+   * - extra0
+     - 18 minutes
+     - 0
+   * - back end
+     - 20 minutes
+     - 8, all inside the lanes' outlines
+
+The run passed (``PASS drc``, 3 of 3 items) and exited 0 after 20 minutes.
+The eight back-end markers (four ``M2.a``, four ``M2.b``) lie at the same
+spot of each lane, lane coordinates (478.66, 1,083.3), on the lane's own
+Metal2 wire from a Metal4 pin down to an antenna diode. Sign-off counts the
+lane as a black box that its own run checks, and the lane's run has no
+marker there. The checked GDS that sign-off writes for the top holds the
+lane's shapes that reach near its edge: this wire, which runs from 0.7 um
+to 9.3 um inside the lane, is copied whole, but the Via2 cell at its lower
+end is not, so the enclosure that evens the wire's edge in the full GDS is
+missing there and leaves a 5 nm step, which the deck marks. In the final
+GDS the enclosure is in place.
+The same markers are in the main rules' back-end deck of the top's
+sign-off, which passes. Release 3.0's runs were not read for them. Sign-off
+notes that it did not check density.

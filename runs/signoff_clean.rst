@@ -477,3 +477,39 @@ are those of the port timing run ``port_timing_9`` and the bus plan run
 ``bus_plan_4``. ``make views`` on its build collected both levels in
 ``build/views`` (``views_8``): the lane budgets in place use at most 1.68 of
 3.5 ns, and the least delay outside is 0.09 ns.
+
+Release 3.1 (signoff_clean_14)
+------------------------------
+
+A fresh clone of ``3ac7bb6`` beside the lock, with ``build/`` a new empty
+folder, ran ``make signoff`` from 19:58 to 20:32 UTC::
+
+   SIGNOFF PASS mir_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS mir_engine: 31 passed; not applicable: frozen, rebuilt, faults
+
+with the lock compared (``PASS lock 3 of 3``) and the die goal met
+(``PASS goals 5 of 5``, 5,893,908 um2). Sign-off's figures: top setup
++0.098 ns, hold +0.104 ns, 68.24 mW; lane +1.418 / +0.085 ns, 12.28 mW,
+each within the recorded figures. All 14 project checks passed::
+
+   FIGURE reset_crossings_unreviewed 0
+   equivalent
+   equivalent
+   chain 10: 1129 flops, pass
+   chain 11: 122 flops, pass
+   FIGURE flat_setup_wns_ns_slow 0.131
+   FIGURE flat_hold_wns_ns_fast 0.095
+   FIGURE clock_skew_ns_slow 0.340
+   FIGURE clock_skew_ns_fast 0.173
+   pass  lane routed utilization 54.48% rounds to 54%, plan 54%
+   free_util_pct 49.1
+   FIGURE port_skew_fast_scan_chains_ns 0.918
+   0 markers, 0 within the allowance of 220 on Ant.b, 0 over it or on another rule
+
+The run exited with status 0 after 34 minutes. Its final DEFs equal those
+of the development build: top ``c05e28f2...``, lane ``4549aae2...`` (the
+lane's as in release 3.0), so the port timing run ``port_timing_10`` and
+the bus plan run ``bus_plan_5``, made on the development build, hold for
+it. A first clean run of ``d16544f`` was stopped during the top's sign-off,
+once the development build's checks had found the lanes' readout budget
+broken on that layout (``runs/release_3_1.rst``).
