@@ -112,6 +112,9 @@ repository, so this list names the commits.
        (``runs/release_3_1.rst``); ``release_9`` for the release bars,
        ``views_9`` for the hand-off views and
        ``drc_extra_9`` for the kit's extra DRC rules on the 3.1 top.
+       The hand-off notes with 3.1's figures come with ``f8557c8``
+       (``views_10``), whose changes since ``3ac7bb6`` are documents and
+       records only.
        Released figures: final DEF SHA-256 ``c05e28f2e96c59d8fb953c6ca21c822377610f85bb6b5f8b165ac7da39ae093f`` (top)
        and ``4549aae23f01bd59789ca964441592f29be45576a9d2106cde55745955c0d30f``
        (lane).
