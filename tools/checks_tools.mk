@@ -13,10 +13,8 @@ run_check_tcl = $(PNR_EXE) -no_init -threads $(CHECKS_THREADS) -exit $(1) > $(2)
 
 # Simulation in four states, zero delay
 # $(1) file list, $(2) testbench top, $(3) log file; the command's status is
-# the simulator's, 1 after an $error. The RTL's own assertions are left out:
-# they fire on the unknown state before the first reset, where these benches
-# start on purpose.
-simulate = $(SIM_EXE) sim --threads 1 --build-threads 1 -nospecify --no-assert -f $(1) --top $(2) > $(3) 2>&1
+# the simulator's, 1 after an $error or a failed assertion.
+simulate = $(SIM_EXE) sim --threads 1 --build-threads 1 -nospecify -f $(1) --top $(2) > $(3) 2>&1
 
 # Equivalence of a netlist with its RTL
 # $(1) top, $(2) RTL files, $(3) netlist, $(4) work folder, $(5) clocks,
