@@ -194,9 +194,8 @@ samples these outputs at each falling edge of ``clk``:
 The bench runs twice. ``xprop-sim-rtl`` simulates the RTL with the SRAM and
 clock-gate models of the kit. ``xprop-sim-netlist`` simulates the synthesized
 top and lane netlists with cells from Liberty, where gates pass unknowns on
-more readily than RTL does. The assertions in the RTL are left out of both
-runs, because they fire on the unknown state before the first reset. The
-figures are the cycles checked, the unknown samples and the samples of an
+more readily than RTL does. The RTL's own assertions run in the first, armed
+by the first falling edge of ``rst_n``. The figures are the cycles checked, the unknown samples and the samples of an
 output that was busy in its reset.
 
 Flat timing

@@ -93,8 +93,9 @@ is in the README and in ``runs/``.
        one word on the same edge, so the clear can fail.
      - minor
      - The zero write follows its read by at least one cycle.
-     - bench run back_to_back (two registrations in a row, the second checked
-       against the model)
+     - assertion ``no_readout_collision`` in every RTL run of the top and lane
+       testbenches; its planted fault ``readout_collision`` fails run
+       ``back_to_back`` in sign-off's faults check
    * - R7
      - ``clk`` and ``aclk`` were created at one origin with no bound on the
        offset between their pins. A short path on the common edge could then

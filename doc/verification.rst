@@ -73,6 +73,34 @@ of a case is started 0 to 9 clk cycles after READY is seen, at random.
      - ready and valid outputs low while a reset is low, READY after the
        clear pass, the outcome of each reset in the sweep
 
+Three rules of the design cannot be seen at any port, so the RTL checks them
+with its own assertions. They run in every RTL simulation of this testbench
+and of the lane testbench, and in the unknown-state run (``xprop-sim-rtl``).
+The state is arbitrary until a reset has acted, so they are armed by the first
+falling edge of ``rst_n``. Synthesis drops them. For each, sign-off's faults
+check plants a fault in a copy of the RTL and requires the named run to fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Rule
+     - Planted fault
+   * - ``no_readout_collision`` in ``mir_histogram``
+     - a readout read never meets a write of the same word on one edge. The
+       macro returns undefined data then, but its simulation model returns
+       the old word, so no output would show a breach.
+     - ``readout_collision``: the readout also writes zero on the edge of its
+       own read (run ``back_to_back``)
+   * - ``enable_covers_pipeline`` in ``mir_histogram``
+     - a histogram stage that holds a valid bit has its clock enabled
+     - ``enable_early``: the enable leaves out the capture stage and closes
+       one cycle early (run ``back_to_back``)
+   * - ``center_in_range`` in ``mir_neighborhood``
+     - no start has a center of -4 tiles in x or y
+     - ``center_minus_four``: the search inverts the sign bit of the center's
+       x (run ``more_cases``)
+
 Readout takes ceil(8,448 / TERMS) cycles, with TERMS read from ``ID[7:0]``.
 Every run reads ``ID`` and holds later reads to the value it first saw.
 

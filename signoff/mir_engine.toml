@@ -61,3 +61,9 @@ reason = "no writable register has a field above bit 15, so the upper half-word 
 [[goal]]
 figure = "die_area_um2"
 max = 5900000
+
+# Planted fault that the neighborhood's own assertion sees
+[[fault]]
+name = "center_minus_four"
+patch = "tests/faults/center_minus_four.patch"
+fails = "bench:run/test=more_cases,seed=5"

@@ -69,3 +69,14 @@ plusargs = [
   "+test=reset_points +seed=7",
   "+test=one_bin +seed=8",
 ]
+
+# Planted faults that only the histogram's own assertions see
+[[fault]]
+name = "readout_collision"
+patch = "tests/faults/readout_collision.patch"
+fails = "bench:run/test=back_to_back,seed=3"
+
+[[fault]]
+name = "enable_early"
+patch = "tests/faults/enable_early.patch"
+fails = "bench:run/test=back_to_back,seed=3"

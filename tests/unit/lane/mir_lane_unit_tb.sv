@@ -352,27 +352,4 @@ module mir_lane_unit_tb;
     $finish;
   end
 
-  // Histogram checks
-  // A readout read and a write of the same word on one edge would return
-  // undefined data, and a stage holding a valid bit must see its clock.
-  // They live here because the random state before the first reset trips
-  // them in the top-level benches.
-  for (genvar trial = 0; trial < 2; trial++) begin : g_hist_checks
-    if (trial == 0) begin : g_trial0
-      no_readout_collision: assert property (@(posedge clk) disable iff (!rst_n)
-        !(dut.u_hist0.issue_clear_q && ((dut.u_hist0.issue_men_q & dut.u_hist0.write_men_q) != 2'b00)
-          && (dut.u_hist0.issue_bin_q[8:0] == dut.u_hist0.write_addr_q)));
-      enable_covers_pipeline: assert property (@(posedge clk) disable iff (!rst_n)
-        dut.u_hist0.enable_q || !(dut.u_hist0.issue_valid || dut.u_hist0.read_valid_q
-          || dut.u_hist0.capture_valid_q || dut.u_hist0.write_fwd_q || (dut.u_hist0.write_men_q != 2'b00)));
-    end else begin : g_trial1
-      no_readout_collision: assert property (@(posedge clk) disable iff (!rst_n)
-        !(dut.u_hist1.issue_clear_q && ((dut.u_hist1.issue_men_q & dut.u_hist1.write_men_q) != 2'b00)
-          && (dut.u_hist1.issue_bin_q[8:0] == dut.u_hist1.write_addr_q)));
-      enable_covers_pipeline: assert property (@(posedge clk) disable iff (!rst_n)
-        dut.u_hist1.enable_q || !(dut.u_hist1.issue_valid || dut.u_hist1.read_valid_q
-          || dut.u_hist1.capture_valid_q || dut.u_hist1.write_fwd_q || (dut.u_hist1.write_men_q != 2'b00)));
-    end
-  end
-
 endmodule
