@@ -144,7 +144,9 @@ A core reset alone abandons the running registration with no result, empties
 every pipeline and drops ``sem_ready``, ``ref_ready`` and ``res_valid``. A
 result word that is waiting is lost, and so are the stored tile and window. A
 start that the core has not committed is cancelled. The AXI registers keep
-their values. When the core reset ends, every lane writes zero to all of its
+their values. A source keeps each beat until it is taken, and no port marks a
+tile's first beat, so after a core reset the chip restarts both sources at the
+first beat of a tile and of a window. When the core reset ends, every lane writes zero to all of its
 histogram memories (the clear pass, 512 cycles). ``STATUS.READY`` rises only
 after the clear pass, 520 ``clk`` cycles after the synchronized reset is
 released, and ``STATUS.CORE_RESET`` is 1 while the core is in reset.

@@ -87,11 +87,23 @@ register, which its half-period budget allows.
 Result timing
 -------------
 
+``sem_ready`` and ``ref_ready`` rise on the ninth ``clk`` edge after the
+``aclk`` edge that accepts the start. The first result word's ``res_valid``
+rises on the 4,141 + ceil(8,448 / TERMS)th ``clk`` edge after the edge that
+takes the later of the last tile beat and the last window beat (6,957 at
+TERMS = 3).
+
 With ``res_ready`` held high, successive result words of one registration
 are exactly 4,141 + ceil(8,448 / TERMS) cycles of ``clk`` apart (6,957 at
-TERMS = 3; release 1.0 took one cycle less). An iteration does not begin while its predecessor's word waits,
-so with ``res_ready`` low the next word comes that many cycles after the
-waiting word is taken.
+TERMS = 3; release 1.0 took one cycle less). A word then moves on the edge
+after its ``res_valid`` rises. An iteration does not begin while its
+predecessor's word waits, so with ``res_ready`` low the next ``res_valid``
+rises on the 4,140 + ceil(8,448 / TERMS)th ``clk`` edge after the edge on
+which the waiting word moves (6,956 at TERMS = 3), the same rule as without a
+stall.
+
+The unit testbench ``tb_port_timing`` measures these figures and the slave
+and STATUS timing below on the RTL (run ``port_cycles_1``).
 
 Lane ports
 ----------
@@ -203,7 +215,10 @@ Addresses are byte addresses. Bits 1:0 of an address are ignored. Writes use
 READY, BUSY and ADJUSTED come from the core through two-flop synchronizers, so
 they lag the core by two or three ``aclk`` cycles. The core returns to idle,
 and READY rises, only after the final result word has been taken. A core
-reset clears ADJUSTED.
+reset clears READY, BUSY and ADJUSTED at once. START_PENDING reads 0, and
+BUSY 1, from the sixth ``aclk`` edge after the edge that accepts the start,
+and ADJUSTED shows the new start from the eighth, so a read that first shows
+START_PENDING clear can still return the previous start's ADJUSTED.
 
 The table is that of release 2.1. Release 2.0 reads version 1 in ``ID`` and
 has no ABORT bit, so a write of ``CTRL`` with only bit 1 set is ignored there
@@ -212,8 +227,9 @@ with ``OKAY``.
 Responses: an access to a word above ``ITER`` (byte address 0x18 and up)
 gets ``SLVERR`` (reads return 0). A write to ``ID`` or ``STATUS`` is ignored with ``OKAY``. A write of 1 to
 ``CTRL.START`` while READY is 0 or START_PENDING is 1 gets ``SLVERR`` and has
-no effect. A write of 0 to ``CTRL`` is ignored with ``OKAY``. An abort write
-always gets ``OKAY``.
+no effect. A ``CTRL`` write that sets neither START nor ABORT in byte 0
+(bits 1:0 zero, or byte strobe 0 low) is ignored with ``OKAY``. An abort
+write always gets ``OKAY``.
 
 The slave raises ``awready`` and ``wready`` together for one cycle in the
 cycle after it sees both ``awvalid`` and ``wvalid`` high, and raises ``bvalid``
@@ -221,6 +237,8 @@ in the cycle after that. It takes no new write until the response is
 accepted. It raises ``arready`` for one cycle in the cycle after it sees
 ``arvalid``, and ``rvalid`` in the cycle after that, and takes no new read
 until the read data is accepted. Every handshake output comes from a flop.
+After ``aresetn`` rises, the slave sees requests from the third ``aclk`` edge
+on, and raises ``awready`` or ``arready`` right after that edge.
 
 Abort
 -----

@@ -5,6 +5,7 @@ BUILD := $(ROOT)/build/unit/top
 SRAM  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 CASE  ?= tests/cases/second
+PLUSARGS ?=
 JOBS  := 4
 
 VFLAGS := --binary --timing --assert -j $(JOBS) --threads 1 -Wno-fatal -Wno-INITIALDLY -Wno-TIMESCALEMOD
@@ -26,7 +27,7 @@ ENGINE_MODELS := $(SRAM_MODELS) \
 
 ENGINE_RTL := $(addprefix $(ROOT)/,$(shell cat $(ROOT)/rtl/engine.f))
 
-.PHONY: all neighborhood engine clean
+.PHONY: all neighborhood engine port-timing clean
 
 all: neighborhood engine
 
@@ -46,6 +47,15 @@ $(BUILD)/engine/obj/Vtb_engine_smoke: $(ENGINE_RTL) $(ROOT)/tests/unit/top/tb_en
 	mkdir -p $(BUILD)/engine
 	cd $(ROOT) && verilator $(VFLAGS) -Wno-SPECIFYIGN -Wno-WIDTHTRUNC --top-module tb_engine_smoke -Mdir $(BUILD)/engine/obj \
 	  $(ENGINE_MODELS) -f rtl/engine.f tests/unit/top/tb_engine_smoke.sv > $(BUILD)/engine/build.log 2>&1
+
+port-timing: $(BUILD)/port_timing/obj/Vtb_port_timing
+	cd $(ROOT) && $< +case=$(CASE) $(PLUSARGS) | tee $(BUILD)/port_timing/run.log
+	grep -v '^- ' $(BUILD)/port_timing/run.log | tail -n 1 | grep -q '^PASS'
+
+$(BUILD)/port_timing/obj/Vtb_port_timing: $(ENGINE_RTL) $(ROOT)/tests/unit/top/tb_port_timing.sv
+	mkdir -p $(BUILD)/port_timing
+	cd $(ROOT) && verilator $(VFLAGS) -Wno-SPECIFYIGN -Wno-WIDTHTRUNC --top-module tb_port_timing -Mdir $(BUILD)/port_timing/obj \
+	  $(ENGINE_MODELS) -f rtl/engine.f tests/unit/top/tb_port_timing.sv > $(BUILD)/port_timing/build.log 2>&1
 
 clean:
 	rm -rf $(BUILD)
