@@ -16,6 +16,12 @@ run_check_tcl = $(PNR_EXE) -no_init -threads $(CHECKS_THREADS) -exit $(1) > $(2)
 # the simulator's, 1 after an $error or a failed assertion.
 simulate = $(SIM_EXE) sim --threads 1 --build-threads 1 -nospecify -f $(1) --top $(2) > $(3) 2>&1
 
+# One run of a testbench with plusargs
+# $(1) file list, $(2) testbench top, $(3) plusargs, $(4) log file, $(5) build
+# cache shared by the runs; the status is as above.
+simulate_run = $(SIM_EXE) sim --threads 1 --build-threads 4 --cache $(5) -nospecify --timescale 1ns/1ps -DFUNCTIONAL \
+    -f $(1) --top $(2) $(3) > $(4) 2>&1
+
 # Equivalence of a netlist with its RTL
 # $(1) top, $(2) RTL files, $(3) netlist, $(4) work folder, $(5) clocks,
 # $(6) Liberty files, $(7) black boxes, $(8) outputs taken off both sides,
