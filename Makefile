@@ -15,7 +15,7 @@ CHECKS_CI := lock,design,bench,coverage,mutants
 .PHONY: test model-test cases cases-check bench ci-flow early-top-synth signoff release views clean
 
 # What CI runs, and what the README gives as the test command
-test: model-test cases-check bench ci-flow
+test: model-test cases-check bench bound-checks ci-flow
 
 # Model and generated cases
 model-test:
@@ -61,11 +61,13 @@ signoff: place-lane final-lane lane-views check-top final-top top-views
 # Release bars
 # Run on the build that `make signoff` left, each level into its own folder.
 # Extra benches do not count here, and the top's DRC keeps to the main rules.
+# The testbenches run once more with the checks bound into the RTL.
 release:
 	status=0; \
 	for config in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$config.toml --release -j 8 --out $(BUILD)/signoff/$$config.release || status=1; \
 	done; \
+	$(MAKE) bound-checks || status=1; \
 	exit $$status
 
 # Hand-off views

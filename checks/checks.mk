@@ -9,11 +9,11 @@ CHECKS_THREADS = 4
 SCRIPTS = $(PROJECT_ROOT)/scripts
 SIGNOFF_BUILD = $(PROJECT_ROOT)/build/signoff
 
-.PHONY: checks checks-faults equiv-lane equiv-top equiv-lane-fault scan-sim scan-sim-lane scan-sim-top scan-sim-fault
+.PHONY: checks checks-faults bound-checks bound-checks-top bound-checks-lane bound-checks-fault equiv-lane equiv-top equiv-lane-fault scan-sim scan-sim-lane scan-sim-top scan-sim-fault
 .PHONY: xprop-sim xprop-sim-rtl xprop-sim-netlist xprop-sim-fault flat-timing clock-report flat-timing-fault clock-report-fault
 
-checks: reset-crossings equiv-lane equiv-top scan-sim xprop-sim flat-timing clock-report lane-utilization top-free-area views-check port-skew handoff-sdc-check antenna-strict
-checks-faults: reset-crossings-fault spares-lane-fault lane-pins-fault equiv-lane-fault scan-sim-fault scan-sim-spare-fault xprop-sim-fault flat-timing-fault clock-report-fault lane-utilization-fault views-check-fault port-timing-fault handoff-sdc-check-fault bus-plan-fault antenna-strict-fault
+checks: bound-checks reset-crossings equiv-lane equiv-top scan-sim xprop-sim flat-timing clock-report lane-utilization top-free-area views-check port-skew handoff-sdc-check antenna-strict
+checks-faults: bound-checks-fault reset-crossings-fault spares-lane-fault lane-pins-fault equiv-lane-fault scan-sim-fault scan-sim-spare-fault xprop-sim-fault flat-timing-fault clock-report-fault lane-utilization-fault views-check-fault port-timing-fault handoff-sdc-check-fault bus-plan-fault antenna-strict-fault
 
 # A missing input fails the check with its name.
 # $(1) file, $(2) what makes it
@@ -29,6 +29,69 @@ define expect_failure
 	else \
 	    echo "the check did not fail on the faulty copy (exit $$code), see $(2)"; echo FAIL; exit 1; \
 	fi
+endef
+
+# Bound checks
+# The top and lane testbenches run on the RTL with the histogram and
+# neighborhood checks bound in, every run that sign-off gives each bench.
+# Sign-off's own bench runs stay at the ports. A run passes when the
+# simulator exits 0 and the bench's last line is BENCH PASS.
+BOUND_DIR = $(CHECKS_BUILD)/bound
+BOUND_RTL_ROOT = $(PROJECT_ROOT)
+BOUND_MODELS = $(KIT_SRAM_MODELS) $(KIT_CELL_MODELS)
+
+# $(1) folder, $(2) testbench top, $(3) bench_runs.py options
+define bound_bench
+	mkdir -p $(1)
+	$(PYTHON) $(SCRIPTS)/bench_runs.py --root $(PROJECT_ROOT) --rtl-root $(BOUND_RTL_ROOT) $(3) \
+	    --files $(1)/design.f --runs $(1)/runs.txt || { echo FAIL; exit 1; }
+	printf '%s\n' $(BOUND_MODELS) | cat - $(1)/design.f > $(1)/files.f
+	status=0; count=0; \
+	while read -r plusargs; do \
+	    count=$$((count + 1)); log=$(1)/run_$$count.log; \
+	    $(call simulate_run,$(1)/files.f,$(2),$$plusargs,$$log,$(1)/cache) < /dev/null; code=$$?; \
+	    if [ $$code -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+	        echo "pass $(2) $$plusargs"; \
+	    else \
+	        echo "fail $(2) $$plusargs (exit $$code): $$(grep -m 1 -i 'error\|BENCH FAIL' $$log)"; status=1; \
+	    fi; \
+	done < $(1)/runs.txt; \
+	echo "FIGURE bound_runs_$(2) $$count"; \
+	if [ $$status -eq 0 ] && [ $$count -gt 0 ]; then echo PASS; else echo FAIL; exit 1; fi
+endef
+
+bound-checks: bound-checks-top bound-checks-lane
+
+bound-checks-top:
+	rm -rf $(BOUND_DIR)/top
+	$(call bound_bench,$(BOUND_DIR)/top,mir_engine_tb,--design design.json \
+	    --add tb/mir_histogram_checks.sv --add tb/mir_neighborhood_checks.sv)
+
+bound-checks-lane:
+	rm -rf $(BOUND_DIR)/lane
+	$(call bound_bench,$(BOUND_DIR)/lane,mir_lane_tb,--design designs/mir_lane.json \
+	    --config signoff/mir_lane.toml --extra mir_lane_tb --add tb/mir_histogram_checks.sv)
+
+# Each planted fault in tests/faults is applied to a copy of rtl/, and the
+# bound checks must fail on it with the named assertion.
+BOUND_FAULTS = readout_collision:no_readout_collision enable_early:enable_covers_pipeline center_minus_four:center_in_range
+
+bound-checks-fault:
+	@$(foreach fault,$(BOUND_FAULTS),$(call bound_fault,$(word 1,$(subst :, ,$(fault))),$(word 2,$(subst :, ,$(fault)))))
+
+# $(1) fault name, $(2) assertion
+define bound_fault
+	rm -rf $(CHECKS_BUILD)/faults/bound_$(1) && mkdir -p $(CHECKS_BUILD)/faults/bound_$(1) && \
+	cp -r $(PROJECT_ROOT)/rtl $(CHECKS_BUILD)/faults/bound_$(1)/ && \
+	patch -s -p1 -d $(CHECKS_BUILD)/faults/bound_$(1) < $(PROJECT_ROOT)/tests/faults/$(1).patch && \
+	! diff -rq $(PROJECT_ROOT)/rtl $(CHECKS_BUILD)/faults/bound_$(1)/rtl > /dev/null && \
+	$(MAKE) -k --no-print-directory -C $(PROJECT_ROOT) bound-checks BOUND_RTL_ROOT=$(CHECKS_BUILD)/faults/bound_$(1) \
+	    BOUND_DIR=$(CHECKS_BUILD)/faults/bound_$(1)/run > $(CHECKS_BUILD)/faults/bound_$(1).log 2>&1; code=$$?; \
+	if [ $$code -ne 0 ] && grep -qx FAIL $(CHECKS_BUILD)/faults/bound_$(1).log && grep -q "$(2):" $(CHECKS_BUILD)/faults/bound_$(1).log; then \
+	    echo "$(1): the bound checks fail with $(2), as they must"; \
+	else \
+	    echo "$(1): the bound checks did not fail with $(2) (exit $$code), see $(CHECKS_BUILD)/faults/bound_$(1).log"; echo FAIL; exit 1; \
+	fi;
 endef
 
 design_files = $(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))

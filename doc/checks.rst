@@ -21,6 +21,10 @@ tools page (Tools, section Steps and tools).
    * - Target
      - What it checks
      - Passes when
+   * - ``bound-checks-top``, ``bound-checks-lane`` (``bound-checks``)
+     - every run of the top and lane testbenches on the RTL, with the
+       histogram and neighborhood checks bound in
+     - every run ends with ``BENCH PASS`` and no check fires
    * - ``reset-crossings``
      - every register of the synthesized top and its lanes that takes data,
        through logic, from a register that a reset clears while it does not
@@ -78,6 +82,19 @@ tools page (Tools, section Steps and tools).
 
 ``make checks`` runs them all, and ``make checks-faults`` runs each check once
 on a faulty copy of its input (section Faulty inputs).
+
+Bound checks
+------------
+
+Three rules of the lane and the neighborhood cannot be seen at any port.
+``tb/mir_histogram_checks.sv`` and ``tb/mir_neighborhood_checks.sv`` check
+them and are bound into every ``mir_histogram`` and ``mir_neighborhood`` of
+the RTL (verification plan, section Bound checks). Sign-off's own runs of the
+testbenches stay at the ports, as its bench rules ask, so ``bound-checks``
+runs both testbenches again with the checks bound in. It takes the runs and
+their plusargs from ``design.json`` and the lane's sign-off configuration
+(``scripts/bench_runs.py``), so the two never drift apart. The figures are
+the runs of each testbench.
 
 Reset crossings
 ---------------
@@ -194,8 +211,7 @@ samples these outputs at each falling edge of ``clk``:
 The bench runs twice. ``xprop-sim-rtl`` simulates the RTL with the SRAM and
 clock-gate models of the kit. ``xprop-sim-netlist`` simulates the synthesized
 top and lane netlists with cells from Liberty, where gates pass unknowns on
-more readily than RTL does. The RTL's own assertions run in the first, armed
-by the first falling edge of ``rst_n``. The figures are the cycles checked, the unknown samples and the samples of an
+more readily than RTL does. The figures are the cycles checked, the unknown samples and the samples of an
 output that was busy in its reset.
 
 Flat timing
@@ -371,6 +387,13 @@ target passes only when the check fails there, for the expected reason.
    * - Target
      - Faulty copy
      - Failure expected
+   * - ``bound-checks-fault``
+     - three copies of ``rtl/``, each with one patch of ``tests/faults``:
+       the readout also writes zero on the edge of its own read, the
+       histogram's enable leaves out the capture stage, and the search
+       inverts the sign bit of the center's x
+     - ``no_readout_collision``, ``enable_covers_pipeline`` and
+       ``center_in_range`` fire, one in each copy
    * - ``reset-crossings-fault``
      - the crossing review without the entry of the sequencer's copy flop
      - the copy flop's crossings are listed as unreviewed

@@ -93,9 +93,10 @@ is in the README and in ``runs/``.
        one word on the same edge, so the clear can fail.
      - minor
      - The zero write follows its read by at least one cycle.
-     - assertion ``no_readout_collision`` in every RTL run of the top and lane
-       testbenches; its planted fault ``readout_collision`` fails run
-       ``back_to_back`` in sign-off's faults check
+     - check ``no_readout_collision``, bound into the RTL in every run of the
+       top and lane testbenches by ``make bound-checks``; its planted fault
+       ``readout_collision`` makes it fire (sign-off's faults check,
+       ``bound-checks-fault``)
    * - R7
      - ``clk`` and ``aclk`` were created at one origin with no bound on the
        offset between their pins. A short path on the common edge could then

@@ -73,33 +73,44 @@ of a case is started 0 to 9 clk cycles after READY is seen, at random.
      - ready and valid outputs low while a reset is low, READY after the
        clear pass, the outcome of each reset in the sweep
 
-Three rules of the design cannot be seen at any port, so the RTL checks them
-with its own assertions. They run in every RTL simulation of this testbench
-and of the lane testbench, and in the unknown-state run (``xprop-sim-rtl``).
-The state is arbitrary until a reset has acted, so they are armed by the first
-falling edge of ``rst_n``. Synthesis drops them. For each, sign-off's faults
-check plants a fault in a copy of the RTL and requires the named run to fail.
+Bound checks
+~~~~~~~~~~~~
+
+Three rules of the design cannot be seen at any port. Two checker modules in
+``tb/`` test them and are bound into every ``mir_histogram`` and
+``mir_neighborhood`` of the RTL. Sign-off's bench rules keep its own runs of
+the testbenches at the ports, so ``make bound-checks`` runs every run of this
+testbench and of the lane testbench again on the RTL with the checks bound
+in. It is part of ``make test`` (and so of CI), of the project checks after
+``make signoff``, and of ``make release``. The state is arbitrary until a
+reset has acted, so the checks are armed by the first falling edge of
+``rst_n``, on which every register of the core takes its reset value.
 
 .. list-table::
    :header-rows: 1
 
-   * - Assertion
+   * - Check
      - Rule
      - Planted fault
-   * - ``no_readout_collision`` in ``mir_histogram``
+   * - ``no_readout_collision``
      - a readout read never meets a write of the same word on one edge. The
        macro returns undefined data then, but its simulation model returns
-       the old word, so no output would show a breach.
+       the old word, so the ports may not show a breach.
      - ``readout_collision``: the readout also writes zero on the edge of its
-       own read (run ``back_to_back``)
-   * - ``enable_covers_pipeline`` in ``mir_histogram``
+       own read
+   * - ``enable_covers_pipeline``
      - a histogram stage that holds a valid bit has its clock enabled
      - ``enable_early``: the enable leaves out the capture stage and closes
-       one cycle early (run ``back_to_back``)
-   * - ``center_in_range`` in ``mir_neighborhood``
-     - no start has a center of -4 tiles in x or y
-     - ``center_minus_four``: the search inverts the sign bit of the center's
-       x (run ``more_cases``)
+       one cycle early
+   * - ``center_in_range``
+     - no start reaches the neighborhood with a center of -4 tiles in x or y
+     - ``center_minus_four``: the search inverts the sign bit of the
+       center's x
+
+Each planted fault is a patch in ``tests/faults``. Sign-off's faults check
+applies it to a copy of the project and requires ``make bound-checks`` to
+fail there with the check's name, and ``make bound-checks-fault`` does the
+same for all three.
 
 Readout takes ceil(8,448 / TERMS) cycles, with TERMS read from ``ID[7:0]``.
 Every run reads ``ID`` and holds later reads to the value it first saw.

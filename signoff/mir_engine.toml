@@ -62,8 +62,9 @@ reason = "no writable register has a field above bit 15, so the upper half-word 
 figure = "die_area_um2"
 max = 5900000
 
-# Planted fault that the neighborhood's own assertion sees
+# Planted faults that only the checks bound into the RTL see (make bound-checks)
 [[fault]]
 name = "center_minus_four"
 patch = "tests/faults/center_minus_four.patch"
-fails = "bench:run/test=more_cases,seed=5"
+command = "make bound-checks"
+says = "center_in_range:"

@@ -70,13 +70,15 @@ plusargs = [
   "+test=one_bin +seed=8",
 ]
 
-# Planted faults that only the histogram's own assertions see
+# Planted faults that only the checks bound into the RTL see (make bound-checks)
 [[fault]]
 name = "readout_collision"
 patch = "tests/faults/readout_collision.patch"
-fails = "bench:run/test=back_to_back,seed=3"
+command = "make bound-checks"
+says = "no_readout_collision:"
 
 [[fault]]
 name = "enable_early"
 patch = "tests/faults/enable_early.patch"
-fails = "bench:run/test=back_to_back,seed=3"
+command = "make bound-checks"
+says = "enable_covers_pipeline:"
