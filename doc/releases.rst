@@ -118,6 +118,25 @@ repository, so this list names the commits.
        Released figures: final DEF SHA-256 ``c05e28f2e96c59d8fb953c6ca21c822377610f85bb6b5f8b165ac7da39ae093f`` (top)
        and ``4549aae23f01bd59789ca964441592f29be45576a9d2106cde55745955c0d30f``
        (lane).
+   * - 3.2
+     - ``a107573``. The commits after it change records and documents,
+       nothing that builds a level.
+     - The histogram and neighborhood checks are bound into the RTL from
+       the testbench side and run in every run of the top and lane
+       testbenches (``make bound-checks``), each with a planted fault that
+       sign-off's faults check requires it to catch. The interface states
+       the cycles of the first ready and result, of a result after a stall,
+       of the slave after its reset and of STATUS after a start. RTL,
+       netlists and layout are 3.1's.
+     - ``signoff_clean_16`` (of ``a107573``): ``SIGNOFF PASS`` for
+       ``mir_lane`` and ``mir_engine`` with the lock compared, the planted
+       faults caught and the die goal met, and every project check, exit 0
+       in 43 minutes (``runs/release_3_2.rst``); ``release_10`` for the release bars and the
+       bound checks, ``views_11`` for the hand-off views.
+       The extra DRC rules of 3.1 (``drc_extra_9``) hold, since the final
+       DEFs are 3.1's: ``c05e28f2e96c59d8fb953c6ca21c822377610f85bb6b5f8b165ac7da39ae093f`` (top)
+       and ``4549aae23f01bd59789ca964441592f29be45576a9d2106cde55745955c0d30f``
+       (lane).
 
 Building a release
 ------------------
@@ -147,7 +166,8 @@ the lane and the 2.1 top, and ``make views`` hands off the 2.1 top with the
 files (``eco/``, ``flow/abort_eco/``, ``signoff/mir_engine_eco*.toml`` and
 their make rules) are gone, so the commands build, sign off, judge and hand
 off the two levels of that commit alone, into ``build/views``; so do those
-of 3.1. Release 2.0
+of 3.1 and 3.2, and from 3.2 on ``make release`` also runs ``make
+bound-checks``. Release 2.0
 is built from ``a21a45f`` and release 2.1 from ``dbca404`` (which rebuilds
 2.0 first as its start), never from the head. Release 2.0's clean run took 67 minutes for
 ``make signoff`` on this machine, with eight threads a step.

@@ -73,6 +73,15 @@ of a case is started 0 to 9 clk cycles after READY is seen, at random.
      - ready and valid outputs low while a reset is low, READY after the
        clear pass, the outcome of each reset in the sweep
 
+Readout takes ceil(8,448 / TERMS) cycles, with TERMS read from ``ID[7:0]``.
+Every run reads ``ID`` and holds later reads to the value it first saw.
+
+A result word carries only the best trial's score, so a fault in one trial's
+histogram shows only when it changes which trial wins or that trial wins
+anyway. The cases are chosen so that every direction wins at least once, and
+the flat cases make all eight trials tie, so any trial whose score rises
+takes the lead.
+
 Bound checks
 ~~~~~~~~~~~~
 
@@ -111,15 +120,6 @@ Each planted fault is a patch in ``tests/faults``. Sign-off's faults check
 applies it to a copy of the project and requires ``make bound-checks`` to
 fail there with the check's name, and ``make bound-checks-fault`` does the
 same for all three.
-
-Readout takes ceil(8,448 / TERMS) cycles, with TERMS read from ``ID[7:0]``.
-Every run reads ``ID`` and holds later reads to the value it first saw.
-
-A result word carries only the best trial's score, so a fault in one trial's
-histogram shows only when it changes which trial wins or that trial wins
-anyway. The cases are chosen so that every direction wins at least once, and
-the flat cases make all eight trials tie, so any trial whose score rises
-takes the lead.
 
 Runs
 ----

@@ -513,3 +513,37 @@ the bus plan run ``bus_plan_5``, made on the development build, hold for
 it. A first clean run of ``d16544f`` was stopped during the top's sign-off,
 once the development build's checks had found the lanes' readout budget
 broken on that layout (``runs/release_3_1.rst``).
+
+Release 3.2 (signoff_clean_15 and signoff_clean_16)
+---------------------------------------------------
+
+A fresh clone of ``d1208ee``, which had put the histogram and neighborhood
+assertions back into the RTL, ran ``make signoff`` from 21:36 UTC
+(``signoff_clean_15``). The lane's sign-off failed its lock check, since
+``rtl/mir_histogram.sv`` and ``rtl/mir_neighborhood.sv`` are locked, and the
+run was stopped during that sign-off.
+
+A fresh clone of ``a107573`` beside the lock, with ``build/`` a new empty
+folder, ran ``make signoff`` from 22:07 to 22:50 UTC (``signoff_clean_16``),
+while CI ran beside it::
+
+   SIGNOFF PASS mir_lane: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS mir_engine: 32 passed; not applicable: frozen, rebuilt
+
+The faults check now has items: the lane's two planted faults and the top's
+one each make ``make bound-checks`` fail with their check's name
+(``PASS faults 2 of 2``, ``PASS faults 1 of 1``). Sign-off's figures equal
+release 3.1's: top setup +0.098 ns, hold +0.104 ns, 68.24 mW, and the final
+DEFs are 3.1's (top ``c05e28f2...``, lane ``4549aae2...``). All project
+checks passed, the bound checks first::
+
+   FIGURE bound_runs_mir_engine_tb 12
+   FIGURE bound_runs_mir_lane_tb 8
+   FIGURE reset_crossings_unreviewed 0
+   FIGURE flat_setup_wns_ns_slow 0.131
+   FIGURE flat_hold_wns_ns_fast 0.095
+   FIGURE clock_skew_ns_slow 0.340
+   FIGURE clock_skew_ns_fast 0.173
+   FIGURE port_skew_fast_scan_chains_ns 0.918
+
+The run exited with status 0 after 43 minutes.
