@@ -134,9 +134,10 @@ Every figure of sign-off and of the project checks equals 3.1's.
      - ``.ci/run`` on a fresh clone of ``a107573`` with an empty ``HOME``:
        exit 0 in 588 s, the bound checks among its steps
 
-Not run again: the kit's extra DRC rules, since the final top is 3.1's
-(``drc_extra_9``), and ``make checks-faults`` as a whole; of its targets
-only ``bound-checks-fault`` ran (``bound_faults_1``).
+On the same build every planted fault of the project checks failed its
+check, the new ``bound-checks-fault`` among them (``faults_3_2_1``, 17
+targets). Not run again: the kit's extra DRC rules, since the final top is
+3.1's (``drc_extra_9``).
 
 Not checked here: the bound checks run on the RTL only. On the netlists the
 checked signals have no names to bind to, and the equivalence checks carry
